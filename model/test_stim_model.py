@@ -1,0 +1,210 @@
+# ==============================================================================
+# test_stim_model.py
+# Hand-worked checks of the stim reference model
+# ==============================================================================
+
+import pytest
+
+import stim_model as model
+
+ZERO_ROW = ' '.join(['0'] * model.ROW_WORDS)
+
+
+def classes_for(printing, last_classes=None, activity=None, exercise=False):
+    prints = [nozzle in printing for nozzle in range(model.NOZZLES)]
+    last_classes = last_classes or [model.CATCH] * model.NOZZLES
+    activity = activity or [0] * model.NOZZLES
+    return model.drop_classes(prints, last_classes, activity, exercise)
+
+
+def run(text):
+    return model.simulate(model.parse_scenario(text, 'test'))
+
+
+def registers(result):
+    return dict(result.registers)
+
+# ------------------------------------------------------------------------------
+# Split phase and drop classes
+# ------------------------------------------------------------------------------
+
+
+def test_split_phase_carries_across_group_boundary():
+    # Run 7..9 spans groups 0 and 1, so nozzle 8 takes its phase from nozzle 7
+    classes = classes_for({7, 8, 9, 20})
+    assert classes[6:11] == [0, 3, 5, 3, 0]
+    assert classes[20] == model.SINGLE_FIRST
+
+
+def test_split_phase_alternates_along_long_run():
+    classes = classes_for(set(range(5, 11)))
+    assert classes[5:11] == [3, 5, 3, 5, 3, 5]
+
+    repeat = classes_for(set(range(5, 11)), last_classes=classes)
+    assert repeat[5:11] == [4, 6, 4, 6, 4, 6]
+
+
+def test_edge_nozzles_have_no_outside_neighbour():
+    classes = classes_for({0, 2047})
+    assert classes[0] == model.SINGLE_FIRST
+    assert classes[2047] == model.SINGLE_FIRST
+
+
+def test_exercise_drop_and_activity_flag():
+    prints = [nozzle == 1 for nozzle in range(model.NOZZLES)]
+    activity = [0] * model.NOZZLES
+    activity[2] = 1
+    classes = model.drop_classes(prints, [model.CATCH] * model.NOZZLES, activity, True)
+    assert classes[0:3] == [model.EXERCISE, model.SINGLE_FIRST, model.CATCH]
+
+    flags = model.next_activity(prints, activity, True)
+    assert flags[0:3] == [0, 1, 0]
+    assert model.next_activity(prints, activity, False)[0:3] == [0, 1, 1]
+
+# ------------------------------------------------------------------------------
+# Crosstalk, trims and raster
+# ------------------------------------------------------------------------------
+
+
+def test_crosstalk_sum_and_rounding():
+    this_energy = [10 * (nozzle + 1) for nozzle in range(model.NOZZLES)]
+    last_energy = [5] * model.NOZZLES
+    this_taps = model.coefficients(0x00030102 | 0x3F00, 2)
+    last_taps = model.coefficients(0x003E0001, 2)
+    assert this_taps == [2, -1, 3]
+    assert last_taps == [1, 0, -2]
+
+    # Nozzle 1 with trim -3: -192 + (-10 + 40 - 30 + 120) + (5 - 10)
+    total = model.crosstalk_sum(1, -3, this_energy, last_energy, this_taps, last_taps, 2)
+    assert total == -77
+    assert [model.slot_correction(value) for value in (-77, 511, 512, -512, -513, 1535, 1536)] == \
+        [0, 0, 1, 0, -1, 1, 2]
+
+
+def test_trim_word_layout():
+    registers = model.Registers()
+    registers.write_table(model.TRIM_LOW << 9 | 7, 0x000081FE)
+    registers.write_table(model.TRIM_HIGH << 9 | 7, 0x7F800000)
+    assert registers.trims(8 * 3 + 2) == (-2, -127)
+    assert registers.trims(8 * 3 + 7) == (-128, 127)
+
+
+def test_raster_clamp_keeps_width():
+    early_only = model.descriptor_fields(12 | 3 << 4)
+    assert early_only == (12, 3, 0, 0, 0)
+
+    descriptor = 12 | 3 << 4
+    assert model.raster(descriptor, 0, 3, 0) == 0xE000
+    assert model.raster(descriptor, 0, 3, 40) == 0xFC00
+    assert model.raster(1 | 2 << 4, -5, 0, 0) == 0x0003
+
+
+def test_raster_two_sub_pulses_and_width_trim():
+    descriptor = 1 | 2 << 4 | 6 << 7 | 3 << 11
+    assert model.raster(descriptor, 0, 0, 0) == 0b0000_0011_1000_0110
+    assert model.raster(descriptor, 1, 2, -9) == 0b0000_1100_0001_0000
+    assert model.raster(descriptor, 0, 0, -128) == 0b0000_0000_1000_0010
+
+# ------------------------------------------------------------------------------
+# Offset and placement
+# ------------------------------------------------------------------------------
+
+
+def test_sub_drop_offset_steps():
+    assert model.sub_drop_offset(121, 264) == 7
+    assert model.sub_drop_offset(0, 264) == 0
+    assert model.sub_drop_offset(263, 264) == 15
+    for drop_period in (264, 300, 1000):
+        for lead in range(drop_period):
+            assert model.sub_drop_offset(lead, drop_period) == 16 * lead // drop_period
+
+
+def test_placement_delay_and_print_time():
+    registers = model.Registers()
+    registers.values[model.EDGES_PER_ROW] = 0x18000
+    placement = model.Placement()
+    placement.edge(1000, 400, True, registers)
+    placement.edge(1400, 400, True, registers)
+    placement.edge(1800, 400, True, registers)
+    assert model.placement_delay(0x8000, 400) == 200
+    assert [entry[1] for entry in placement.pending] == [1000 + 264 + 8, 1400 + 200 + 264 + 8]
+    assert placement.distance == 0
+
+
+PLACEMENT_SCENARIO = f"""
+cfg 00c 108
+cfg 010 18000
+cfg 014 10
+cfg 01c 20000
+@-300 enc 10
+@-100 enc 11
+@100 enc 01
+run
+@-250 row 0 0 {ZERO_ROW}
+@-200 row 0 1 {ZERO_ROW}
+end 600
+"""
+
+
+def test_placed_rows_print_at_worked_offsets():
+    # Edge at -99: f 0, print time 173, lead 173 at drop 0, offset 10
+    # Edge at 101: f 0.5 of 200 cycles, print time 473, lead 209 at drop 264, offset 12
+    result = run(PLACEMENT_SCENARIO)
+    plans = [(period.strobe, model.format_tag(period.tag), period.offset, period.fate) for period in result.periods]
+    assert plans == [(0, '00:0000', 10, 'B'), (264, '00:0001', 12, 'B'), (528, '-', 0, 'B')]
+    assert registers(result)[model.PRINT_COUNT] == 2
+    assert registers(result)[model.EDGE_PERIOD] == 200
+
+
+def test_printed_nozzle_beat_with_offset():
+    # Nozzle 9 prints alone: class 1 of band 0 starts in slot 2, shifted by offset 10 to slots 12..14
+    row = ' '.join(['200'] + ['0'] * (model.ROW_WORDS - 1))
+    text = PLACEMENT_SCENARIO.replace(f'@-250 row 0 0 {ZERO_ROW}', f'@-250 row 0 0 {row}')
+    text = text.replace('run', 'tbl 001 00000032\nrun')
+    result = run(text)
+    first = {group: data for number, group, data in result.beats if number == 1}
+    assert first[1] == 0x7000 << 16
+    assert all(data == 0 for group, data in first.items() if group != 1)
+
+
+def test_late_row_underruns_then_is_discarded_as_stale():
+    text = PLACEMENT_SCENARIO.replace('@-250 row 0 0', '@100 row 0 0').replace('@-200 row 0 1', '@100 row 0 1')
+    result = run(text)
+    values = registers(result)
+    assert [period.underrun for period in result.periods] == [True, False, False]
+    assert values[model.FLAGS] == model.UNDERRUN | model.DISCARDED
+    assert values[model.DISCARD_COUNT] == 1 << 16 | 1
+    assert values[model.PRINT_COUNT] == 1
+
+# ------------------------------------------------------------------------------
+# Credit, late and skipped periods
+# ------------------------------------------------------------------------------
+
+
+def test_first_and_last_beat_with_ready_high():
+    stim = model.Stim(model.parse_scenario('run\nend 300\n'))
+    stim.run()
+    cycles = [cycle for cycle, period, group in stim.accepted if period.number == 1]
+    assert (cycles[0], cycles[-1], len(cycles)) == (8, 263, 256)
+
+
+def test_stall_gives_late_and_skipped_periods():
+    # Eight beats fill the credit by cycle 8, and issue resumes at 601
+    result = run('run\n@2 ready 0\n@600 ready 1\nend 1400\n')
+    periods = result.periods
+    assert [period.fate for period in periods] == ['B', 'W', 'S', 'S', 'W', 'W']
+    assert periods[0].last_issue == 848
+    assert periods[1].first_issue == 852
+    assert registers(result)[model.LATE_SKIP_COUNT] == 2 << 16 | 3
+    assert [number for number, group, data in result.beats if group == 255] == [1, 2, 5]
+
+# ------------------------------------------------------------------------------
+# Bad input
+# ------------------------------------------------------------------------------
+
+
+def test_malformed_scenario_is_rejected():
+    with pytest.raises(model.ScenarioError):
+        model.parse_scenario('run\n@10 enc 12\nend 20\n')
+    with pytest.raises(model.ScenarioError):
+        model.parse_scenario('run\n@10 row 0 0 1 2 3\nend 20\n')
