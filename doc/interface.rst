@@ -72,7 +72,8 @@ register writes and table writes. A read ignores them.
 2 Registers
 ===========
 
-Registers are 32 bits wide at word addresses. Any other address completes with ``apb_pslverr``. Configuration registers
+Registers are 32 bits wide at word addresses. An unaligned address, an address of 0x080 or above, or an offset that the
+table does not list completes with ``apb_pslverr``. Configuration registers
 (C) accept writes only while ``STATUS.STATE`` is stopped, and otherwise complete with ``apb_pslverr`` and change nothing.
 Control registers (W) accept writes in every state. Read-only registers (R) complete a write with ``apb_pslverr``. Every
 register can be read in every state.
@@ -111,7 +112,8 @@ are stored but not used. The counters saturate at their largest value and clear 
 
 Writing ``RUN`` = 1 while stopped starts the block, and writing ``RUN`` = 0 while running requests a stop (specification,
 section 5.1). Writing ``RUN`` = 1 while stopping completes with ``apb_pslverr`` and changes nothing. Any other write of
-``CONTROL`` is accepted and has no effect beyond storing ``RUN``. ``RUN`` reads back as stored.
+``CONTROL`` is accepted and has no effect beyond storing ``RUN``. ``RUN`` reads back as stored. ``RUN`` is written only
+when ``apb_pstrb[0]`` is 1, and a write to ``FLAGS`` clears only the flags in strobed bytes.
 
 2.2 Table access
 ----------------

@@ -160,7 +160,10 @@ The minimum low time of ``rst_n`` is four ``pclk`` periods (160 ns), so that the
 ``presetn`` is four ``pclk`` periods as well, which also covers the three ``clk`` cycles the core needs. Both may be low
 together. After ``rst_n`` rises, the core accepts an APB access once its synchronized reset has released, two ``clk`` cycles
 later, and the APB side has seen that release, at most three ``pclk`` cycles later. Until then an access completes with
-``apb_pslverr``.
+``apb_pslverr``. After ``presetn`` rises, the APB side
+likewise treats the core as in reset until its synchronizer has sampled the core's state, so an access in the first two
+``pclk`` cycles completes with ``apb_pslverr``. A table access that the core has already begun is completed, including
+the ``TABLE_ADDR`` increment, whatever ``presetn`` does.
 
 4.4 Modes
 ---------
@@ -257,7 +260,8 @@ The quadrature inputs pass a two-flop synchronizer. Cycle ``t`` begins at rising
 ``web_enc_a`` or ``web_enc_b`` that is first sampled at edge ``t`` is an edge event in cycle ``E = t+1``. The decoder state
 is ``{a, b}``, and the forward order is 00, 10, 11, 01, 00, so A leads in the forward direction. A step to the next state in
 forward order is a forward edge, a step to the previous state is a backward edge, and a change of both bits is an encoder
-error, which sets ``ENCODER_ERROR`` and counts as nothing.
+error, which sets ``ENCODER_ERROR`` and counts as nothing. The decoder state is 00 after reset, so pins that rest
+elsewhere give one edge or one encoder error as the synchronizer fills.
 
 Only net forward edges count. A backward edge adds one to a reverse count (16 bits, saturating). A forward edge takes one
 from the reverse count when it is not zero, and otherwise is a net forward edge.
@@ -280,18 +284,23 @@ the length from the last net forward edge to the next row position. It is 0 afte
 The placed position's delay after the edge event is ``floor(f * period / 65536)`` cycles, where ``period`` is the edge
 period just measured, computed by a 16 x 16 multiply. When the web is not moving after this edge, the delay is 0. The row
 position's print time is ``E + delay + DROP_PERIOD + 8``. The fixed lead of one drop period and eight cycles lets the
-placement, which takes at most four cycles, finish before the plan of any drop start that it could reach. A period error is removed at the next edge, because ``D`` moves
-by exactly one edge per edge.
+placement finish before the plan of any drop start that it could reach. A period error is removed at the next edge,
+because ``D`` moves by exactly one edge per edge. Placement needs the block running, and an edge event in the cycle in
+which a start takes effect is not placed.
 
-Placed positions enter a due queue of two entries. Each holds the cycles left until its print time, its position tag and a
-gap bit. A placement that finds the queue full is discarded and sets ``DOUBLE_ROW``.
+Placed positions enter a due queue of two entries, in which they are held from cycle ``E+3``. Each holds the cycles left
+until its print time, its position tag and a gap bit. A placement that finds the queue full, after the removals of its
+own cycle, is discarded and sets ``DOUBLE_ROW``, and its tag is used up all the same. A start clears the distance, the
+position count and the queue, but not the reverse count, the edge period or the motion.
 
 Positions are numbered in pages. Each page holds ``PAGE_ROWS`` printed positions followed by ``GAP_ROWS`` gap positions. A
-position's tag is its page number modulo 256 and its index in the page. The first position after a start is page 0, index 0.
+page of zero positions, or of more than 65,536, is taken as 65,536 positions. A position's tag is its page number modulo 256
+and its index in the page. The first position after a start is page 0, index 0.
 A position whose index is ``PAGE_ROWS`` or more is a gap position.
 
 The web-speed band comes from the edge period and ``BAND_CONFIG``. The band is valid while the web is moving and ``BAND_BASE``
-<= period < ``BAND_BASE + 64 * 2^BAND_SHIFT``, and it is then ``(period - BAND_BASE) >> BAND_SHIFT``.
+<= period < ``BAND_BASE + 64 * 2^BAND_SHIFT``, and it is then ``(period - BAND_BASE) >> BAND_SHIFT``. The band is a
+register, so the band seen in a cycle comes from the edge period and motion held in the cycle before.
 
 5.5 Sub-drop offset
 -------------------
@@ -337,18 +346,22 @@ section 5.7.
 
 A row is 32 beats of 64 bits on the row stream, beat ``w`` carrying word ``w``, with ``row_tlast`` on beat 31 only.
 ``row_tuser`` is sampled on beat 0: bits 15:0 are the row's index in its page and bits 23:16 its page number modulo 256.
-A row with ``row_tlast`` on another beat, or without it on beat 31, is discarded at its last beat and sets ``FRAME_ERROR``;
-a ``row_tlast`` beat ends the row.
+A row with ``row_tlast`` on another beat, or without it on beat 31, is discarded at its ``row_tlast`` beat and sets
+``FRAME_ERROR``, without counting as a discarded row. A row without ``row_tlast`` on beat 31 runs on over its own slot until
+``row_tlast`` comes.
 
 The buffer holds 16 row slots in arrival order. A row takes a slot with its first beat, and a first beat is accepted only
 while fewer than 16 slots are taken. ``row_tready`` is high in every cycle in which the next beat can be accepted, and low in
-reset. A slot becomes readable in the second cycle after its last beat is accepted. It is freed in the fifth cycle after the
-period that prints it has issued group 255, or when its row is discarded.
+reset. A slot becomes readable in the second cycle after its last beat is accepted. Slots are freed in arrival order. The
+print slot is released four cycles after its period has issued group 255, and a discarded row's slot is freed once every
+older slot is free.
 
 Tag A is before tag B when ``(A.page - B.page) mod 256`` is 128 or more, or the pages are equal and ``A.index`` <
 ``B.index``. A row is stale when its tag is before the oldest open position, which is the waiting plan's position if a
 waiting plan prints, else the oldest due queue entry, else the next position to be placed. A readable row at the head of
-the buffer that is stale in cycle ``c`` is discarded at the end of cycle ``c``, so at most one a cycle. It sets ``DISCARDED`` and counts in ``DISCARD_COUNT``. A row whose position was skipped, fell
+the buffer that is stale in cycle ``c`` is discarded at the end of cycle ``c``, so at most one a cycle, and only while the
+block runs. A claim by a beginning period wins over a discard in the same cycle. A discard sets ``DISCARDED`` and counts in
+``DISCARD_COUNT``. A row whose position was skipped, fell
 into a double row, a splice, an out-of-band period or a page gap, or whose period has passed, is discarded this way, and
 later rows keep their places. A plan counts as waiting from its plan cycle until its period begins or is skipped.
 
