@@ -23,33 +23,33 @@ to 7. Group ``g`` leaves as beat ``g`` of its drop period.
 2 Units
 =======
 
-The RTL has one module per file. The cell counts below are those of the first synthesis, with ``CROSSTALK_REACH`` set to 2
-(section 6.4).
+The RTL has one module per file. The cell counts below are those of the first synthesis by the project's flow, with
+``CROSSTALK_REACH`` set to 1 (section 6.4). They are standard cells after mapping to the approved list at ss.
 
 .. table:: Units
 
-   ==========================  ==========================================================================
-   Module                      Function
-   ==========================  ==========================================================================
-   ``stim``                    Top level, instances only
-   ``row_ingress``             AXI4-Stream sink, row slot state, stale-row discard
-   ``row_buffer``              Two 512 x 32 macros used as one 64-bit row store
-   ``encoder_interpolator``    Quadrature decode, edge period, row placement, web-speed band
-   ``drop_sequencer``          Drop timer, strobe, period start, group issue, SRAM read addresses
-   ``catch_scheduler``         Drop period plan: row, catch drops or exercise drops
-   ``conflict_resolver``       Drop class and split phase per nozzle, history write-back
-   ``descriptor_bank``         Current, shadow and previous class descriptors, per-nozzle select
-   ``pulse_engine``            Crosstalk, trims and raster of one lane (eight copies)
-   ``pattern_output``          Beat queue, valid/ready, drop strobe
-   ``readback_pipe``           Two core-clock flop stages on the readback bus
-   ``apb_bridge``              APB slave on ``pclk``, toggle handshake into the core clock
-   ``register_file``           Registers, table access, status and counters
-   ``sram_512x32``             Wrapper of sky130_sram_2kbyte_1rw1r_32x512_8
-   ``sram_256x32``             Wrapper of sky130_sram_1kbyte_1rw1r_32x256_8
-   ``clock_gate``              Wrapper of sky130_fd_sc_hd__sdlclkp_4
-   ``synchronizer``            Flop chain for one asynchronous bit
-   ``reset_synchronizer``      Asynchronous assert, synchronous release, scan bypass
-   ==========================  ==========================================================================
+   ==========================  ==========================================================================  ==========
+   Module                      Function                                                                     Cells
+   ==========================  ==========================================================================  ==========
+   ``stim``                    Top level, instances only                                                    9
+   ``row_ingress``             AXI4-Stream sink, row slot state, stale-row discard                          1,275
+   ``row_buffer``              Two 512 x 32 macros used as one 64-bit row store                             0
+   ``encoder_interpolator``    Quadrature decode, edge period, row placement, web-speed band                3,282
+   ``drop_sequencer``          Drop timer, strobe, period start, group issue, SRAM read addresses           864
+   ``catch_scheduler``         Drop period plan: row, catch drops or exercise drops                         583
+   ``conflict_resolver``       Drop class and split phase per nozzle, history write-back                    624
+   ``descriptor_bank``         Current, shadow and previous class descriptors, per-nozzle select            3,583
+   ``pulse_engine``            Crosstalk, trims and raster of one lane (eight copies)                       8 x 2,071
+   ``pattern_output``          Beat queue, valid/ready, drop strobe                                         4,697
+   ``readback_pipe``           Two core-clock flop stages on the readback bus                               256
+   ``apb_bridge``              APB slave on ``pclk``, toggle handshake into the core clock                  205
+   ``register_file``           Registers, table access, status and counters                                 1,960
+   ``sram_512x32``             Wrapper of sky130_sram_2kbyte_1rw1r_32x512_8                                 0
+   ``sram_256x32``             Wrapper of sky130_sram_1kbyte_1rw1r_32x256_8                                 0
+   ``clock_gate``              Wrapper of sky130_fd_sc_hd__sdlclkp_4                                        1
+   ``synchronizer``            Flop chain for one asynchronous bit                                          2 to 3
+   ``reset_synchronizer``      Asynchronous assert, synchronous release, scan bypass                        4
+   ==========================  ==========================================================================  ==========
 
 3 Memories
 ==========
@@ -433,8 +433,9 @@ Where neighbours print together, early and late phases alternate along the run. 
 ``-1`` does not print.
 
 The rule is the recurrence ``L(n) = a(n) & ~L(n-1)`` with ``a(n) = p(n) & p(n-1)``. Each step is the map ``x -> 0`` when
-``a(n)`` is 0 and ``x -> ~x`` when it is 1. Two maps compose into another of the same kind, so eight lanes plus the look-ahead
-are solved in one cycle by a three-level parallel prefix of two-input cells.
+``a(n)`` is 0 and ``x -> ~x`` when it is 1. Two maps compose into another of the same kind. Taken in pairs of lanes, the
+carry and at most seven pair maps cover eight lanes plus the look-ahead, which a three-level parallel prefix of two-input
+cells solves in one cycle.
 
 6.3 Activity flag
 -----------------
@@ -449,15 +450,19 @@ unless it prints.
 ``CROSSTALK_REACH`` (``R``) in ``stim_pkg`` is the number of neighbours on each side. The window of nozzle ``n`` covers
 nozzles ``n-R`` to ``n+R`` in this drop and in the last drop, ``4R+2`` taps.
 
-.. table:: Cell count against reach (first synthesis)
+.. table:: Cell count against reach (first synthesis, standard cells)
 
-   ======  ======  ============  ============
-   Reach   Taps    Cells         Note
-   ======  ======  ============  ============
-   1       6       (pending)
-   2       10      (pending)     chosen
-   3       14      (pending)
-   ======  ======  ============  ============
+   ======  ======  ============  ==============  ============
+   Reach   Taps    Cells         One engine      Note
+   ======  ======  ============  ==============  ============
+   1       6       33,914        2,071           chosen
+   2       10      40,635        2,891
+   3       14      46,630        3,604
+   ======  ======  ============  ==============  ============
+
+The reach of 1 comes nearest the planned 34,000 cells. It also gives the carry-save stage (cycle ``i+5``) the most slack,
+about 2 ns at ss before placement, where a reach of 2 left between -1.0 and +0.2 ns and a reach of 3 was 0.7 to 2.7 ns
+short.
 
 The correction of nozzle ``n``, in units of 1/1024 slot, is
 
