@@ -130,6 +130,7 @@ module conflict_resolver
 
     assign run = print[CLASSED:1] & print[CLASSED-1:0];
 
+    // Carry and lane pairs
     assign set_0[0] = held_phase;
 
     for (genvar pair = 0; pair < PAIRS; pair++) begin : gen_pair
@@ -137,6 +138,7 @@ module conflict_resolver
         assign pass_0[pair+1] = run[2*pair+1] & run[2*pair];
     end
 
+    // Span 2
     assign set_1[0] = set_0[0];
 
     for (genvar element = 1; element <= PAIRS; element++) begin : gen_level_1
@@ -146,6 +148,7 @@ module conflict_resolver
         end
     end
 
+    // Span 4
     assign set_2[1:0] = set_1[1:0];
 
     for (genvar element = 2; element <= PAIRS; element++) begin : gen_level_2
@@ -155,12 +158,14 @@ module conflict_resolver
         end
     end
 
+    // Span 8
     assign set_3[3:0] = set_2[3:0];
 
     for (genvar element = 4; element <= PAIRS; element++) begin : gen_level_3
         assign set_3[element] = set_2[element] | (pass_2[element] & set_2[element-4]);
     end
 
+    // Phase and late bit of each lane
     for (genvar lane = 0; lane < CLASSED; lane++) begin : gen_phase
         if (lane % 2 == 1) begin : gen_odd
             assign phase[lane] = set_3[(lane+1)/2];
@@ -179,36 +184,34 @@ module conflict_resolver
     logic [CLASSED-1:0][2:0] class_last;
 
     for (genvar lane = 0; lane < CLASSED; lane++) begin : gen_class
+        logic       prints;
+        logic       paired;
         logic       active;
         logic       repeated;
-        logic       paired;
-        logic [2:0] drop_class;
+        logic [2:0] idle_class;
+        logic [2:0] single_class;
+        logic [2:0] early_class;
+        logic [2:0] late_class;
 
+        assign prints           = print[lane+1];
+        assign paired           = print[lane] | print[lane+2];
         assign class_last[lane] = history[lane][2:0];
         assign active           = history[lane][3];
         assign repeated         = (class_last[lane] != CLASS_CATCH) & (class_last[lane] != CLASS_EXERCISE);
-        assign paired           = print[lane] | print[lane+2];
 
-        always_comb begin
-            if (!print[lane+1]) begin
-                drop_class = (s2_exercise & ~active) ? CLASS_EXERCISE : CLASS_CATCH;
-            end else if (!paired) begin
-                drop_class = repeated ? CLASS_SINGLE_REPEAT : CLASS_SINGLE_FIRST;
-            end else if (late[lane]) begin
-                drop_class = repeated ? CLASS_LATE_REPEAT : CLASS_LATE_FIRST;
-            end else begin
-                drop_class = repeated ? CLASS_EARLY_REPEAT : CLASS_EARLY_FIRST;
-            end
-        end
-
-        assign class_this[lane] = drop_class;
+        assign idle_class       = (s2_exercise & ~active) ? CLASS_EXERCISE : CLASS_CATCH;
+        assign single_class     = repeated ? CLASS_SINGLE_REPEAT : CLASS_SINGLE_FIRST;
+        assign early_class      = repeated ? CLASS_EARLY_REPEAT : CLASS_EARLY_FIRST;
+        assign late_class       = repeated ? CLASS_LATE_REPEAT : CLASS_LATE_FIRST;
+        assign class_this[lane] = !prints ? idle_class : !paired ? single_class : late[lane] ? late_class : early_class;
 
         if (lane < LANES) begin : gen_write_back
-            assign wb_data[4*lane+3]   = print[lane+1] | (~s2_exercise & active);
-            assign wb_data[4*lane+:3]  = drop_class;
+            assign wb_data[4*lane+3]  = prints | (~s2_exercise & active);
+            assign wb_data[4*lane+:3] = class_this[lane];
         end
     end
 
+    // Write-back in cycle i+2
     assign wb_valid = s2_valid;
     assign wb_group = s2_group;
 

@@ -49,7 +49,7 @@ module descriptor_bank
     // -----------------------------------------------------------------------------
 
     // Step k reads descriptor k for k = 0 to 7, and the word read at step k is
-    // in the capture register at step k+2
+    // in the capture register at step k+2.
     logic       loading;
     logic [3:0] load_step;
     logic       load_begin;
@@ -102,8 +102,8 @@ module descriptor_bank
     // Waveform table port 1
     // -----------------------------------------------------------------------------
 
-    // The band bits stay in the address register after the load and name the
-    // band of the shadow set
+    // The band bits stay in the address register after a load and name the
+    // band of the shadow set.
     logic [5:0]  shadow_band;
     logic [21:0] waveform_word;
 
@@ -137,9 +137,10 @@ module descriptor_bank
     logic [CLASSES-1:0][21:0] current;
     logic [CLASSES-1:0][7:0]  previous;
 
+    // One gate per shadow word
     for (genvar word = 0; word < CLASSES; word++) begin : gen_shadow
         logic        shadow_clock;
-        logic [21:0] descriptor;
+        logic [21:0] shadow_descriptor;
 
         clock_gate u_clock_gate (
             .clk         (clk),
@@ -149,12 +150,13 @@ module descriptor_bank
         );
 
         always_ff @(posedge shadow_clock) begin
-            descriptor <= waveform_word;
+            shadow_descriptor <= waveform_word;
         end
 
-        assign shadow[word] = descriptor;
+        assign shadow[word] = shadow_descriptor;
     end
 
+    // Current set and previous energies
     logic current_clock;
     logic previous_clock;
 
@@ -172,15 +174,6 @@ module descriptor_bank
         .gated_clk   (previous_clock)
     );
 
-    // A start clears only the energies, because the first period always takes
-    // the shadow set before any pulse field is used
-    always_ff @(posedge current_clock) begin
-        for (int class_index = 0; class_index < CLASSES; class_index++) begin
-            current[class_index][13:0]  <= shadow[class_index][13:0];
-            current[class_index][21:14] <= start ? 8'd0 : shadow[class_index][21:14];
-        end
-    end
-
     always_ff @(posedge current_clock or negedge rst_n) begin
         if (!rst_n) begin
             current_band <= 6'd0;
@@ -189,51 +182,74 @@ module descriptor_bank
         end
     end
 
-    always_ff @(posedge previous_clock) begin
-        for (int class_index = 0; class_index < CLASSES; class_index++) begin
-            previous[class_index] <= current[class_index][21:14];
+    // A start clears only the energies, because the first period always takes
+    // the shadow set before any pulse field is used.
+    for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : gen_class
+        logic [21:0] current_descriptor;
+        logic [7:0]  previous_energy;
+
+        always_ff @(posedge current_clock) begin
+            current_descriptor[13:0]  <= shadow[class_index][13:0];
+            current_descriptor[21:14] <= start ? 8'd0 : shadow[class_index][21:14];
         end
+
+        always_ff @(posedge previous_clock) begin
+            previous_energy <= current_descriptor[21:14];
+        end
+
+        assign current[class_index]  = current_descriptor;
+        assign previous[class_index] = previous_energy;
     end
 
     // -----------------------------------------------------------------------------
     // Descriptor select
     // -----------------------------------------------------------------------------
 
-    // Classes arrive for lanes 0 to 7+R. One-hot classes select by AND-OR,
-    // which maps to fewer cells than mux trees.
+    // One-hot classes select by AND-OR, which maps to fewer cells than mux
+    // trees.
     localparam int CLASSED = LANES + REACH;
 
-    logic [CLASSED-1:0][CLASSES-1:0] select_this;
-    logic [CLASSED-1:0][CLASSES-1:0] select_last;
-    logic [LANES-1:0][13:0]          pulse_selected;
-    logic [CLASSED-1:0][7:0]         this_selected;
-    logic [CLASSED-1:0][7:0]         last_selected;
+    logic [13:0][CLASSES-1:0] pulse_columns;
+    logic [7:0][CLASSES-1:0]  this_columns;
+    logic [7:0][CLASSES-1:0]  last_columns;
+    logic [LANES-1:0][13:0]   pulse_selected;
+    logic [CLASSED-1:0][7:0]  this_selected;
+    logic [CLASSED-1:0][7:0]  last_selected;
 
-    always_comb begin
-        for (int lane = 0; lane < CLASSED; lane++) begin
-            select_this[lane] = CLASSES'(1) << s3_class_this[lane];
-            select_last[lane] = CLASSES'(1) << s3_class_last[lane];
+    // Each bit of a field across the eight classes
+    for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : gen_column
+        for (genvar bit_index = 0; bit_index < 14; bit_index++) begin : gen_pulse
+            assign pulse_columns[bit_index][class_index] = current[class_index][bit_index];
+        end
+        for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_energy
+            assign this_columns[bit_index][class_index] = current[class_index][14+bit_index];
+            assign last_columns[bit_index][class_index] = previous[class_index][bit_index];
         end
     end
 
-    always_comb begin
-        pulse_selected = '0;
-        this_selected  = '0;
-        last_selected  = '0;
-        for (int class_index = 0; class_index < CLASSES; class_index++) begin
-            for (int lane = 0; lane < CLASSED; lane++) begin
-                this_selected[lane] = this_selected[lane] | ({8{select_this[lane][class_index]}} & current[class_index][21:14]);
-                last_selected[lane] = last_selected[lane] | ({8{select_last[lane][class_index]}} & previous[class_index]);
-            end
-            for (int lane = 0; lane < LANES; lane++) begin
-                pulse_selected[lane] = pulse_selected[lane] | ({14{select_this[lane][class_index]}} & current[class_index][13:0]);
+    // Fields of lanes 0 to 7, energies of lanes 0 to 7+R
+    for (genvar lane = 0; lane < CLASSED; lane++) begin : gen_select
+        logic [CLASSES-1:0] hot_this;
+        logic [CLASSES-1:0] hot_last;
+
+        assign hot_this = CLASSES'(1) << s3_class_this[lane];
+        assign hot_last = CLASSES'(1) << s3_class_last[lane];
+
+        for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_energy
+            assign this_selected[lane][bit_index] = |(hot_this & this_columns[bit_index]);
+            assign last_selected[lane][bit_index] = |(hot_last & last_columns[bit_index]);
+        end
+
+        if (lane < LANES) begin : gen_pulse
+            for (genvar bit_index = 0; bit_index < 14; bit_index++) begin : gen_field
+                assign pulse_selected[lane][bit_index] = |(hot_this & pulse_columns[bit_index]);
             end
         end
     end
 
     // Window positions 0 to R-1 are lanes 8-R to 7 of the last group, whose
     // energies the tail registers keep until the next valid group. They lie
-    // before nozzle 0 in group 0, and positions 8+R to 7+2R lie beyond nozzle
+    // before nozzle 0 in group 0, as positions 8+R to 7+2R lie beyond nozzle
     // 2047 in group 255.
     logic [REACH-1:0][7:0] tail_this;
     logic [REACH-1:0][7:0] tail_last;
@@ -249,6 +265,7 @@ module descriptor_bank
         end
     end
 
+    // Energy window, combinational in cycle i+3
     assign energy_this[REACH-1:0]            = s3_first ? '0 : tail_this;
     assign energy_last[REACH-1:0]            = s3_first ? '0 : tail_last;
     assign energy_this[LANES+REACH-1:REACH]  = this_selected[LANES-1:0];

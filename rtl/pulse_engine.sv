@@ -40,7 +40,7 @@ module pulse_engine
     // -----------------------------------------------------------------------------
 
     // Neighbours at the same distance share a coefficient, so their energies
-    // are added here and the multiply has the next cycle to itself
+    // are added here and the multiply has the next cycle to itself.
     logic [TERMS-1:0][8:0] pair_this;
     logic [TERMS-1:0][8:0] pair_last;
 
@@ -57,6 +57,7 @@ module pulse_engine
     // Cycle i+4: trims, products, trimmed base and widths
     // -----------------------------------------------------------------------------
 
+    // Trim capture
     logic [15:0]       trim;
     logic signed [7:0] timing_trim;
     logic signed [7:0] energy_trim;
@@ -92,6 +93,7 @@ module pulse_engine
         return sum;
     endfunction
 
+    // Crosstalk products
     logic [TERMS-1:0][14:0] product_this;
     logic [TERMS-1:0][14:0] product_last;
 
@@ -108,6 +110,7 @@ module pulse_engine
     assign start_offset = {1'b0, lane_pulse[3:0]} + {1'b0, period_offset};
     assign base         = (SUM_WIDTH-6)'({start_offset, 4'b1000}) + (SUM_WIDTH-6)'({~timing_trim[7], timing_trim[6:0]}) + CORRECTION;
 
+    // Trimmed widths
     logic signed [4:0] width_step;
 
     assign width_step = 5'((9'(energy_trim) + 9'sd8) >>> 4);
@@ -126,6 +129,7 @@ module pulse_engine
         end
     endfunction
 
+    // Stage registers
     logic [TERMS-1:0][14:0] product_this_held;
     logic [TERMS-1:0][14:0] product_last_held;
     logic [SUM_WIDTH-7:0]   base_held;
@@ -166,6 +170,7 @@ module pulse_engine
 
     localparam int LEVELS = tree_levels();
 
+    // Operand rows
     logic [ROWS-1:0][SUM_WIDTH-1:0] operand;
 
     for (genvar term = 0; term < TERMS; term++) begin : gen_operand
@@ -175,6 +180,7 @@ module pulse_engine
 
     assign operand[2*TERMS] = {base_held, 6'b000000};
 
+    // Rows of three to two per level
     for (genvar level = 0; level <= LEVELS; level++) begin : gen_tree
         logic [rows_at(level)-1:0][SUM_WIDTH-1:0] rows;
 
@@ -203,8 +209,8 @@ module pulse_engine
         end
     end
 
-    // Start plus offset plus correction, rounded half up: the sum carries
-    // 1024 * (START + offset) + 512, so its upper bits are the floor
+    // The sum holds S + 512 + 1024 * (START + offset), so its bits from 10 up
+    // are START + offset + c.
     logic signed [POSITION_WIDTH-1:0] position;
     logic signed [POSITION_WIDTH-1:0] position_held;
     logic [2:0]                       width_early;
@@ -243,6 +249,7 @@ module pulse_engine
         return ones << start;
     endfunction
 
+    // Two sub-pulses
     logic signed [POSITION_WIDTH:0] early_position;
     logic signed [POSITION_WIDTH:0] late_position;
 

@@ -8,7 +8,7 @@ package stim_pkg;
     // Each unit uses only the sizes it needs
     /* verilator lint_off UNUSEDPARAM */
 
-    localparam int CROSSTALK_REACH = 2;
+    localparam int CROSSTALK_REACH = 1;
 
     localparam int NOZZLES = 2048;
     localparam int GROUPS  = 256;
