@@ -352,7 +352,7 @@ A row with ``row_tlast`` on another beat, or without it on beat 31, is discarded
 
 The buffer holds 16 row slots in arrival order. A row takes a slot with its first beat, and a first beat is accepted only
 while fewer than 16 slots are taken. ``row_tready`` is high in every cycle in which the next beat can be accepted, and low in
-reset. A slot becomes readable in the second cycle after its last beat is accepted. Slots are freed in arrival order. The
+reset. A slot becomes readable in the cycle after its last beat is accepted. Slots are freed in arrival order. The
 print slot is released four cycles after its period has issued group 255, and a discarded row's slot is freed once every
 older slot is free.
 
@@ -373,7 +373,7 @@ previous set. While running and not stopping, when the band is valid and differs
 set is free, the bank loads that band's eight descriptors from port 1 of ``u_waveform_table`` into the shadow set, one a
 cycle. The shadow set is free when it is neither loading, nor ready, nor taken by a drop start and waiting for its swap.
 
-A load decided in cycle ``d`` reads in cycles ``d+1`` to ``d+8``, and the shadow set is ready from cycle ``d+10``. At the next drop start whose period is not skipped, the plan
+A load decided in cycle ``d`` reads in cycles ``d+1`` to ``d+8``, and the shadow set is ready from cycle ``d+11``. At the next drop start whose period is not skipped, the plan
 takes the ready set along. This is decided in the drop start's own cycle, not in its plan cycle. When group 0 of that period reaches descriptor select, the previous energies take the current
 set's energies and the current set takes the shadow set. A band chosen during a load therefore waits for that load and its swap. ``STATUS`` shows the band of the current
 set from the cycle after the swap.

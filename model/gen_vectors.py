@@ -30,8 +30,10 @@ def expected_lines(result):
         if notes:
             line += '  # ' + ', '.join(notes)
         lines.append(line)
-    for number, group, data in result.beats:
-        lines.append(f'beat {number:x} {group:02x} {data:032x}')
+    for number, group, data, cycle in result.beats:
+        lines.append(f'beat {number:x} {group:02x} {data:032x} {cycle}')
+    for number, (first, last) in enumerate(result.rows, 1):
+        lines.append(f'accept {number} {first} {last}')
     for offset, value in result.registers:
         lines.append(f'reg {offset:03x} {value:08x}')
     return lines

@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 # Sizes and latencies
 # ------------------------------------------------------------------------------
 
-CROSSTALK_REACH   = 2
+CROSSTALK_REACH   = 1
 NOZZLES           = 2048
 GROUPS            = 256
 LANES             = 8
@@ -27,12 +27,13 @@ BEAT_LATENCY      = 7
 SELECT_STAGE      = 3
 SATURATED         = 0xFFFF
 ONE               = 1 << 16
+PAGE_LIMIT        = 1 << 16
 
-# Latencies chosen by the model
-PLACE_CYCLES      = 4     # edge event to due queue entry held
-ROW_READABLE      = 2     # last beat accepted to row readable
-SLOT_RELEASE      = 5     # group 255 issued to print slot free
-LOAD_READY        = 10    # load decision to shadow set ready
+# Event latencies
+PLACE_CYCLES      = 3     # edge event to due queue entry held
+ROW_READABLE      = 1     # last beat accepted to row readable
+SLOT_RELEASE      = 4     # group 255 issued to print slot free
+LOAD_READY        = 11    # load decision to shadow set ready
 
 # ------------------------------------------------------------------------------
 # Registers
@@ -429,8 +430,11 @@ class Placement:
         return full
 
     def advance(self, registers):
+        length = registers.page_rows + registers.gap_rows
+        if length == 0 or length > PAGE_LIMIT:
+            length = PAGE_LIMIT
         self.index += 1
-        if self.index >= registers.page_rows + registers.gap_rows:
+        if self.index >= length:
             self.index = 0
             self.page += 1
 
@@ -502,24 +506,28 @@ class StoredRow:
     tag: tuple
     words: list
     readable: int = None
+    free_from: int = None
 
 
 class RowIngress:
     def __init__(self, offers):
-        self.offers = deque(offers)
+        self.offers = deque(enumerate(offers))
         self.beat = 0
         self.receiving = None
         self.rows = deque()
-        self.print_slots = []
+        self.slots = deque()
+        self.accepted = [[None, None] for _ in offers]
 
-    def held_print_slots(self, cycle):
-        self.print_slots = [slot for slot in self.print_slots if slot[0] is None or slot[0] > cycle]
-        return len(self.print_slots)
+    def taken(self, cycle):
+        # A slot is free once it and every older slot are free
+        while self.slots and self.slots[0].free_from is not None and self.slots[0].free_from <= cycle:
+            self.slots.popleft()
+        return len(self.slots)
 
     def ready(self, cycle):
         if self.receiving is not None:
             return True
-        return len(self.rows) + self.held_print_slots(cycle) < ROW_SLOTS
+        return self.taken(cycle) < ROW_SLOTS
 
     def head(self, cycle):
         if self.rows and self.rows[0].readable <= cycle:
@@ -527,28 +535,32 @@ class RowIngress:
         return None
 
     def accept(self, cycle, ready):
-        if not ready or not self.offers or self.offers[0].cycle > cycle:
+        if not ready or not self.offers or self.offers[0][1].cycle > cycle:
             return False
-        offer = self.offers[0]
+        number, offer = self.offers[0]
         if self.beat == 0:
             self.receiving = StoredRow((offer.page, offer.index), [])
+            self.accepted[number][0] = cycle
         self.receiving.words.append(offer.words[self.beat])
         self.beat += 1
         if self.beat < offer.beats:
             return False
         self.offers.popleft()
+        self.accepted[number][1] = cycle
         self.beat = 0
         row, self.receiving = self.receiving, None
         if offer.beats != ROW_WORDS:
             return True
         row.readable = cycle + ROW_READABLE
         self.rows.append(row)
+        self.slots.append(row)
         return False
 
     def claim(self):
-        slot = [None]
-        self.print_slots.append(slot)
-        return self.rows.popleft(), slot
+        return self.rows.popleft()
+
+    def discard(self, cycle):
+        self.rows.popleft().free_from = cycle + 1
 
 # ------------------------------------------------------------------------------
 # Descriptor bank control
@@ -729,6 +741,7 @@ class Datapath:
 class Result:
     periods: list
     beats: list
+    rows: list
     registers: list
     warnings: list
 
@@ -768,6 +781,7 @@ class Stim:
         self.encoder_sync = (0, 0)
         self.splice_pin = 0
         self.splice_sync = 0
+        self.band = (False, 0)
 
     def clear_flags(self, mask):
         self.flags &= ~mask
@@ -884,7 +898,7 @@ class Stim:
         period.until = cycle + 1
         prints = [False] * NOZZLES
         if period.prints and head is not None and head.tag == period.tag:
-            row, period.slot = self.ingress.claim()
+            row = period.slot = self.ingress.claim()
             prints = row_bits(row.words)
             period.printed = True
             self.count('print', 0xFFFFFFFF)
@@ -916,7 +930,7 @@ class Stim:
         if group == GROUPS - 1:
             period.last_issue = cycle
             if period.slot is not None:
-                period.slot[0] = cycle + SLOT_RELEASE
+                period.slot.free_from = cycle + SLOT_RELEASE
 
     def pop(self, cycle):
         if self.inflight and self.inflight[0][0] <= cycle and self.pat_ready:
@@ -939,8 +953,7 @@ class Stim:
 
         # values held in this cycle
         moving = self.encoder.moving(cycle)
-        band_valid, band = web_band(self.encoder.period, moving, self.registers.band_base,
-                                    self.registers.band_shift)
+        band_valid, band = self.band
         head = self.ingress.head(cycle)
         oldest = self.oldest_open(cycle)
         tready = self.ingress.ready(cycle)
@@ -960,7 +973,7 @@ class Stim:
                 self.next_drop += self.registers.drop_period
             else:
                 if self.formed is not None:
-                    self.formed.until = cycle
+                    self.formed.until = cycle + 1
                 self.formed = None
                 self.next_drop = None
         if self.waiting is not None and self.waiting.strobe < cycle and self.free(cycle + 1):
@@ -969,28 +982,29 @@ class Stim:
 
         # row ingress
         head_now = self.ingress.head(cycle)
-        if head_now is head and head is not None and tag_before(head.tag, oldest):
-            self.ingress.rows.popleft()
+        if state != STOPPED and head_now is head and head is not None and tag_before(head.tag, oldest):
+            self.ingress.discard(cycle)
             self.flags |= DISCARDED
             self.count('discard')
         if self.ingress.accept(cycle, tready):
             self.flags |= FRAME_ERROR
 
         # due queue
-        if self.state != STOPPED and self.placement.insert(cycle, self.registers):
+        if self.placement.insert(cycle, self.registers):
             self.flags |= DOUBLE_ROW
 
         # issue and pattern
         self.issue(cycle, occupancy)
         self.pop(cycle)
 
-        # descriptor bank
-        if state == RUNNING and band_valid and band != self.bank.current_band and self.bank.shadow is None:
-            self.bank.load(cycle, band, self.registers)
+        # descriptor bank, free again in the cycle of its swap
         if cycle in self.swaps:
             self.bank.swap(self.swaps.pop(cycle))
+        if state == RUNNING and band_valid and band != self.bank.current_band and self.bank.shadow is None:
+            self.bank.load(cycle, band, self.registers)
 
-        # encoder edge, updates held from the next cycle
+        # band register, encoder edge, updates held from the next cycle
+        self.band = web_band(self.encoder.period, moving, self.registers.band_base, self.registers.band_shift)
         self.web_edge(cycle)
         self.sample_pins(cycle, items)
 
@@ -1007,7 +1021,7 @@ class Stim:
 
     def status(self, cycle):
         moving = self.encoder.moving(cycle)
-        band_valid, _ = web_band(self.encoder.period, moving, self.registers.band_base, self.registers.band_shift)
+        band_valid = self.band[0]
         sweep = self.started is not None and self.started < cycle <= self.started + GROUPS
         return self.state | moving << 2 | band_valid << 3 | self.bank.current_band << 4 | sweep << 10
 
@@ -1050,12 +1064,13 @@ class Stim:
         for cycle in range(self.first_cycle(), end):
             self.step(cycle)
         periods = [period for period in self.periods if period.strobe < end]
-        beats = [(period.number, group, period.beats[group]) for cycle, period, group in self.accepted]
+        beats = [(period.number, group, period.beats[group], cycle) for cycle, period, group in self.accepted]
+        rows = [(first, last) for first, last in self.ingress.accepted if last is not None]
         reads = self.scenario.reads or DEFAULT_READS
         registers = [(offset, self.read(offset, end)) for offset in reads]
         warnings = sorted(f'table {table} word {word:03x} read before it was written'
                           for table, word in self.registers.unwritten_reads)
-        return Result(periods, beats, registers, warnings)
+        return Result(periods, beats, rows, registers, warnings)
 
 
 def simulate(scenario, reach=CROSSTALK_REACH):

@@ -3,6 +3,8 @@
 # Hand-worked checks of the stim reference model
 # ==============================================================================
 
+from pathlib import Path
+
 import pytest
 
 import stim_model as model
@@ -162,7 +164,7 @@ def test_printed_nozzle_beat_with_offset():
     text = PLACEMENT_SCENARIO.replace(f'@-250 row 0 0 {ZERO_ROW}', f'@-250 row 0 0 {row}')
     text = text.replace('run', 'tbl 001 00000032\nrun')
     result = run(text)
-    first = {group: data for number, group, data in result.beats if number == 1}
+    first = {group: data for number, group, data, cycle in result.beats if number == 1}
     assert first[1] == 0x7000 << 16
     assert all(data == 0 for group, data in first.items() if group != 1)
 
@@ -196,7 +198,7 @@ def test_stall_gives_late_and_skipped_periods():
     assert periods[0].last_issue == 848
     assert periods[1].first_issue == 852
     assert registers(result)[model.LATE_SKIP_COUNT] == 2 << 16 | 3
-    assert [number for number, group, data in result.beats if group == 255] == [1, 2, 5]
+    assert [number for number, group, data, cycle in result.beats if group == 255] == [1, 2, 5]
 
 # ------------------------------------------------------------------------------
 # Bad input
@@ -208,3 +210,137 @@ def test_malformed_scenario_is_rejected():
         model.parse_scenario('run\n@10 enc 12\nend 20\n')
     with pytest.raises(model.ScenarioError):
         model.parse_scenario('run\n@10 row 0 0 1 2 3\nend 20\n')
+
+# ------------------------------------------------------------------------------
+# Placement, band and row slots
+# ------------------------------------------------------------------------------
+
+
+def test_placed_position_is_held_from_e_plus_3():
+    registers = model.Registers()
+    placement = model.Placement()
+    placement.edge(100, model.SATURATED, False, registers)
+    placement.insert(101, registers)
+    assert placement.queue == []
+    placement.insert(102, registers)
+    assert [entry.tag for entry in placement.queue] == [(0, 0)]
+
+
+def full_queue_plans(third_edge):
+    text = f"""
+cfg 014 400
+cfg 01c 40000
+run
+@1 enc 10
+@255 enc 11
+@{third_edge} enc 01
+@519 enc 00
+end 800
+"""
+    return [(period.prints, model.format_tag(period.tag)) for period in run(text).periods]
+
+
+def test_full_queue_is_judged_after_the_removals_of_its_cycle():
+    # Position 0 leaves in the plan cycle 260. A placement that joins in that cycle finds room and makes a
+    # double row with position 1, and one that joins a cycle earlier is discarded with its tag.
+    assert full_queue_plans(257)[2] == (False, '-')
+    assert full_queue_plans(256)[2] == (True, '00:0001')
+    assert full_queue_plans(256)[3] == (True, '00:0003')
+
+
+def test_page_without_length_holds_65536_positions():
+    registers = model.Registers()
+    placement = model.Placement()
+    for _ in range(3):
+        placement.advance(registers)
+    assert placement.next_tag() == (0, 3)
+
+    registers.values[model.PAGE_ROWS] = 0xFFFF
+    registers.values[model.GAP_ROWS] = 0xFFFF
+    placement.index = 0xFFFF
+    placement.advance(registers)
+    assert placement.next_tag() == (1, 0)
+
+
+def test_band_follows_the_period_of_the_cycle_before():
+    # Edge events in cycles 11 and 107: the period of 96 is held from cycle 108 and the band from 109
+    stim = model.Stim(model.parse_scenario('cfg 01c 20040\nrun\n@10 enc 10\n@106 enc 11\nend 200\n'))
+    for cycle in range(stim.first_cycle(), 108):
+        stim.step(cycle)
+    assert stim.encoder.period == 96 and stim.band == (False, 0)
+    stim.step(108)
+    assert stim.band == (True, 8)
+
+
+def test_slots_are_freed_in_arrival_order():
+    ingress = model.RowIngress([])
+    rows = [model.StoredRow((0, index), [], readable=0) for index in range(3)]
+    ingress.rows.extend(rows)
+    ingress.slots.extend(rows)
+    printed = ingress.claim()
+    ingress.discard(5)
+    assert ingress.taken(6) == 3
+    printed.free_from = 20
+    assert (ingress.taken(19), ingress.taken(20)) == (3, 1)
+
+
+def test_stale_rows_are_discarded_only_while_running():
+    text = f'@10 row 80 0 {ZERO_ROW}\nend 400\n'
+    assert registers(run(text))[model.DISCARD_COUNT] == 0
+    assert registers(run('run\n' + text))[model.DISCARD_COUNT] == 1
+
+# ------------------------------------------------------------------------------
+# Directed scenarios reach their cases
+# ------------------------------------------------------------------------------
+
+
+CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+
+
+def case(name, text=None):
+    return model.simulate(model.parse_scenario(text or (CASES / f'{name}.scn').read_text(), name))
+
+
+def test_raster_clamp_ends_late_pulse_in_slot_15():
+    result = case('raster_clamp')
+    clamped = {number for number, group, data, cycle in result.beats
+               if any((data >> (16 * lane)) & 0xFFFF == 0xFC00 for lane in range(model.LANES))}
+    assert any(period.printed and period.offset == 8 and period.number in clamped for period in result.periods)
+
+
+def test_stall_ends_delay_the_next_period_to_four_cycles_after_group_255():
+    periods = case('stall_ends').periods
+    late = [(before, after) for before, after in zip(periods, periods[1:]) if after.fate == 'W']
+    assert len(late) >= 6
+    assert all(after.first_issue == before.last_issue + 4 for before, after in late)
+    offsets = [period.offset for period in periods if period.prints]
+    assert all(first != second for first, second in zip(offsets, offsets[1:]))
+
+
+def test_stall_long_skips_periods_and_recovers():
+    result = case('stall_long')
+    fates = ''.join(period.fate for period in result.periods)
+    assert fates.startswith('BWSSW') and fates.endswith('BBBB')
+    skipped = {period.number for period in result.periods if period.fate == 'S'}
+    assert not skipped & {number for number, group, data, cycle in result.beats}
+    assert registers(result)[model.DISCARD_COUNT] == len(skipped)
+
+
+def test_early_edge_moves_only_its_own_row():
+    text = (CASES / 'encoder_early.scn').read_text()
+    early = case('encoder_early', text)
+    steady = case('encoder_early', text.replace('@11950 enc', '@12050 enc'))
+    assert early.periods != steady.periods
+    moved = [(model.format_tag(period.tag), period.strobe, period.offset) for period in early.periods if period.printed]
+    kept = [(model.format_tag(period.tag), period.strobe, period.offset) for period in steady.periods if period.printed]
+    assert [plan for plan in moved if plan[0] != '00:0003'] == [plan for plan in kept if plan[0] != '00:0003']
+
+
+def test_buffer_full_frees_a_discarded_slot_after_an_underrun():
+    result = case('buffer_full')
+    underruns = [period.strobe for period in result.periods if period.underrun]
+    assert len(underruns) == 1
+    # The discarded row's slot is free before the next plan cycle, so a waiting row starts before it
+    assert any(underruns[0] + 2 <= first < underruns[0] + 260 for first, last in result.rows)
+    assert registers(result)[model.FLAGS] & model.FRAME_ERROR
+    assert registers(result)[model.DISCARD_COUNT] == 1 << 16 | 2

@@ -162,6 +162,10 @@ module stim_tb;
   int     accesses          = 0;
   int     refused           = 0;
   int     row_beats_taken   = 0;
+  int     rows_checked      = 0;
+  int     driver_beats      = 0;
+  int     mid_period_resets = 0;
+  int     scenario_rows     = 0;
   int     readback_checked  = 0;
 
   always @(posedge clk) cycle++;
@@ -211,8 +215,11 @@ module stim_tb;
   logic [127:0] expected_beat [$];
   int           expected_beat_period [$];
   int           expected_beat_group [$];
+  longint       expected_beat_cycle [$];
   logic [11:0]  expected_register [$];
   logic [31:0]  expected_value [$];
+  longint       expected_row_first [$];
+  longint       expected_row_last [$];
 
   string        words [$];
 
@@ -350,8 +357,11 @@ module stim_tb;
     expected_beat.delete();
     expected_beat_period.delete();
     expected_beat_group.delete();
+    expected_beat_cycle.delete();
     expected_register.delete();
     expected_value.delete();
+    expected_row_first.delete();
+    expected_row_last.delete();
 
     file = $fopen({cases, "/", name, ".exp"}, "r");
     if (file == 0) begin
@@ -367,13 +377,19 @@ module stim_tb;
           fail($sformatf("%s.exp: drop %s out of order", name, words[1]));
         expected_strobe.push_back(decimal(words[2]));
         expected_fate.push_back(words[7].getc(0));
-      end else if (words[0] == "beat" && words.size() == 4) begin
+      end else if (words[0] == "beat" && words.size() == 5) begin
+        expected_beat_cycle.push_back(decimal(words[4]));
         expected_beat_period.push_back(int'(hex(words[1])));
         expected_beat_group.push_back(int'(hex(words[2])));
         expected_beat.push_back(hex(words[3]));
       end else if (words[0] == "reg" && words.size() == 3) begin
         expected_register.push_back(12'(hex(words[1])));
         expected_value.push_back(32'(hex(words[2])));
+      end else if (words[0] == "accept" && words.size() == 4) begin
+        if (decimal(words[1]) != expected_row_first.size() + 1)
+          fail($sformatf("%s.exp: accept %s out of order", name, words[1]));
+        expected_row_first.push_back(decimal(words[2]));
+        expected_row_last.push_back(decimal(words[3]));
       end else begin
         fail($sformatf("%s.exp: cannot parse %s", name, line));
       end
@@ -783,6 +799,9 @@ module stim_tb;
             fail($sformatf("drop %0d group %0d in cycle %0d: expected %032h last %b, got %032h last %b",
                            period, group, relative, expected_beat[beat_index], group == 255, pat_data,
                            pat_last));
+          if (relative != expected_beat_cycle[beat_index])
+            fail($sformatf("drop %0d group %0d: accepted in cycle %0d, expected in %0d", period, group, relative,
+                           expected_beat_cycle[beat_index]));
           if (group == 0) begin
             period_first = relative;
             if (period >= 1 && period <= expected_strobe.size()
@@ -799,6 +818,17 @@ module stim_tb;
       end
     end
 
+    // The driver array counts beats from its last pat_last, and from the first beat after a reset
+    if (!rst_n && previous_reset && driver_beats != 0)
+      mid_period_resets++;
+    if (!rst_n)
+      driver_beats = 0;
+    if (accepted && rst_n) begin
+      if (pat_last !== (driver_beats == 255))
+        fail($sformatf("pat_last %b on beat %0d of a pattern", pat_last, driver_beats));
+      driver_beats = pat_last ? 0 : driver_beats + 1;
+    end
+
     previous_valid  = pat_valid;
     previous_ready  = pat_ready;
     previous_strobe = pat_strobe;
@@ -806,8 +836,35 @@ module stim_tb;
     previous_last   = pat_last;
     previous_reset  = rst_n;
     row_taken       = row_tvalid && row_tready && rst_n;
-    if (row_taken)
+    if (row_taken) begin
       row_beats_taken++;
+      if (mode == SCENARIO && scenario_active && !row_random)
+        check_row_beat(relative);
+    end
+  endtask
+
+  // First and last beat of every scenario row against the model's acceptance cycles
+  task automatic check_row_beat(input longint relative);
+    bit first = row_beat == 0;
+    bit last  = row_beat == row_beats - 1;
+    if (relative >= end_cycle || !(first || last))
+      return;
+    if (row_index >= expected_row_first.size()) begin
+      if (last)
+        fail($sformatf("row %0d completed in cycle %0d beyond the %0d expected", row_index + 1, relative,
+                       expected_row_first.size()));
+      return;
+    end
+    if (first && relative != expected_row_first[row_index])
+      fail($sformatf("row %0d: first beat expected in cycle %0d, accepted in %0d", row_index + 1,
+                     expected_row_first[row_index], relative));
+    if (last) begin
+      rows_checked++;
+      scenario_rows++;
+      if (relative != expected_row_last[row_index])
+        fail($sformatf("row %0d: last beat expected in cycle %0d, accepted in %0d", row_index + 1,
+                       expected_row_last[row_index], relative));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -934,6 +991,7 @@ module stim_tb;
     row_next         = 0;
     strobe_index     = 0;
     beat_index       = 0;
+    scenario_rows    = 0;
     worst_first_beat = 0;
     worst_drop       = 0;
     base_valid       = 0;
@@ -981,6 +1039,8 @@ module stim_tb;
       fail($sformatf("%0d strobes before the end, %0d expected", strobe_index, expected_strobe.size()));
     if (beat_index != expected_beat.size())
       fail($sformatf("%0d beats before the end, %0d expected", beat_index, expected_beat.size()));
+    if (scenario_rows != expected_row_first.size())
+      fail($sformatf("%0d rows completed before the end, %0d expected", scenario_rows, expected_row_first.size()));
     wait_stopped(100);
     foreach (expected_register[i])
       reg_check(expected_register[i], expected_value[i], "end of scenario");
@@ -1056,19 +1116,26 @@ module stim_tb;
   // ---------------------------------------------------------------------------
 
   task automatic pulse_apb_reset(input string what);
-    logic [31:0] data;
-    bit          error;
-    int          waits;
-    bit          aborted;
     @(negedge clk);
     #($urandom_range(9000) / 1000.0);
     presetn = 1'b0;
     #(MIN_RESET_NS);
     presetn = 1'b1;
-    apb_transfer(0, DROP_PERIOD, '0, 4'h0, 0, data, error, waits, aborted);
-    if (aborted || (!error && data != configured[DROP_PERIOD]))
-      fail($sformatf("%s: first read after presetn gave %08h error %b", what, data, error));
+    refused_after_apb_reset(0, DROP_PERIOD, what);
     reg_check(DROP_PERIOD, configured[DROP_PERIOD], {what, ", settled"});
+  endtask
+
+  // An access set up in the first two pclk cycles after presetn rises completes with apb_pslverr
+  task automatic refused_after_apb_reset(input bit write, input logic [11:0] address, input string what);
+    int          released = pclk_count;
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    apb_transfer(write, address, 32'h14A, 4'hF, 0, data, error, waits, aborted);
+    if (aborted || !error || apb_setup_count - released > 2)
+      fail($sformatf("%s: aborted %b, error %b, set up %0d pclk cycles after presetn rose", what, aborted, error,
+                     apb_setup_count - released));
   endtask
 
   task automatic scenario_actions(input string name);
@@ -1252,9 +1319,7 @@ module stim_tb;
         presetn = 1'b0;
         #(MIN_RESET_NS);
         presetn = 1'b1;
-        apb_transfer(0, TABLE_ADDR, '0, 4'h0, 0, address_read, error, waits, aborted);
-        if (aborted || (!error && address_read != 32'(address) && address_read != 32'(address + 11'd1)))
-          fail($sformatf("first read after presetn: TABLE_ADDR %08h error %b", address_read, error));
+        refused_after_apb_reset(0, TABLE_ADDR, "first read after presetn");
       end
     join
     repeat (6)
@@ -1274,7 +1339,6 @@ module stim_tb;
   task automatic sweep_both_resets(input int offset);
     logic [31:0] data;
     bit          error;
-    bit          first_error;
     int          waits;
     bit          aborted;
     current = $sformatf("both resets in cycle %0d of a transfer", offset);
@@ -1291,15 +1355,12 @@ module stim_tb;
         rst_n   = 1'b1;
         presetn = 1'b1;
         table_address = '0;
-        apb_transfer(1, DROP_PERIOD, 32'h14A, 4'hF, 0, data, first_error, waits, aborted);
-        if (aborted)
-          fail("access after both resets dropped");
+        refused_after_apb_reset(1, DROP_PERIOD, "first write after both resets");
       end
     join
     repeat (12)
       @(negedge pclk);
-    reg_check(DROP_PERIOD, first_error ? 32'd264 : 32'h14A, "access in the first pclk cycle after both resets");
-    reg_write(DROP_PERIOD, 32'd264, 0);
+    reg_check(DROP_PERIOD, 32'd264, "refused write in the first pclk cycle after both resets");
     check_reset_values("after both resets");
   endtask
 
@@ -1371,9 +1432,13 @@ module stim_tb;
           presetn = 1'b1;
           if (kind != 1)
             table_address = '0;
-          apb_transfer(0, STATUS, '0, 4'h0, 0, data, error, waits, aborted);
-          if (aborted)
-            fail("access after the reset dropped");
+          if (kind == 0) begin
+            apb_transfer(0, STATUS, '0, 4'h0, 0, data, error, waits, aborted);
+            if (aborted)
+              fail("access after the reset dropped");
+          end else begin
+            refused_after_apb_reset(0, STATUS, "first read after a random reset");
+          end
         end
       join
       repeat (12)
@@ -1447,11 +1512,11 @@ module stim_tb;
 
     case (test)
       "workload":   steps = '{"workload"};
-      "boundaries": steps = '{"boundaries"};
+      "boundaries": steps = '{"boundaries", "raster_clamp"};
       "speeds":     steps = '{"speed_slow", "speed_fast"};
-      "stalls":     steps = '{"stalls"};
-      "encoder":    steps = '{"encoder_motion", "calibrated encoder_gap"};
-      "underrun":   steps = '{"underrun", "calibrated at_speed"};
+      "stalls":     steps = '{"stalls", "stall_ends", "stall_long"};
+      "encoder":    steps = '{"encoder_motion", "calibrated encoder_gap", "encoder_early"};
+      "underrun":   steps = '{"underrun", "calibrated at_speed", "buffer_full"};
       "drops":      steps = '{"catch_drops"};
       "tables":     steps = '{"table sequence", "late_credit"};
       "writes":     steps = '{"writes_waveform", "writes_trim_low", "writes_trim_high"};
@@ -1489,8 +1554,11 @@ module stim_tb;
         fail($sformatf("first beat %0d cycles after the strobe, limit 9", worst_first_beat));
     end
 
-    $display("checked %0d beats, %0d strobes, %0d register values, %0d readback cycles",
-             beats_checked, strobes_checked, registers_checked, readback_checked);
+    if (test == "resets" && mid_period_resets == 0)
+      fail("no core reset met a part-sent pattern");
+
+    $display("checked %0d beats, %0d strobes, %0d register values, %0d readback cycles, %0d rows",
+             beats_checked, strobes_checked, registers_checked, readback_checked, rows_checked);
     $display("drove %0d row beats and %0d APB accesses, %0d of them refused", row_beats_taken, accesses, refused);
     if (errors == 0) begin
       $display("BENCH PASS");
