@@ -344,3 +344,77 @@ def test_buffer_full_frees_a_discarded_slot_after_an_underrun():
     assert any(underruns[0] + 2 <= first < underruns[0] + 260 for first, last in result.rows)
     assert registers(result)[model.FLAGS] & model.FRAME_ERROR
     assert registers(result)[model.DISCARD_COUNT] == 1 << 16 | 2
+
+
+def row_outcomes(text):
+    scenario = model.parse_scenario(text, 'row_deadline')
+    stim = model.Stim(scenario)
+    result = stim.run()
+    rows = {(offer.page, offer.index): (offer.cycle, last)
+            for offer, (first, last) in zip(scenario.rows, stim.ingress.accepted)}
+    return [(period.fate, rows[period.tag][1] - (period.begin - 1), period.printed, rows[period.tag][0])
+            for period in result.periods if period.prints and period.begin is not None]
+
+
+def move_line(text, cycle, kind, shift):
+    marker = f'\n@{cycle} {kind} '
+    assert text.count(marker) == 1
+    return text.replace(marker, f'\n@{cycle + shift} {kind} ')
+
+
+def test_row_deadline_flips_at_the_head_check():
+    # Last beat against the cycle before the period begins, which is the drop start for a period on time
+    text = (CASES / 'row_deadline.scn').read_text()
+    outcomes = row_outcomes(text)
+    near = [outcome[:3] for outcome in outcomes if -1 <= outcome[1] <= 2]
+    assert near == [('B', -1, True), ('B', 0, False), ('B', 1, False),
+                    ('W', -1, True), ('W', 0, False), ('W', 1, False), ('W', 2, False)]
+
+    # One cycle across the boundary flips the outcome
+    offer = {outcome[:2]: outcome[3] for outcome in outcomes}
+    for fate in ('B', 'W'):
+        later = [outcome[:3] for outcome in row_outcomes(move_line(text, offer[fate, -1], 'row', 1))]
+        earlier = [outcome[:3] for outcome in row_outcomes(move_line(text, offer[fate, 0], 'row', -1))]
+        assert (fate, 0, False) in later and (fate, -1, True) in earlier
+
+
+def shadow_loads(text):
+    scenario = model.parse_scenario(text, 'band_swap')
+    stim = model.Stim(scenario)
+    loads = []
+    for cycle in range(stim.first_cycle(), scenario.end):
+        stim.step(cycle)
+        shadow = stim.bank.shadow
+        if shadow is not None and (not loads or loads[-1][0] is not shadow):
+            loads.append((shadow, shadow.ready, shadow.band))
+    periods = [period for period in stim.periods if period.strobe < scenario.end]
+    beats = {}
+    for cycle, period, group in stim.accepted:
+        beats.setdefault(period.number, []).append(period.beats[group])
+    return [(ready, band) for _, ready, band in loads], periods, beats
+
+
+def test_band_swap_shadow_ready_around_drop_starts():
+    text = (CASES / 'band_swap.scn').read_text()
+    loads, periods, beats = shadow_loads(text)
+    by_strobe = {period.strobe: period for period in periods}
+    drop_period = periods[1].strobe - periods[0].strobe
+    changes = []
+    for ready, band in loads[2:]:
+        strobe = min(by_strobe, key=lambda start: abs(start - ready))
+        lead = ready - strobe
+        period = by_strobe[strobe]
+        taker = period if lead <= 0 else by_strobe[strobe + drop_period]
+        assert period.printed and taker.swap[0] == band
+        assert (period.swap is None) == (lead > 0)
+        changes.append((lead, ready, period.number))
+    assert [lead for lead, _, _ in changes] == [-1, 0, 1]
+
+    # Moving the change edge across the boundary moves the swap and changes the period's beats
+    for lead, ready, number in changes:
+        shift = {-1: 2, 0: 1, 1: -1}[lead]
+        moved_loads, moved_periods, moved_beats = shadow_loads(move_line(text, ready - 14, 'enc', shift))
+        assert [band for _, band in moved_loads] == [band for _, band in loads]
+        assert (moved_periods[number - 1].swap is None) != (periods[number - 1].swap is None)
+        assert moved_beats[number] != beats[number]
+        assert all(moved_beats[earlier] == beats[earlier] for earlier in range(1, number))

@@ -316,7 +316,7 @@ def boundaries():
     scenario.at(0, 'ready 1')
     scenario.at(22 * drop_period + 20, 'stop')
     scenario.end = 24 * drop_period
-    return [scenario, raster_clamp()]
+    return [scenario, raster_clamp(), band_swap()]
 
 
 def raster_clamp():
@@ -334,6 +334,66 @@ def raster_clamp():
     for word in range(16):
         scenario.tables[0x200 + word] = 0
         scenario.tables[0x400 + word] = 0
+    return scenario
+
+
+def band_limits(band, base, shift):
+    return base + (band << shift), base + ((band + 1) << shift) - 1
+
+
+def edge_intervals(span, low, high):
+    """Intervals in low..high that add up to span, the first one two cycles inside the range."""
+    for count in range(1, 40):
+        if count * low <= span <= count * high:
+            intervals = [span // count + (1 if number < span % count else 0) for number in range(count)]
+            if low + 2 <= intervals[0] <= high - 2:
+                return intervals
+    return None
+
+
+def band_swap():
+    """Band changes whose shadow set is ready one cycle before, on and one cycle after a drop start."""
+    draw = random.Random(204)
+    scenario = Scenario('band_swap', 'Shadow set ready one cycle before, on and one cycle after a drop start')
+    drop_period = 264
+    base, shift = 64, 3
+    base_config(scenario, draw, drop_period, 0x00020000, 0x400, 0, base, shift, 0)
+
+    # A change edge first sampled at edge t is an event in t+1, the band register shows the new band in
+    # t+3, which decides the load, and the set is ready from t+14. The two intervals that meet the change
+    # edge stay two cycles inside their bands, so moving that edge by two cycles keeps every band.
+    web = Web()
+    previous = 116
+    web.step(previous)
+    band = 8
+    drop = 4
+    for lead, new_band in ((-1, 9), (0, 10), (1, 8)):
+        low, high = band_limits(band, base, shift)
+        new_low, new_high = band_limits(new_band, base, shift)
+        intervals = None
+        while intervals is None:
+            change = drop * drop_period - 14 + lead
+            for last in range(new_low + 2, new_high - 1):
+                intervals = edge_intervals(change - last - previous, low, high)
+                if intervals is not None:
+                    intervals.append(last)
+                    break
+            else:
+                drop += 1
+        for interval in intervals:
+            previous += interval
+            web.step(previous)
+        band, drop = new_band, drop + 4
+    last_drop = drop - 1
+    low, high = band_limits(band, base, shift)
+    web.run(previous + (low + high) // 2, (low + high) // 2, 3 * drop_period // high)
+    scenario.web(web)
+
+    positions = estimate_positions(web.forward_events, 0x00020000, drop_period, 0x400, 0, last_drop + 1)
+    offer_rows(scenario, positions, [random_row(draw, 0.45) for _ in range(len(positions))])
+    scenario.at(0, 'ready 1')
+    scenario.at(last_drop * drop_period + 20, 'stop')
+    scenario.end = (last_drop + 2) * drop_period
     return scenario
 
 
@@ -519,7 +579,7 @@ def underrun():
     at_speed.at(0, 'ready 1')
     at_speed.at(12 * drop_period + 20, 'stop')
     at_speed.end = 14 * drop_period
-    return [late, at_speed, buffer_full()]
+    return [late, at_speed, buffer_full(), row_deadline()]
 
 
 def buffer_full():
@@ -552,6 +612,35 @@ def buffer_full():
     scenario.at(0, 'ready 1')
     scenario.at(23 * drop_period + 20, 'stop')
     scenario.end = 25 * drop_period
+    return scenario
+
+
+def row_deadline():
+    """Rows whose last beat is accepted around the head check of on-time and late periods."""
+    draw = random.Random(609)
+    scenario = Scenario('row_deadline', 'Last row beat one cycle before, in and after the head check')
+    drop_period = 264
+    base_config(scenario, draw, drop_period, 0x00020000, 0x400, 0, 64, 2, 0)
+
+    # Placing edges in cycles 67 + 264k put position k in the drop start of cycle 264(k + 1), at offset 4
+    web = Web()
+    web.run(67, 132, 13 * drop_period // 132 - 2)
+    scenario.web(web)
+
+    # An on-time period checks the head in its drop start's cycle. A 10-cycle stall in the period from
+    # cycle 1584 makes the next one begin 6 cycles late, and 5-cycle stalls keep the three after it as
+    # late, so each of these four checks the head 5 cycles after its drop start.
+    last_beat = {1: 2 * drop_period - 1, 2: 3 * drop_period, 3: 4 * drop_period + 1,
+                 6: 7 * drop_period + 4, 7: 8 * drop_period + 5, 8: 9 * drop_period + 6, 9: 10 * drop_period + 7}
+    for index in range(12):
+        cycle = last_beat[index] - (ROW_WORDS - 1) if index in last_beat else max(0, (index + 1) * drop_period - 150)
+        scenario.row(cycle, (0, index), random_row(draw, 0.4))
+    scenario.at(0, 'ready 1')
+    for drop, length in ((6, 10), (7, 5), (8, 5), (9, 5)):
+        scenario.at(drop * drop_period + 100, 'ready 0')
+        scenario.at(drop * drop_period + 100 + length, 'ready 1')
+    scenario.at(13 * drop_period + 20, 'stop')
+    scenario.end = 15 * drop_period
     return scenario
 
 

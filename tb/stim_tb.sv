@@ -1512,11 +1512,11 @@ module stim_tb;
 
     case (test)
       "workload":   steps = '{"workload"};
-      "boundaries": steps = '{"boundaries", "raster_clamp"};
+      "boundaries": steps = '{"boundaries", "raster_clamp", "band_swap"};
       "speeds":     steps = '{"speed_slow", "speed_fast"};
       "stalls":     steps = '{"stalls", "stall_ends", "stall_long"};
       "encoder":    steps = '{"encoder_motion", "calibrated encoder_gap", "encoder_early"};
-      "underrun":   steps = '{"underrun", "calibrated at_speed", "buffer_full"};
+      "underrun":   steps = '{"underrun", "calibrated at_speed", "buffer_full", "row_deadline"};
       "drops":      steps = '{"catch_drops"};
       "tables":     steps = '{"table sequence", "late_credit"};
       "writes":     steps = '{"writes_waveform", "writes_trim_low", "writes_trim_high"};
