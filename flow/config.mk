@@ -1,0 +1,101 @@
+# =============================================================================
+# config.mk
+# OpenROAD-flow-scripts settings for stim
+# =============================================================================
+
+export PLATFORM        = sky130hd
+export DESIGN_NAME     = stim
+export DESIGN_NICKNAME = stim
+
+STIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+WORK_HOME ?= $(STIM_ROOT)/build/flow
+PDK_ROOT  ?= /opt/pdk
+export STIM_ROOT
+
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+VIEW_DIR     = $(WORK_HOME)/views
+SRAMS        = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+export VERILOG_FILES = $(addprefix $(STIM_ROOT)/,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("$(STIM_ROOT)/design.json"))["files"]))'))
+
+# The flow's own mode leaves scan_en and scan_mode free, so that one netlist is
+# repaired for operation and shift.
+export SDC_FILE      = $(firstword $(wildcard $(STIM_ROOT)/constraints/stim_flow.sdc) \
+                                   $(STIM_ROOT)/constraints/stim_func.sdc)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+# The SRAMs have only a typical view, used at both corners. These run-time
+# copies drop the 40 ps pin slew limit and add antenna gate area.
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram)_TT_1p8V_25C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Approved cells only, in synthesis, repair, clock tree and hold repair. The
+# platform adds its own list to this one.
+export DONT_USE_CELLS = $(shell cat $(WORK_HOME)/cells/dont_use.txt)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_SCRIPT          = $(STIM_ROOT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL    = 1
+export ADDER_MAP_FILE        =
+export ABC_CLOCK_PERIOD_IN_PS = 12800
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline, pins and macros come from scripts/floorplan.py after synthesis.
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export FOOTPRINT_TCL       = $(WORK_HOME)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/macros.tcl
+export MACRO_PLACE_HALO    = 15 15
+export TAPCELL_TCL         = $(STIM_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(STIM_ROOT)/flow/pdn.tcl
+
+export PRE_FLOORPLAN_TCL  = $(STIM_ROOT)/flow/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(STIM_ROOT)/flow/post_floorplan.tcl
+export POST_PDN_TCL       = $(STIM_ROOT)/flow/post_pdn.tcl
+
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven placement stalled in its first virtual repair (over 30 minutes
+# without progress); setup is repaired after detailed placement instead.
+export GPL_TIMING_DRIVEN      = 0
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(STIM_ROOT)/flow/post_global_place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL         = $(STIM_ROOT)/flow/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(STIM_ROOT)/flow/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(STIM_ROOT)/flow/post_detail_place.tcl
+
+export SCAN_CHAINS      = 8
+export SCAN_CHAIN_FILE  = $(WORK_HOME)/scan/chains.txt
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 0.15
+export SETUP_SLACK_MARGIN = 0.0

@@ -1,0 +1,167 @@
+# =============================================================================
+# post_global_place.tcl
+# SRAM input flops and drivers beside their pins
+# =============================================================================
+
+# Hooks run inside a procedure, and beside_pin reads these two.
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set block $::block
+set dbu $::dbu
+set halo [expr { 15 * $dbu }]
+set reach [expr { 100 * $dbu }]
+set drive_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+
+# Point just outside the halo, off the macro face that holds the pin
+proc beside_pin { macro iterm gap } {
+  set box [$macro getBBox]
+  set pin [$iterm getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set distance [dict create \
+    west [expr { $x - [$box xMin] }] east [expr { [$box xMax] - $x }] \
+    south [expr { $y - [$box yMin] }] north [expr { [$box yMax] - $y }]]
+  set face [lindex [lsort -integer -stride 2 -index 1 $distance] 0]
+  switch $face {
+    west  { set x [expr { [$box xMin] - $gap }] }
+    east  { set x [expr { [$box xMax] + $gap }] }
+    south { set y [expr { [$box yMin] - $gap }] }
+    north { set y [expr { [$box yMax] + $gap }] }
+  }
+  set core [$::block getCoreArea]
+  set x [expr { max([$core xMin], min([$core xMax] - 10 * $::dbu, $x)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - 3 * $::dbu, $y)) }]
+  return [list $x $y $face]
+}
+
+# -----------------------------------------------------------------------------
+# Flops that drive SRAM inputs
+# -----------------------------------------------------------------------------
+
+# Every SRAM input comes straight from a flop. Where that flop serves only SRAM
+# pins close together, it is moved beside them, so that the wire across a macro
+# row (for a pin on the far face) lies before the flop and has a full cycle.
+set moved 0
+set faces [dict create]
+set moved_flops [dict create]
+foreach macro [$block getInsts] {
+  if { [[$macro getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getSigType] != "SIGNAL" || ![$iterm isInputSignal] || $net == "NULL" } {
+      continue
+    }
+    if { [string match "clk*" [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      } else {
+        lappend loads $other
+      }
+    }
+    if { $driver == "" || ![string match "*__sdf*" [[$driver getMaster] getName]] } {
+      continue
+    }
+    set points {}
+    set own_input [[$driver findITerm D] getNet]
+    foreach load $loads {
+      set owner [$load getInst]
+      # The scan path and the flop's own hold mux do not count as loads.
+      if { [[$load getMTerm] getName] == "SCD" } {
+        continue
+      }
+      set feeds_back 0
+      foreach output [$owner getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] == $own_input } {
+          set feeds_back 1
+        }
+      }
+      if { $feeds_back } {
+        continue
+      }
+      if { [[$owner getMaster] getType] != "BLOCK" } {
+        set points {}
+        break
+      }
+      lappend points [beside_pin $owner $load [expr { $halo + 4 * $dbu }]]
+    }
+    if { [llength $points] == 0 } {
+      continue
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $reach
+         || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $reach } {
+      continue
+    }
+    set x [expr { ([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2 }]
+    set y [expr { ([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2 }]
+    if { ![dict exists $moved_flops [$driver getName]] } {
+      dict set moved_flops [$driver getName] 1
+      $driver setLocation [expr { int($x) }] [expr { int($y) }]
+      incr moved
+      dict incr faces "[$macro getName] [lindex [lindex $points 0] 2]"
+    }
+  }
+}
+dict for {key count} $faces {
+  utl::info FLW 920 "Flops beside $key face: $count"
+}
+utl::info FLW 921 "Moved $moved SRAM input flops beside their pins."
+
+# -----------------------------------------------------------------------------
+# Address and mask drivers
+# -----------------------------------------------------------------------------
+
+# The 40 ps slew limit of these pins is met as nearly as the library allows by a
+# buf_8 at each pin. Its output net holds that pin alone.
+set buffers 0
+foreach macro [$block getInsts] {
+  if { [[$macro getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if { ![regexp {^(addr0|addr1|wmask0)} $pin] || $net == "NULL" } {
+      continue
+    }
+    set name "sram_drive_[incr buffers]"
+    set buffer [odb::dbInst_create $block $drive_master $name]
+    set pin_net [odb::dbNet_create $block "${name}_x"]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    $iterm connect $pin_net
+    lassign [beside_pin $macro $iterm [expr { $halo + 2 * $dbu }]] x y
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+  }
+}
+# The pin net stays as it is, the buffer may still be sized up.
+set_dont_touch [get_nets sram_drive_*_x]
+utl::info FLW 922 "Placed $buffers buffers at SRAM address and mask pins."
+
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Fences
+# -----------------------------------------------------------------------------
+
+# The fences have steered global placement. They are lifted here, so that
+# legalization and the moves above are not held to them.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# New buffers join the supply nets.
+global_connect

@@ -1,0 +1,275 @@
+#!/usr/bin/env python3
+# =============================================================================
+# floorplan.py
+# Outline, bands, macro rows and pins of stim
+# =============================================================================
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+import cell_report
+import liberty
+
+UTILIZATION   = 0.46
+ASPECT        = 1.5
+CHANNEL_MIN   = 190.0
+CHANNEL_MAX   = 260.0
+HALO          = 15.0
+MARGIN_X      = 5.52
+MARGIN_Y      = 5.44
+SITE_WIDTH    = 0.46
+ROW_HEIGHT    = 2.72
+GRID          = 0.005
+TOP_EDGE_STEP = 6.9
+TOP_EDGE_LIFT = 1.15
+MET2_OFFSET   = 0.23
+MET2_PITCH    = 0.46
+MET3_OFFSET   = 0.34
+MET3_PITCH    = 0.68
+PIN_PITCH_MIN = 1.38
+
+# Band heights of the plan, south to north, scaled to the core.
+BANDS = {'south': 260.0, 'middle': 360.0, 'north': 220.0}
+
+# Macro rows, west to east. Lower row in R0 (port 1 north), upper row in MX
+# (port 0 north).
+LOWER_ROW = ['u_trim_low', 'u_history', 'u_trim_high']
+UPPER_ROW = ['u_row_buffer.u_low', 'u_row_buffer.u_high', 'u_waveform_table']
+
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+
+def snap(value, step=GRID, offset=0.0):
+    return round(round((value - offset) / step) * step + offset, 3)
+
+
+def lef_size(path):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(r'MACRO\s+(\S+)', text).group(1)
+    width, height = map(float, re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', text).groups())
+    return macro, width, height
+
+
+def spread(names, low, high, pitch_min, offset, step):
+    """Evenly spread pins over [low, high] on a track grid, in list order."""
+    if not names:
+        return []
+    pitch = (high - low) / len(names)
+    if pitch < pitch_min:
+        raise ValueError(f'{len(names)} pins do not fit in {high - low:.1f} um')
+    pitch = math.floor(pitch / step) * step
+    start = (low + high) / 2 - pitch * (len(names) - 1) / 2
+    return [(name, snap(start + index * pitch, step, offset)) for index, name in enumerate(names)]
+
+
+def bus(name, width):
+    return [f'{name}[{bit}]' for bit in range(width)]
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--netlist', required=True, help='synthesized flat netlist')
+    parser.add_argument('--liberty', required=True, help='standard cell Liberty for areas')
+    parser.add_argument('--lef', nargs='+', required=True, help='macro LEFs')
+    parser.add_argument('--out', required=True)
+    args = parser.parse_args()
+
+    # Areas
+    macro_sizes = {}
+    for path in args.lef:
+        macro, width, height = lef_size(path)
+        macro_sizes[macro] = (width, height)
+    areas = {name: cell.area for name, cell in liberty.read_cells(args.liberty).items()}
+    modules = cell_report.read_netlist(args.netlist)
+    instances = modules['stim']
+    macros = {name: cell_type for cell_type, name in instances if cell_type in macro_sizes}
+    unknown = {cell_type for cell_type, _ in instances if cell_type not in areas and cell_type not in macro_sizes}
+    if unknown:
+        sys.exit(f'error: cells without area: {" ".join(sorted(unknown))}')
+    cell_area = sum(areas[cell_type] for cell_type, _ in instances if cell_type in areas)
+    macro_area = sum(macro_sizes[cell_type][0] * macro_sizes[cell_type][1] for cell_type in macros.values())
+
+    # Outline
+    core_area = (cell_area + macro_area) / UTILIZATION
+    core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
+    core_height = snap(core_area / core_width, ROW_HEIGHT)
+    core_x0, core_y0 = MARGIN_X, MARGIN_Y
+    core_x1, core_y1 = round(core_x0 + core_width, 3), round(core_y0 + core_height, 3)
+    die = (0.0, 0.0, round(core_x1 + MARGIN_X, 3), round(core_y1 + MARGIN_Y, 3))
+
+    # Macro placement by instance name
+    def macro_of(unit):
+        matches = [name for name in macros if name.startswith(unit + '.') and name.count('.') == unit.count('.') + 1]
+        if len(matches) != 1:
+            raise SystemExit(f'error: expected one macro below {unit}, found {matches}')
+        return matches[0]
+
+    lower = [macro_of(unit) for unit in LOWER_ROW]
+    upper = [macro_of(unit) for unit in UPPER_ROW]
+    placed = set(lower) | set(upper)
+    if placed != set(macros):
+        sys.exit(f'error: macros outside the plan: {sorted(set(macros) - placed)}')
+
+    # Columns: flush with the core edges, the two channels take the rest.
+    column_width = [max(macro_sizes[macros[row[column]]][0] for row in (lower, upper)) for column in range(3)]
+    channel = (core_width - sum(column_width)) / 2
+    if not CHANNEL_MIN <= channel <= CHANNEL_MAX:
+        sys.exit(f'error: channel width {channel:.1f} um outside {CHANNEL_MIN} to {CHANNEL_MAX}')
+    column_x = [core_x0, core_x0 + column_width[0] + channel, core_x1 - column_width[2]]
+    channels = [(column_x[0] + column_width[0], column_x[1]),
+                (column_x[1] + column_width[1], column_x[2])]
+
+    # Bands: macro rows keep their height, the bands share the rest as planned.
+    row_height = [max(macro_sizes[macros[name]][1] for name in row) for row in (lower, upper)]
+    free = core_height - sum(row_height)
+    scale = free / sum(BANDS.values())
+    band_height = {band: height * scale for band, height in BANDS.items()}
+
+    def row_top(nominal_top):
+        # The top edge sits just above a multiple of 6.9 um.
+        base = math.floor((nominal_top - TOP_EDGE_LIFT) / TOP_EDGE_STEP + 0.5) * TOP_EDGE_STEP
+        return snap(base + TOP_EDGE_LIFT)
+
+    lower_top = row_top(core_y0 + band_height['south'] + row_height[0])
+    upper_top = row_top(lower_top + band_height['middle'] + row_height[1])
+    rows = {'lower': (lower_top - row_height[0], lower_top, 'R0', lower),
+            'upper': (upper_top - row_height[1], upper_top, 'MX', upper)}
+
+    placements = []
+    for row_name, (bottom, top, orientation, names) in rows.items():
+        for column, name in enumerate(names):
+            width, height = macro_sizes[macros[name]]
+            x = snap(column_x[column] + (column_width[column] - width) / 2)
+            if column == 0:
+                x = snap(core_x0)
+            elif column == 2:
+                x = snap(core_x1 - width)
+            y = snap(top - height)
+            placements.append({'name': name, 'master': macros[name], 'x': x, 'y': y, 'width': width,
+                               'height': height, 'orientation': orientation, 'row': row_name})
+
+    bands = {
+        'south':  (core_y0, rows['lower'][0]),
+        'lower':  rows['lower'][:2],
+        'middle': (rows['lower'][1], rows['upper'][0]),
+        'upper':  rows['upper'][:2],
+        'north':  (rows['upper'][1], core_y1),
+    }
+    for band, (low, high) in bands.items():
+        if high - low < 3 * HALO:
+            sys.exit(f'error: band {band} is only {high - low:.1f} um high')
+
+    # -------------------------------------------------------------------------
+    # Pins
+    # -------------------------------------------------------------------------
+
+    edge_gap = 10.0
+    readback = channels[0]
+    north = []
+    north += spread(bus('row_tdata', 64) + bus('row_tuser', 24) + ['row_tvalid', 'row_tlast', 'row_tready'],
+                    column_x[0] + edge_gap, channels[0][0] - edge_gap, PIN_PITCH_MIN, MET2_OFFSET, MET2_PITCH)
+    readback_pins = spread(list(range(128)), readback[0] + edge_gap, readback[1] - edge_gap, PIN_PITCH_MIN,
+                           MET2_OFFSET, MET2_PITCH)
+    north += [(f'rb_out[{bit}]', x) for bit, x in readback_pins]
+    middle_x = column_x[1] + column_width[1] / 2
+    north += spread(['rst_n', 'clk'], middle_x - 10, middle_x + 10, PIN_PITCH_MIN, MET2_OFFSET, MET2_PITCH)
+    north += spread(['presetn', 'pclk'] + bus('apb_paddr', 12) + ['apb_psel', 'apb_penable', 'apb_pwrite']
+                    + bus('apb_pwdata', 32) + bus('apb_pstrb', 4) + bus('apb_prdata', 32)
+                    + ['apb_pready', 'apb_pslverr'],
+                    column_x[2] + edge_gap, core_x1 - edge_gap, PIN_PITCH_MIN, MET2_OFFSET, MET2_PITCH)
+
+    # Pattern lanes west to east, skipping the readback channel; the beat
+    # controls sit between lanes 3 and 4.
+    pattern = []
+    for lane in range(8):
+        pattern += bus('pat_data', 128)[16 * lane:16 * lane + 16]
+        if lane == 3:
+            pattern += ['pat_valid', 'pat_last', 'pat_strobe', 'pat_ready']
+    south_length = core_width - (readback[1] - readback[0]) - 2 * edge_gap
+    south = [(f'rb_in[{bit}]', x) for bit, x in readback_pins]
+    for name, position in spread(pattern, 0.0, south_length, PIN_PITCH_MIN, 0.0, MET2_PITCH):
+        x = core_x0 + edge_gap + position
+        if x >= readback[0] - edge_gap:
+            x += readback[1] - readback[0]
+        south.append((name, snap(x, MET2_PITCH, MET2_OFFSET)))
+
+    middle_band = bands['middle']
+    west_names = ['web_enc_a', 'web_enc_b', 'web_splice', 'scan_en', 'scan_mode'] + bus('scan_in', 8) + bus('scan_out', 8)
+    west = spread(west_names, middle_band[0] + 2 * HALO, middle_band[1] - 2 * HALO, 5.0, MET3_OFFSET, MET3_PITCH)
+
+    for edge_pins in (north, south, west):
+        positions = [position for _, position in edge_pins]
+        if len(set(positions)) != len(positions):
+            sys.exit('error: two pins share a track')
+
+    # -------------------------------------------------------------------------
+    # Outputs
+    # -------------------------------------------------------------------------
+
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, 'floorplan.mk'), 'w') as handle:
+        handle.write('# Written by scripts/floorplan.py\n')
+        handle.write(f'export DIE_AREA  = {die[0]} {die[1]} {die[2]} {die[3]}\n')
+        handle.write(f'export CORE_AREA = {core_x0} {core_y0} {core_x1} {core_y1}\n')
+
+    with open(os.path.join(args.out, 'pins.tcl'), 'w') as handle:
+        handle.write('# Written by scripts/floorplan.py\n')
+        for name, x in north:
+            handle.write(f'place_pin -pin_name {{{name}}} -layer met2 -location {{{x} {die[3]}}} '
+                         f'-pin_size {{0.28 1.0}} -force_to_die_boundary\n')
+        for name, x in south:
+            handle.write(f'place_pin -pin_name {{{name}}} -layer met2 -location {{{x} 0.0}} '
+                         f'-pin_size {{0.28 1.0}} -force_to_die_boundary\n')
+        for name, y in west:
+            handle.write(f'place_pin -pin_name {{{name}}} -layer met3 -location {{0.0 {y}}} '
+                         f'-pin_size {{1.0 0.30}} -force_to_die_boundary\n')
+
+    with open(os.path.join(args.out, 'macros.tcl'), 'w') as handle:
+        handle.write('# Written by scripts/floorplan.py\n')
+        handle.write(f"source {os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, 'flow', 'place_macros.tcl'))}\n")
+        for placement in placements:
+            handle.write(f'place_sram {{{placement["name"]}}} {placement["master"]} '
+                         f'{placement["x"]} {placement["y"]} {placement["orientation"]}\n')
+        handle.write(f'check_srams {len(placements)}\n')
+
+    # The sequencer's slot logic closes a one-cycle loop with the row ingress,
+    # which the placer otherwise spreads over a millimetre.
+    fences = [('u_drop_sequencer', snap(channels[0][0] - 60), snap(bands['upper'][0] - 60),
+               snap(channels[0][1] + 60), snap(bands['upper'][1]))]
+    with open(os.path.join(args.out, 'fences.tcl'), 'w') as handle:
+        handle.write('# Written by scripts/floorplan.py\n')
+        handle.write(f"source {os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, 'flow', 'fences.tcl'))}\n")
+        for unit, x0, y0, x1, y1 in fences:
+            handle.write(f'fence_unit {unit} {x0} {y0} {x1} {y1}\n')
+
+    plan = {
+        'utilization': UTILIZATION, 'aspect': ASPECT, 'halo': HALO,
+        'cell_area_um2': round(cell_area, 1), 'macro_area_um2': round(macro_area, 1),
+        'die': die, 'core': (core_x0, core_y0, core_x1, core_y1),
+        'bands': bands, 'channels': channels, 'macros': placements, 'fences': fences,
+        'pins': {'north': [name for name, _ in north], 'south': [name for name, _ in south],
+                 'west': [name for name, _ in west]},
+        'readback_pairs': [[f'rb_in[{bit}]', f'rb_out[{bit}]'] for bit in range(128)],
+    }
+    with open(os.path.join(args.out, 'floorplan.json'), 'w') as handle:
+        json.dump(plan, handle, indent=1)
+
+    print(f'floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width:.2f} x '
+          f'{core_height:.2f} um at {UTILIZATION:.0%}')
+    print(f'floorplan: channels {channel:.1f} um wide, bands ' +
+          ', '.join(f'{band} {high - low:.1f}' for band, (low, high) in bands.items()))
+
+
+if __name__ == '__main__':
+    main()

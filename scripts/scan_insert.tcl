@@ -1,0 +1,463 @@
+# =============================================================================
+# scan_insert.tcl
+# Scan flop swap and chain stitching by location
+# =============================================================================
+
+# Scan twin of each flop master of the approved list
+set ::scan_twin {
+  dfxtp_1 sdfxtp_1  dfxtp_2 sdfxtp_2  dfxtp_4 sdfxtp_4
+  dfrtp_1 sdfrtp_1  dfrtp_2 sdfrtp_2  dfrtp_4 sdfrtp_4
+  dfstp_1 sdfstp_1  dfstp_2 sdfstp_2  dfstp_4 sdfstp_4
+  dfrtn_1 sdfrtn_1  dfxbp_1 sdfxbp_1  dfxbp_2 sdfxbp_2
+  dfrbp_1 sdfrbp_1  dfrbp_2 sdfrbp_2  dfsbp_1 sdfsbp_1
+  dfsbp_2 sdfsbp_2  dfbbp_1 sdfbbp_1  dfbbn_1 sdfbbn_1
+  dfbbn_2 sdfbbn_2
+}
+set ::cell_prefix sky130_fd_sc_hd__
+set ::lockup_master sky130_fd_sc_hd__dlxtn_1
+set ::scan_buffer_master sky130_fd_sc_hd__buf_2
+
+# -----------------------------------------------------------------------------
+# Swap
+# -----------------------------------------------------------------------------
+
+proc scan_swap_flops { } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  if { $scan_enable == "NULL" } {
+    utl::error FLW 910 "scan_en has no net."
+  }
+  set twins [dict create]
+  foreach {flop twin} $::scan_twin {
+    dict set twins $::cell_prefix$flop $::cell_prefix$twin
+  }
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $twins $master] } {
+      if { [string match "${::cell_prefix}*df*" $master] && ![string match "${::cell_prefix}sdf*" $master] } {
+        utl::error FLW 911 "Flop [$inst getName] is a $master, which has no scan twin."
+      }
+      continue
+    }
+    set twin [$db findMaster [dict get $twins $master]]
+    if { $twin == "NULL" } {
+      utl::error FLW 912 "Scan master [dict get $twins $master] is not loaded."
+    }
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" } {
+        lappend pins [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $pins {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SCE] connect $scan_enable
+    incr swapped
+  }
+  utl::info FLW 913 "Swapped $swapped flops for their scan twins."
+}
+
+# -----------------------------------------------------------------------------
+# Clock domains
+# -----------------------------------------------------------------------------
+
+# Root clock port of a clock pin, traced back through gates, buffers and inverters
+proc scan_clock_root { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    if { $net == "NULL" } {
+      return ""
+    }
+    set bterms [$net getBTerms]
+    if { [llength $bterms] > 0 } {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match "*dlclkp*" $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {__(clk)?(buf|inv)_\d+$} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# -----------------------------------------------------------------------------
+# Stitch
+# -----------------------------------------------------------------------------
+
+# Instance name as the timer prints it, without the escapes of the database
+proc plain_name { inst } {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc scan_flops { } {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match "${::cell_prefix}sdf*" [[$inst getMaster] getName]] } {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Units that must stay together and in order: the stages of a synchronizer
+# (register array 'stages') and flops whose output feeds only the next flop's D.
+proc scan_units { flops } {
+  set root [dict create]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach flop $flops {
+    set name [$flop getName]
+    if { [regexp {^(.*\.stages)\[(\d+)\]_reg$} [plain_name $flop] -> array index] } {
+      dict lappend root $array [list $index $flop]
+      dict set has_previous $name 1
+      continue
+    }
+  }
+
+  # Synchronizer groups in stage order
+  set units {}
+  set grouped [dict create]
+  dict for {array members} $root {
+    set unit {}
+    foreach member [lsort -integer -index 0 $members] {
+      lappend unit [lindex $member 1]
+      dict set grouped [[lindex $member 1] getName] 1
+    }
+    lappend units $unit
+  }
+
+  # Direct shift links
+  foreach flop $flops {
+    if { [dict exists $grouped [$flop getName]] } {
+      continue
+    }
+    set net [[$flop findITerm Q] getNet]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads [$net getITerms]
+    if { [llength $loads] != 2 } {
+      continue
+    }
+    foreach load $loads {
+      set inst [$load getInst]
+      if { $inst == $flop } {
+        continue
+      }
+      if { [[$load getMTerm] getName] == "D" && [string match "${::cell_prefix}sdf*" [[$inst getMaster] getName]]
+           && ![dict exists $grouped [$inst getName]] } {
+        dict set next [$flop getName] $inst
+        dict set has_previous [$inst getName] 1
+      }
+    }
+  }
+  foreach flop $flops {
+    set name [$flop getName]
+    if { [dict exists $grouped $name] || [dict exists $has_previous $name] } {
+      continue
+    }
+    set unit [list $flop]
+    while { [dict exists $next $name] && [llength $unit] < 64 } {
+      set flop [dict get $next $name]
+      set name [$flop getName]
+      lappend unit $flop
+    }
+    lappend units $unit
+  }
+
+  # Flops left over by a loop or a long run start units of their own
+  set covered [dict create]
+  foreach unit $units {
+    foreach flop $unit {
+      dict set covered [$flop getName] 1
+    }
+  }
+  foreach flop $flops {
+    set name [$flop getName]
+    if { [dict exists $covered $name] } {
+      continue
+    }
+    set unit {}
+    while { ![dict exists $covered $name] && [llength $unit] < 64 } {
+      lappend unit $flop
+      dict set covered $name 1
+      if { ![dict exists $next $name] } {
+        break
+      }
+      set flop [dict get $next $name]
+      set name [$flop getName]
+    }
+    lappend units $unit
+  }
+  return $units
+}
+
+# Serpentine order over horizontal strips of the core
+proc scan_serpentine { units strip } {
+  set keyed {}
+  foreach unit $units {
+    lassign [[lindex $unit 0] getLocation] x y
+    set row [expr { int($y / $strip) }]
+    set key [expr { $row % 2 == 0 ? $x : -$x }]
+    lappend keyed [list $row $key $unit]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc scan_stitch { chain_count chain_file } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set flops [scan_flops]
+  set units [scan_units $flops]
+
+  # Domains, APB clock first, so that a chain changes clock at most once
+  set domains [dict create]
+  foreach unit $units {
+    set root [scan_clock_root [[lindex $unit 0] findITerm CLK]]
+    if { $root == "" } {
+      utl::error FLW 914 "No clock port found for [[lindex $unit 0] getName]."
+    }
+    foreach flop $unit {
+      if { [scan_clock_root [$flop findITerm CLK]] != $root } {
+        utl::error FLW 915 "Flops of one unit on two clocks: [$flop getName]."
+      }
+    }
+    dict lappend domains $root $unit
+  }
+  set order [lsort [dict keys $domains]]
+  if { [lsearch $order clk] >= 0 } {
+    set order [concat [lsearch -all -inline -not $order clk] clk]
+  }
+  set sequence {}
+  foreach root $order {
+    foreach unit [scan_serpentine [dict get $domains $root] [expr { 40 * $dbu }]] {
+      lappend sequence [list $root $unit]
+    }
+  }
+
+  # Balanced cuts on unit boundaries
+  set total [llength $flops]
+  set chains {}
+  set chain {}
+  set length 0
+  set done 0
+  foreach item $sequence {
+    set size [llength [lindex $item 1]]
+    set target [expr { double($total) * ([llength $chains] + 1) / $chain_count }]
+    if { [llength $chains] < $chain_count - 1 && $length > 0
+         && abs($done + $size - $target) > abs($done - $target) } {
+      lappend chains $chain
+      set chain {}
+      set length 0
+    }
+    lappend chain $item
+    incr length $size
+    incr done $size
+  }
+  lappend chains $chain
+  if { [llength $chains] != $chain_count } {
+    utl::error FLW 916 "Built [llength $chains] chains, not $chain_count."
+  }
+
+  # Connections
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set lockup [$db findMaster $::lockup_master]
+  set buffer [$db findMaster $::scan_buffer_master]
+  file mkdir [file dirname $chain_file]
+  set report [open $chain_file w]
+  puts $report "# chain position instance clock kind"
+  set lockups 0
+  for { set index 0 } { $index < $chain_count } { incr index } {
+    set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    if { $previous_net == "NULL" } {
+      set previous_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      [$block findBTerm "scan_in\[$index\]"] connect $previous_net
+    }
+    set previous_root ""
+    set previous_clock_net ""
+    set position 0
+    foreach item [lindex $chains $index] {
+      lassign $item root unit
+      if { $previous_root != "" && $root != $previous_root } {
+        # Lockup latch, open while the launching clock is low
+        set latch [odb::dbInst_create $block $lockup "scan_lockup_$index"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_${index}_q"]
+        [$latch findITerm D] connect $previous_net
+        [$latch findITerm GATE_N] connect $previous_clock_net
+        [$latch findITerm Q] connect $latch_net
+        lassign [[lindex $unit 0] getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        puts $report "$index $position [plain_name $latch] $previous_root lockup"
+        incr position
+        incr lockups
+        set previous_net $latch_net
+      }
+      foreach flop $unit {
+        [$flop findITerm SCD] connect $previous_net
+        if { [[$flop findITerm SCE] getNet] != $scan_enable } {
+          [$flop findITerm SCE] connect $scan_enable
+        }
+        set previous_net [[$flop findITerm Q] getNet]
+        if { $previous_net == "NULL" } {
+          set previous_net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+          [$flop findITerm Q] connect $previous_net
+        }
+        set previous_clock_net [[$flop findITerm CLK] getNet]
+        set kind flop
+        if { [regexp {\.stages\[(\d+)\]_reg$} [plain_name $flop]] } {
+          set kind stage
+        }
+        puts $report "$index $position [plain_name $flop] $root $kind"
+        incr position
+      }
+      set previous_root $root
+    }
+
+    # Chain output through a buffer onto the port net, whose tie cell goes
+    set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach other [$tie getITerms] {
+          if { [$other isOutputSignal] && [$other getNet] != "NULL" } {
+            set used 1
+          }
+        }
+        if { !$used } {
+          odb::dbInst_destroy $tie
+        }
+      }
+    }
+    set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
+    [$out_buffer findITerm A] connect $previous_net
+    [$out_buffer findITerm X] connect $out_net
+    set last [lindex [lindex [lindex $chains $index] end] 1 end]
+    lassign [$last getLocation] x y
+    $out_buffer setLocation $x $y
+    $out_buffer setPlacementStatus PLACED
+    utl::info FLW 917 "Chain $index: $position cells."
+  }
+  close $report
+  utl::info FLW 918 "Stitched $total flops into $chain_count chains with $lockups lockup latches."
+}
+
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+# Groups of at most 'fanout' items ({x y payload}) by median cuts across the
+# longer side
+proc scan_split { items fanout } {
+  if { [llength $items] <= $fanout } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [scan_split [lrange $sorted 0 [expr { $half - 1 }]] $fanout] \
+                 [scan_split [lrange $sorted $half end] $fanout]]
+}
+
+# A placed buffer tree for a high-fanout net, built bottom-up by location.
+# Left to repair, such a net becomes one long chain of buffers.
+proc scan_buffer_tree { net fanout } {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $::scan_buffer_tree_master]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $x $y $iterm]
+  }
+  set sinks [llength $items]
+  set level 0
+  set count 0
+  set base [string map {\\ {} [ _ ] _ . _} [$net getName]]
+  while { [llength $items] > $fanout } {
+    incr level
+    set next {}
+    foreach group [scan_split $items $fanout] {
+      set xs [lmap item $group { lindex $item 0 }]
+      set ys [lmap item $group { lindex $item 1 }]
+      set x [expr { int(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2) }]
+      set y [expr { int(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2) }]
+      set name "fanout_${base}_${level}_[incr count]"
+      set inst [odb::dbInst_create $block $buffer $name]
+      set out [odb::dbNet_create $block "${name}_x"]
+      [$inst findITerm X] connect $out
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend next [list $x $y [$inst findITerm A]]
+    }
+    set items $next
+  }
+  foreach item $items {
+    [lindex $item 2] connect $net
+  }
+  utl::info FLW 919 "Buffer tree of [$net getName]: $sinks sinks, $level levels, $count buffers."
+}
+
+# Trees for every signal net above 'limit' loads; clock nets are left to the
+# clock tree.
+proc scan_fanout_trees { limit fanout } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] <= $limit } {
+      continue
+    }
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getSigType] == "CLOCK" } {
+        set clock 1
+        break
+      }
+    }
+    if { !$clock } {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    scan_buffer_tree $net $fanout
+  }
+}
+set ::scan_buffer_tree_master sky130_fd_sc_hd__buf_8
