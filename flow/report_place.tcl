@@ -18,7 +18,7 @@ foreach clock {clk pclk} {
   }
   puts [format "setup slow %-5s wns %8.3f tns %10.3f" $clock $slack $total]
 }
-report_worst_slack -min -corner fast
+report_worst_slack -min
 report_tns
 report_wns
 
