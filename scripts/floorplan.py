@@ -245,8 +245,12 @@ def main():
 
     # The sequencer's slot logic closes a one-cycle loop with the row ingress,
     # which the placer otherwise spreads over a millimetre.
+    # The row ingress stays in the north band under its pins, beside the row
+    # buffer's port 0.
     fences = [('u_drop_sequencer', snap(channels[0][0] - 60), snap(bands['upper'][0] - 60),
-               snap(channels[0][1] + 60), snap(bands['upper'][1]))]
+               snap(channels[0][1] + 60), snap(bands['upper'][1])),
+              ('u_row_ingress', snap(core_x0), snap(bands['north'][0]),
+               snap(channels[0][1] + 60), snap(core_y1))]
     with open(os.path.join(args.out, 'fences.tcl'), 'w') as handle:
         handle.write('# Written by scripts/floorplan.py\n')
         handle.write(f"source {os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, 'flow', 'fences.tcl'))}\n")
