@@ -44,13 +44,13 @@ testbench run, and a stage name is a flow run recorded in runs/.
    R7     High      A wrapping edge counter reads a slow web as fast, a     The counter saturates, the web is stopped        Bench run ``encoder``: stopped web, a gap beyond
                     stopped web keeps printing, and dither selects a fast   after twice the period, only net forward edges   65,535 cycles, dither.
                     band.                                                   count, out-of-band speeds give catch drops.
-   R8     High      A trim write while running takes port 0 from an         Configuration and tables accept writes only      Bench run ``registers``: every class of write
+   R8     High      A trim write while running takes port 0 from an         Configuration and tables accept writes only      Bench run ``writes``: every class of write
                     engine read and corrupts two nozzles' patterns.         while stopped; other writes end with an error.   while running, and the first write after stop.
-   R9     Medium    A plain row queue prints a late row at the next row's   Rows carry their page and index; stale rows      Bench run ``rows``: underruns of 1 and 3 periods,
+   R9     Medium    A plain row queue prints a late row at the next row's   Rows carry their page and index; stale rows      Bench run ``underrun``: underruns of 1 and 3 periods,
                     place and shifts every later row.                       are discarded and counted.                       start with the web at speed.
    R10    Medium    After a band change the last-drop taps need the old     The outgoing set's energies are kept for the     Bench run ``stalls``: band change with printing
                     band's energies, which the shadow load overwrote.       following period.                                nozzles on both sides.
-   R11    Medium    A 12-bit byte address cannot map 1,536 table words.     Address register with auto-increment and data    Bench run ``registers``: load and read back every
+   R11    Medium    A 12-bit byte address cannot map 1,536 table words.     Address register with auto-increment and data    Bench run ``tables``: load and read back every
                                                                             register.                                        table, last word of each.
    R12    Medium    The SRAM address and mask pins allow 40 ps of slew,     A strong buffer near each pin, held to the       Electrical check of the full run.
                     which no approved cell gives at ss.                     SDC's limit and listed as a macro pin.

@@ -1,0 +1,25 @@
+===================
+Ljutomer-STIM runs
+===================
+
+The table lists every flow run that decided something. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
+with ideal clocks before the clock tree. Overflow is the global router's total. A dash means the stage did not reach that
+figure.
+
+.. table:: Runs
+
+   ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
+   Run             Commit      Stage         WNS (ns)  TNS (ns)    Hold    Overflow  DRC    Std-cell area (um2)
+   ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
+   synth-reach     c671f87     synthesis     -         -           -       -         -      288,103 (reach 1)
+   place-reach2    c671f87     placement     -7.49     -9,489      -       -         -      342,938 (synth)
+   place-reach2b   c671f87     global route  -3.28     -14.6       0       1,525     -      -
+   place-reach1a   2572131     placement     -0.039    -0.29       0       -         -      288,103 (synth)
+   place-reach1    bca008d     global route  (below)   (below)     (below) (below)   -      (below)
+   ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
+
+Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_.
+
+.. _synth-reach.rst: synth-reach.rst
+.. _place-reach2.rst: place-reach2.rst
+.. _place-reach1.rst: place-reach1.rst
