@@ -57,8 +57,8 @@ macros wall in their met3 and met4 rings.
    Direction           Horizontal, across the whole block
    Width               3.2 um
    Pitch per net       54.4 um (20 cell rows)
-   First strap         13.6 um above the core's lower edge
-   Order               VDD and VSS alternate, 27.2 um apart
+   VSS straps          y = 19.04 + 54.4 n um from the die's lower edge
+   VDD straps          y = 46.24 + 54.4 n um, 27.2 um above each VSS
    Nets                VDD (VPWR, vccd1) and VSS (VGND, vssd1)
    ==================  ==========================================
 

@@ -15,7 +15,8 @@ figure.
    place-reach2    c671f87     placement     -7.49     -9,489      -       -         -      342,938 (synth)
    place-reach2b   c671f87     global route  -3.28     -14.6       0       1,525     -      -
    place-reach1a   2572131     placement     -0.039    -0.29       0       -         -      288,103 (synth)
-   place-reach1    bca008d     global route  (below)   (below)     (below) (below)   -      (below)
+   place-reach1    17873f7     global route  -1.359    -46.7       +0.07   1,912     -      -        
+   place-reach1b   661043c     placement     -0.131    -1.72       +0.07   3,074     -      288,103 (synth)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_.

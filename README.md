@@ -14,12 +14,12 @@ still open (section *Status*).
 
 Each figure names the run that produced it, recorded in [runs/](runs/). The bench, coverage and mutant figures come from
 `signoff run signoff/stim.toml --only lock,design,bench,coverage,mutants` at commit 2572131 (the RTL has not changed
-since); the placement figures from a clean clone of commit 17873f7.
+since); the placement figures from a clean clone of commit 661043c.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss_100C_1v60; placed WNS at least -0.64 ns | placed: clk WNS -1.359 ns, TNS -46.7 ns (missed) | place-reach1 |
-| pclk paths | met | placed: WNS +1.337 ns | place-reach1 |
+| Clock | 12.8 ns at ss_100C_1v60; placed WNS at least -0.64 ns | placed: clk WNS -0.131 ns, TNS -1.72 ns | place-reach1 |
+| pclk paths | met | placed: WNS +0.792 ns | place-reach1 |
 | Hold at ff_n40C_1v95 | met | placed, ideal clocks: WNS +0.07 ns | place-reach1 |
 | Drop start to first beat | at most 9 cycles | 8 cycles | bench, workload run |
 | First to last beat of a period | at most 264 cycles | 256 cycles | bench, workload run |
@@ -50,9 +50,10 @@ Open:
 - Clock trees, routing, antenna repair, fill, GDS, the hand-off views and the full sign-off run.
 - The project's own post-layout checks: scan shift simulation, four-state reset simulation, hold-buffer share, IR drop
   figure, clock-tree slew. Flat timing across a hierarchy does not apply to this single-level block.
-- Placed setup slack: -1.359 ns against the -0.64 ns target, worst from `row_tvalid` to `row_tready`
-  (runs/place-reach1). The row ingress fence that followed has not been recorded in a run yet.
-- Global-route overflow of the placed database (runs/place-reach1).
+- Setup at ss is 0.131 ns short after placement, within the -0.64 ns target for this stage but not closed
+  (runs/place-reach1).
+- Global-route overflow of 1,912 to 3,074 on the placed database, at the macro edges beside the readback channel
+  (runs/place-reach1); detailed routing is not started.
 - One surviving mutant, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the offset load). It changes the
   resolver's offset register only while no group is valid and group 0 waits for credit; the value is rewritten before
   any group reads it, so no input has been found that shows it at an output, and the sign-off proof did not finish.
