@@ -7,7 +7,11 @@
 # Boundary
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The timing views are written without drivers, since write_timing_model counts
+# an input's driving cell into every arc from that input.
+if {![info exists input_drivers] || $input_drivers} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # The SRAM Liberty's default transition limit, a third of the ss library's. It also
