@@ -111,6 +111,12 @@ module register_file (
 
     localparam logic [15:0] PERIOD_FLOOR = 16'd264;
     localparam logic [31:0] ONE_EDGE     = 32'h00010000;
+    localparam logic [15:0] PERIOD_RESET = (CONFIG_RESET[DROP_PERIOD][15:0] < PERIOD_FLOOR)
+                                         ? PERIOD_FLOOR
+                                         : CONFIG_RESET[DROP_PERIOD][15:0];
+    localparam logic [31:0] SCALE_RESET  = (CONFIG_RESET[EDGES_PER_ROW][31:16] == 16'd0)
+                                         ? ONE_EDGE
+                                         : CONFIG_RESET[EDGES_PER_ROW];
 
     // -----------------------------------------------------------------------------
     // Request handshake
@@ -235,12 +241,29 @@ module register_file (
         end
     end
 
-    assign drop_period       = (config_value[DROP_PERIOD][15:0] < PERIOD_FLOOR)
-                             ? PERIOD_FLOOR
-                             : config_value[DROP_PERIOD][15:0];
-    assign edges_per_row     = (config_value[EDGES_PER_ROW][31:16] == 16'd0)
-                             ? ONE_EDGE
-                             : config_value[EDGES_PER_ROW];
+    // The limited period and scale are registered, because their compares
+    // otherwise open a path across the die into the scheduler's remainder
+    // chain. Both change only while stopped, so the extra cycle is not seen.
+    logic [15:0] period_limited;
+    logic [31:0] scale_limited;
+
+    assign period_limited = (config_value[DROP_PERIOD][15:0] < PERIOD_FLOOR)
+                          ? PERIOD_FLOOR
+                          : config_value[DROP_PERIOD][15:0];
+    assign scale_limited  = (config_value[EDGES_PER_ROW][31:16] == 16'd0)
+                          ? ONE_EDGE
+                          : config_value[EDGES_PER_ROW];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_period   <= PERIOD_RESET;
+            edges_per_row <= SCALE_RESET;
+        end else begin
+            drop_period   <= period_limited;
+            edges_per_row <= scale_limited;
+        end
+    end
+
     assign page_rows         = config_value[PAGE_ROWS][15:0];
     assign gap_rows          = config_value[GAP_ROWS][15:0];
     assign band_base         = config_value[BAND_CONFIG][15:0];
