@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_GUI = OPENROAD_CMD="$(shell command -v openroad) -no_init -gui -exit"
 
-.PHONY: all synth floorplan place ci-place congestion images cells check-cells-selftest \
+.PHONY: all synth floorplan place cts grt route finish signoff ci-place congestion images cells check-cells-selftest \
         check-floorplan-selftest check-constraints-selftest selftest test clean
 all: place
 
@@ -125,6 +125,39 @@ images: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/images.tcl RUN_LOG_NAME_STEM=3_images $(OPENROAD_GUI) > /dev/null
 
 # -----------------------------------------------------------------------------
+# Clock tree, routing and the final database
+# -----------------------------------------------------------------------------
+
+cts: place
+	$(ORFS) cts
+	grep -E '^(worst slack|tns)' $(LOGS)/4_1_cts.log | tail -3
+
+grt: cts
+	$(ORFS) grt
+	grep -A10 'Final congestion report' $(LOGS)/5_1_grt.log | tail -11
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# -----------------------------------------------------------------------------
+# Sign-off: the command, then the own checks of the final layout
+# -----------------------------------------------------------------------------
+
+OWN_CHECKS = check-cells-final check-hold-share check-utilization check-clock-slew \
+             check-scan-shift check-reset-x \
+             check-layout-selftest check-scan-shift-selftest check-reset-x-selftest
+
+# Every own check runs even after a failure, so that one run shows every miss.
+signoff: finish
+	status=0; \
+	signoff run signoff/stim.toml -j $(NUM_CORES) --out build/signoff/stim || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # CI: synthesis to global placement, with its checks
 # -----------------------------------------------------------------------------
 
@@ -183,3 +216,5 @@ test: check-cells-selftest
 
 clean:
 	rm -rf $(BUILD)
+
+-include mk/*.mk

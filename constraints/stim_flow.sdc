@@ -44,3 +44,16 @@ array set budget {
 set scan_share 0.40
 
 source [file join $constraints_dir stim_common.sdc]
+
+# -----------------------------------------------------------------------------
+# Test control ports
+# -----------------------------------------------------------------------------
+
+# Both sign-off modes hold scan_en and scan_mode by case analysis, so their own
+# paths are timed only here. Their 40% budget counts from the mean arrival of
+# clk, whose tree is about 4 ns deeper than that of pclk, so the paths into
+# pclk registers get one more pclk period. They stay timed, and keep their
+# same-edge hold check.
+set test_controls [get_ports {scan_en scan_mode}]
+set_multicycle_path -setup 2 -from $test_controls -to [get_clocks pclk]
+set_multicycle_path -hold  1 -from $test_controls -to [get_clocks pclk]

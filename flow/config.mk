@@ -79,7 +79,10 @@ export MAX_ROUTING_LAYER     = met4
 # Placement
 # -----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.50
+# The cells fill about a tenth of the free core. At 0.5 they packed around the
+# middle band and global route overflowed at the channel mouths (1,912); at
+# 0.28, with the channels kept free, the overflow fell to 146.
+export PLACE_DENSITY          = 0.28
 export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven placement stalled in its first virtual repair (over 30 minutes
 # without progress); setup is repaired after detailed placement instead.
@@ -99,3 +102,32 @@ export SCAN_CHAIN_FILE  = $(WORK_HOME)/scan/chains.txt
 
 export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Approved clock buffers only (clkbuf of drive 1 to 8). Leaf clusters of ten
+# flops within 60 um keep the register clock pins near 0.1 to 0.2 ns at ss.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+  -sink_clustering_size 10 -sink_clustering_max_diameter 60
+
+# Repair waits for the tree's own constraints, which the hook reads again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export STIM_SDC_FILE          = $(SDC_FILE)
+export PRE_CTS_TCL            = $(STIM_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL           = $(STIM_ROOT)/flow/post_cts.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(STIM_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(STIM_ROOT)/flow/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# A first full pass routes whatever overflow remains, so that detailed routing
+# shows each miss rather than stopping here.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+

@@ -150,18 +150,5 @@ utl::info FLW 922 "Placed $buffers buffers at SRAM address and mask pins."
 
 estimate_parasitics -placement
 
-# -----------------------------------------------------------------------------
-# Fences
-# -----------------------------------------------------------------------------
-
-# The fences have steered global placement. They are lifted here, so that
-# legalization and the moves above are not held to them.
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
-
 # New buffers join the supply nets.
 global_connect

@@ -17,4 +17,4 @@ scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_FILE)
 # location keep timing repair from turning them into chains.
 scan_fanout_trees 64 24
 
-source $::env(WORK_HOME)/floorplan/fences.tcl
+source $::env(WORK_HOME)/floorplan/blockages.tcl

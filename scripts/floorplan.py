@@ -243,25 +243,30 @@ def main():
                          f'{placement["x"]} {placement["y"]} {placement["orientation"]}\n')
         handle.write(f'check_srams {len(placements)}\n')
 
-    # The sequencer's slot logic closes a one-cycle loop with the row ingress,
-    # which the placer otherwise spreads over a millimetre.
-    # The row ingress stays in the north band under its pins, beside the row
-    # buffer's port 0.
-    fences = [('u_drop_sequencer', snap(channels[0][0] - 60), snap(bands['upper'][0] - 60),
-               snap(channels[0][1] + 60), snap(bands['upper'][1])),
-              ('u_row_ingress', snap(core_x0), snap(bands['north'][0]),
-               snap(channels[0][1] + 60), snap(core_y1))]
-    with open(os.path.join(args.out, 'fences.tcl'), 'w') as handle:
+    # The gaps between the macros of a row are kept for routing. Global
+    # placement otherwise fills them, and the wires at their mouths overflow.
+    # Fences are not used with them, because the placer counts every blockage
+    # against each fence's own area and then diverges.
+    blockages = []
+    for row_name in ('lower', 'upper'):
+        row = sorted((placement for placement in placements if placement['row'] == row_name),
+                     key=lambda placement: placement['x'])
+        for left, right in zip(row, row[1:]):
+            x0, x1 = snap(left['x'] + left['width']), snap(right['x'])
+            y0, y1 = snap(bands[row_name][0]), snap(bands[row_name][1])
+            blockages.append((x0, y0, x1, y1))
+
+    with open(os.path.join(args.out, 'blockages.tcl'), 'w') as handle:
         handle.write('# Written by scripts/floorplan.py\n')
-        handle.write(f"source {os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, 'flow', 'fences.tcl'))}\n")
-        for unit, x0, y0, x1, y1 in fences:
-            handle.write(f'fence_unit {unit} {x0} {y0} {x1} {y1}\n')
+        handle.write(f"source {os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, 'flow', 'blockages.tcl'))}\n")
+        for x0, y0, x1, y1 in blockages:
+            handle.write(f'channel_blockage {x0} {y0} {x1} {y1}\n')
 
     plan = {
         'utilization': UTILIZATION, 'aspect': ASPECT, 'halo': HALO,
         'cell_area_um2': round(cell_area, 1), 'macro_area_um2': round(macro_area, 1),
         'die': die, 'core': (core_x0, core_y0, core_x1, core_y1),
-        'bands': bands, 'channels': channels, 'macros': placements, 'fences': fences,
+        'bands': bands, 'channels': channels, 'macros': placements, 'blockages': blockages,
         'pins': {'north': [name for name, _ in north], 'south': [name for name, _ in south],
                  'west': [name for name, _ in west]},
         'readback_pairs': [[f'rb_in[{bit}]', f'rb_out[{bit}]'] for bit in range(128)],

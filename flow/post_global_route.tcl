@@ -1,0 +1,14 @@
+# =============================================================================
+# post_global_route.tcl
+# Antenna repair with margin
+# =============================================================================
+
+# The SRAM inputs carry antenna gate area only in the run-time LEF copies, and
+# the margin covers what detailed routing adds to each net.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_antennas -iterations 5 -ratio_margin 30
+utl::info FLW 951 "Placement violations [check_placement -verbose]."
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
