@@ -55,5 +55,5 @@ source [file join $constraints_dir stim_common.sdc]
 # pclk registers get one more pclk period. They stay timed, and keep their
 # same-edge hold check.
 set test_controls [get_ports {scan_en scan_mode}]
-set_multicycle_path -setup 2 -from $test_controls -to [get_clocks pclk]
-set_multicycle_path -hold  1 -from $test_controls -to [get_clocks pclk]
+set_multicycle_path -setup -end 2 -from $test_controls -to [get_clocks pclk]
+set_multicycle_path -hold  -end 1 -from $test_controls -to [get_clocks pclk]

@@ -110,6 +110,12 @@ on cells and nets, and 10% on the SRAMs.
    ``pclk``   40 ns           50 ns            APB clock, asynchronous to ``clk``
    =========  ==============  ===============  ==============================================
 
+Each clock port drives one ``clkbuf_8`` placed at its pin, so that the port sees a short net and the tree starts inside the
+core. The tree below it is built from ``clkbuf_2``, ``clkbuf_4`` and ``clkbuf_8`` in clusters of at most ten sinks within
+60 um. The SRAM clock pins and the clock gates form a sparse tree across the die, so every clock sink that still sees more
+than 0.4 ns of slew at ss gets a ``clkbuf_8`` halfway along its wire. The port budgets count from the mean clock arrival at
+the registers, so the constraints are read again once the tree is built.
+
 4.2 Clock-domain crossings
 --------------------------
 
@@ -533,6 +539,10 @@ which lie directly below and above it. The second carries the table-write bus an
 and south bands. Readback stage 1 sits next to ``rb_in`` and stage 2 next to ``rb_out``, with a full cycle between them.
 Pattern pins run west to east in lane order under their engines. Encoder and scan pins sit on the west edge at the height of
 the middle band. Macros keep a placement halo of at least 15 um.
+
+The gaps between the macros of each row carry soft placement blockages, so that they stay free for routing, and the cells
+are placed at a density of 0.28. The cells fill about a tenth of the free core, and at a density of 0.5 they packed around
+the middle band until global routing overflowed at the channel mouths.
 
 Signals route on met1 to met4. The SRAM supply rings on met3 and met4 are walled in by obstructions and can be reached only
 by via4 from met5. The block therefore carries the chip grid's met5 straps as its supply pins, joined by via4 to every SRAM
