@@ -3,6 +3,59 @@
 # Constraints on the built tree, clock repeaters, then repair
 # =============================================================================
 
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# Each SRAM clock pin gets its own clkbuf_8 beside the pin, driven from the
+# input of the nearest leaf buffer of the register tree, so that the SRAM is
+# clocked at the level of the flops around it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [regexp {^clkbuf_leaf_[0-9]+_clk_root_regs$} [$inst getName]] } {
+    lappend leaves $inst
+  }
+}
+if { [llength $leaves] == 0 } {
+  utl::error FLW 955 "No leaf buffer of the register tree found."
+}
+set gap [expr { 17 * $dbu }]
+set count 0
+foreach entry $::sram_clock_pins {
+  lassign $entry macro_name pin net_name
+  set macro [$block findInst $macro_name]
+  set iterm [$macro findITerm $pin]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y) }]
+    if { $nearest == "" || $distance < $best } {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+
+  set box [$macro getBBox]
+  set x $pin_x
+  set y [expr { $pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $gap : [$box yMax] + $gap }]
+  set name "sram_clock_buffer_[incr count]"
+  set buffer [odb::dbInst_create $block $clock_master $name]
+  set sram_net [odb::dbNet_create $block "sram_clock_$count"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm X] connect $sram_net
+  $iterm connect $sram_net
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 956 "Joined $count SRAM clock pins to the register tree."
+global_connect
+
 # The port budgets count from the mean clock arrival, which is known only now,
 # so the constraints are read again with the tree in place.
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 # =============================================================================
 # pre_cts.tcl
-# Root buffers at the clock pins, spacing rules
+# Root buffers at the clock pins, SRAM clocks held back, spacing rules
 # =============================================================================
 
 # Each clock port drives one clkbuf_8 placed at its pin, so that the port's
@@ -29,6 +29,26 @@ foreach port {clk pclk} {
   utl::info FLW 952 "Root buffer of $port at ([expr {$x / 1000.0}] [expr {$y / 1000.0}])."
 }
 global_connect
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# The tree builder balances the SRAMs on a tree of their own and clocked them
+# up to 1.4 ns after the flops that drive them. Their clock pins are taken off
+# the tree here and joined to the register tree afterwards (post_cts.tcl).
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lappend ::sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 954 "Took [llength $::sram_clock_pins] SRAM clock pins off the tree."
 
 # conb_1 beside some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
