@@ -127,6 +127,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(STIM_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(STIM_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
+# Setup and hold are repaired after the clock tree at both corners. Repair at
+# global route reroutes through the congested cells after every pass and took
+# over half an hour before its first incremental route stopped.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # A first full pass routes whatever overflow remains, so that detailed routing
 # shows each miss rather than stopping here.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
