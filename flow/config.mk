@@ -127,6 +127,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(STIM_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(STIM_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
+# Detailed routing stops after 30 passes. A first pass with global-route
+# overflow left is judged on what remains rather than run to the default 64.
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # Setup and hold are repaired after the clock tree at both corners. Repair at
 # global route reroutes through the congested cells after every pass and took
 # over half an hour before its first incremental route stopped.
