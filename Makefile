@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_GUI = OPENROAD_CMD="$(shell command -v openroad) -no_init -gui -exit"
 
-.PHONY: all synth floorplan place cts grt route finish signoff ci-place congestion images cells check-cells-selftest \
+.PHONY: all synth floorplan place cts grt route finish signoff ci-place congestion images images-final cells check-cells-selftest \
         check-floorplan-selftest check-constraints-selftest selftest test clean
 all: place
 
@@ -122,7 +122,12 @@ congestion: place
 	grep -A10 'Final congestion report' $(LOGS)/3_congestion.log
 
 images: place
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/images.tcl RUN_LOG_NAME_STEM=3_images $(OPENROAD_GUI) > /dev/null
+	STIM_IMAGE_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/images.tcl RUN_LOG_NAME_STEM=3_images \
+	  $(OPENROAD_GUI) > /dev/null
+
+images-final: finish
+	STIM_IMAGE_STAGE=6_final $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/images.tcl RUN_LOG_NAME_STEM=6_images \
+	  $(OPENROAD_GUI) > /dev/null
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and the final database

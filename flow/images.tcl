@@ -1,10 +1,11 @@
 # =============================================================================
 # images.tcl
-# Picture of the placed design
+# Picture of a placed or routed design
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage $::env(STIM_IMAGE_STAGE)
+load_design $stage.odb $stage.sdc
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
@@ -18,4 +19,4 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width 2400 $::env(WORK_HOME)/3_place.png
+save_image -area $area -width 2400 $::env(WORK_HOME)/$stage.png
