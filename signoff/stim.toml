@@ -3,6 +3,9 @@
 include = "signoff/stim.limits.toml"
 design  = "design.json"
 
+# A 4.2 mm2 die with six SRAMs: the decks and extraction take several times a small block's time.
+patience = 4
+
 [files]
 synth = "build/flow/results/sky130hd/stim/base/1_2_yosys.v"
 odb   = "build/flow/results/sky130hd/stim/base/6_final.odb"
