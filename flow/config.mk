@@ -36,6 +36,7 @@ export SDC_FILE      = $(firstword $(wildcard $(STIM_ROOT)/constraints/stim_flow
 # copies drop the 40 ps pin slew limit and add antenna gate area.
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
