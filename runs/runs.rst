@@ -3,7 +3,8 @@ Ljutomer-STIM runs
 ===================
 
 The table lists every flow run that decided something. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
-with ideal clocks before the clock tree. Overflow is the global router's total. A dash means the stage did not reach that
+with ideal clocks before the clock tree, and the worst over all modes and corners at sign-off. Overflow is the global
+router's total. A dash means the stage did not reach that
 figure.
 
 .. table:: Runs
@@ -17,10 +18,14 @@ figure.
    place-reach1a   2572131     placement     -0.039    -0.29       0       -         -      288,103 (synth)
    place-reach1    17873f7     global route  -1.359    -46.7       +0.07   1,912     -      -        
    place-reach1b   661043c     placement     -0.131    -1.72       +0.07   3,074     -      288,103 (synth)
+   spread C        1902c49     global route  -2.430    -10.7       +0.04   146       -      -
+   first-pass      fbfacf1     sign-off      -0.881    -2.857      -1.687  407       0      486,365 (routed)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
-Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_.
+Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst
 .. _place-reach1.rst: place-reach1.rst
+.. _spread-and-tree.rst: spread-and-tree.rst
+.. _first-pass.rst: first-pass.rst

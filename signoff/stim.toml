@@ -106,6 +106,13 @@ reason   = "read data and error held in clk registers until the APB side has see
 # Scan
 # ---------------------------------------------------------------------------
 
+# The chain that passes from pclk to clk flops holds its data for half a cycle
+# in a lockup latch.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain changes clock, added by the scan stitching after global placement"
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -5,72 +5,96 @@ printhead. Every drop period it turns a row bitmap, each nozzle's drop history, 
 into 256 pattern beats of eight nozzles by 16 heater slots, and it fires catch drops wherever no row prints. It is one
 hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subset with six SRAM macros.
 
-![Placed trial netlist](runs/place-reach1/layout.png)
+![Routed block](runs/first-pass/layout.png)
 
-The block is **not signed off**. It has been taken through placement; clock tree, routing, GDS and the full sign-off are
-still open (section *Status*).
+The block is **not signed off**. It has been taken through the whole flow to GDS and through the whole sign-off once
+(runs/first-pass). DRC, LVS, antennas, the grid and IR drop pass on that layout. Setup at ss is 0.88 ns short on 14
+endpoints, and hold, slew, capacitance, clock port-skew and clock-slew misses remain; each stands in signoff/pending
+with its figure (section *Status*).
 
 ## Targets
 
-Each figure names the run that produced it, recorded in [runs/](runs/). The bench, coverage and mutant figures come from
-`signoff run signoff/stim.toml --only lock,design,bench,coverage,mutants` at commit 2572131 (the RTL has not changed
-since); the placement figures from a clean clone of commit 661043c.
+Each figure names the run that produced it, recorded in [runs/](runs/). All figures marked first-pass come from
+`make signoff` in a clean clone brought forward to commit fbfacf1, whose RTL is that of the freeze commit 6d8e94c.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss_100C_1v60; placed WNS at least -0.64 ns | placed: clk WNS -0.131 ns, TNS -1.72 ns | place-reach1 |
-| pclk paths | met | placed: WNS +0.792 ns | place-reach1 |
-| Hold at ff_n40C_1v95 | met | placed, ideal clocks: WNS +0.07 ns | place-reach1 |
-| Drop start to first beat | at most 9 cycles | 8 cycles | bench, workload run |
-| First to last beat of a period | at most 264 cycles | 256 cycles | bench, workload run |
-| Cells | about 34,000 (bar 68,000) | 33,914 standard cells | synth-reach |
-| Starting utilization | 46% | 46% at floorplan, 50% after placement repair | place-reach1 |
-| Outline | about 1.5:1 | 2,501 x 1,670 um (1.50:1) | place-reach1 |
-| Cells outside the approved list | 0 | 0 in the synthesized netlist | synth-reach |
-| Setup and hold uncertainty | 3% of the period, 50 ps | in both SDC modes | early sign-off |
-| Port budgets | row 6.4, pattern 4.5, readback 5.8, APB 16 ns | in the SDC, early sign-off passes | early sign-off |
-| Static IR drop | 3% per rail | not measured yet | open |
-| Hold buffers | under 8% of cell area | not measured yet (no clock tree) | open |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
+| Clock | 12.8 ns at ss_100C_1v60 | setup WNS -0.881 ns, TNS -2.857 ns (14 of 10,284 endpoints) in func at ss | first-pass |
+| Hold | met at every corner and mode | func: -1.687 ns (ss), -0.587 (tt), -0.092 (ff); shift: -0.032 to -0.076 ns | first-pass |
+| Drop start to first beat | at most 9 cycles | 8 cycles | first-pass (bench) |
+| First to last beat of a period | at most 264 cycles | 256 cycles | first-pass (bench) |
+| Cells | about 34,000 (bar 68,000) | 34,502 in the synthesized netlist | first-pass |
+| Cells outside the approved list | 0 | 0 of 47,245 netlist cells, physical cells approved by their LEF class | first-pass (check-cells-final) |
+| Hold buffers | under 8% of cell area | 3,081 buffers, 3.22% of 486,365 um2 | first-pass (check-hold-share) |
+| Starting utilization | 46% | 45.98% at floorplan; 51.65% routed, with taps and diodes | first-pass (check-utilization) |
+| Outline | about 1.5:1 | 2,501 x 1,670 um (1.50:1) | first-pass |
+| Scan | 8 balanced chains | 8 chains of 617 to 618 flops, 4,942 flops, each shifted intact | first-pass (check-scan-shift) |
+| Control outputs after reset | never unknown | known in all samples (four-state Icarus run) | first-pass (check-reset-x) |
+| Static IR drop | 3% per rail | 0.065% (1.18 mV) at 92.0 mW, fed at the met5 pins | first-pass |
+| Power | reported | 92.0 mW in the workload run at tt (54.7 mW of it the SRAMs, an estimate) | first-pass |
+| DRC / LVS | clean | DRC clean (the kit's deck, SRAMs as black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | first-pass |
+| Antennas | none | none (2,388 diodes and 501 jumpers after global route, 4 after routing) | first-pass |
+| Clock-pin slew | 150 ps at tt (sign-off), 0.5 ns (SDC) | 284.6 ps at tt on 654 of 4,943 register pins; 0.770 ns at ss on 16 tree pins | first-pass |
+| Port-register skew | 0.5 ns | 1.202 ns at ss, 0.671 ns at tt | first-pass |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | first-pass |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | first-pass |
 
 ## Status
+
+The RTL is frozen at commit 6d8e94c. Any later change to rtl/ names the report, review row or failing test that calls for
+it in its commit message.
 
 Closed:
 
 - Specification, interface, design review and integration notes in [doc/](doc/).
 - Reference model (model/) and the twelve-run self-checking testbench (tb/), with vectors generated by the model in
   tests/cases/. All runs pass on the RTL in about 20 s.
-- The whole RTL at full size with `CROSSTALK_REACH` = 1, chosen on cell count and on the slack of the carry-save stage.
-- Constraints for the `func` and `shift` modes and the sign-off configuration.
-- The flow through synthesis, floorplan, power grid, scan stitching and placement, with its own checks.
+- The whole RTL at full size with `CROSSTALK_REACH` = 1.
+- Constraints for the `func` and `shift` modes, the flow's own constraints, and the sign-off configuration.
+- The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees, antenna repair,
+  routing and fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
+- Coverage (100% of lines, 99.7% of branches) and mutants run in CI.
+- In the routed pass: DRC and LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level bench
+  runs, constraints and exceptions pass, as do the own checks of cells, hold-buffer share, utilization, scan shift and
+  reset. The hand-off views (`make views`) were written from its layout.
 
 Open:
 
-- Clock trees, routing, antenna repair, fill, GDS, the hand-off views and the full sign-off run.
-- The project's own post-layout checks: scan shift simulation, four-state reset simulation, hold-buffer share, IR drop
-  figure, clock-tree slew. Flat timing across a hierarchy does not apply to this single-level block.
-- Setup at ss is 0.131 ns short after placement, within the -0.64 ns target for this stage but not closed
-  (runs/place-reach1).
-- Global-route overflow of 1,912 to 3,074 on the placed database, at the macro edges beside the readback channel
-  (runs/place-reach1); detailed routing is not started.
+- Setup at ss in func: -0.881 ns on 14 endpoints, all on the one-cycle loop from the sequencer's slot logic to
+  `row_tready`.
+- Hold: in func, pclk-to-clk paths from the scan lockup latch into scan inputs (-1.687 ns at ss); in shift, row inputs
+  with a zero hold budget (-0.076 ns at tt). Repair at global route was left out of this pass, and no ECO stage has run.
+- Slew (4,331 pins over 0.5 ns at ss) and capacitance (21 pins, among them SRAM data outputs) after routing. The 130
+  SRAM address and mask pins of review row R12 are held to the SDC's 0.5 ns; the worst slew miss is on the net into
+  one of their drivers, which antenna repair loaded with diodes.
+- Clock tree: port-register skew 1.202 ns at ss against 0.5 ns, register clock-pin slew 284.6 ps at tt against 150 ps,
+  and 16 tree pins over the SDC's 0.5 ns at ss (own check `check-clock-slew`).
+- Global-route overflow of 407 in the routed pass. Detailed routing ended with 86 markers in the router's own report;
+  the sign-off's fresh check of the routed layout found none, and its DRC and LVS passed.
+- `runs/signoff.csv` is not written yet, so the sign-off's record check is open.
 - One surviving mutant, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the offset load). It changes the
   resolver's offset register only while no group is valid and group 0 waits for credit; the value is rewritten before
   any group reads it, so no input has been found that shows it at an output, and the sign-off proof did not finish.
-- Items listed in signoff/pending, each with its reason.
+- Items listed in signoff/pending, each with its figure and reason.
+
+Flat timing across a hierarchy does not apply: `stim` is a single level, signed off flat.
 
 ## Use
 
 Tools the project needs: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD, OpenSTA, Verilator,
-Python 3 with pytest, the sky130A kit with its SRAM macros under `$PDK_ROOT`, and the installed `signoff` command, which
-is the project's sign-off.
+Icarus Verilog, Python 3 with pytest, the sky130A kit with its SRAM macros under `$PDK_ROOT`, and the installed `signoff`
+command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
 | `make test` | Project tests: model tests, vectors against their generator, approved-cell check self-test |
 | `signoff run signoff/stim.toml --only lock,design,bench` | Testbench on the RTL |
 | `make place` | Synthesis, floorplan, grid, scan and placement, with the floorplan checks |
-| `make ci-place` | The same through global placement, as CI runs it |
+| `make finish` | The same through clock trees, routing and the final database and GDS |
+| `make signoff` | Everything from a clean checkout, then `signoff run signoff/stim.toml` and the own checks |
+| `make views` | Hand-off views of the routed block in build/views/ |
+| `make ci-place` | The flow through global placement, as CI runs it |
 | `bash .ci/run` | Everything that CI runs |
 
-`make test` is the test command.
+`make test` is the test command. The own checks of the routed layout are `check-cells-final`, `check-hold-share`,
+`check-utilization`, `check-clock-slew`, `check-scan-shift` and `check-reset-x`, each with a self-test on a planted fault.
