@@ -42,7 +42,9 @@ Sign-off
 Every check that failed did so only on its pending row, written before the layout existed, except ``structure``, which
 failed on the scan lockup latch that no ``[[allow]]`` entry named. The latch is now listed, and ``signoff run --only
 structure`` on the same layout passes (7 of 7). The pending list now holds only the misses below, so the verdict of the
-same layout would be SIGNOFF OPEN; the whole run has not been repeated to show it.
+same layout would be SIGNOFF OPEN; the whole run has not been repeated to show it. A run of ``--only
+slack,clocks,electrical,placement,routing,power,ir,size,bench --record`` on the same layout, with the new list, gave
+OPEN for slack, clocks and electrical and PASS for the rest, and wrote runs/signoff.csv.
 
 .. table:: Slack by mode and corner (ns)
 

@@ -29,3 +29,7 @@ Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-a
 .. _place-reach1.rst: place-reach1.rst
 .. _spread-and-tree.rst: spread-and-tree.rst
 .. _first-pass.rst: first-pass.rst
+
+runs/signoff.csv holds the main figures of the first full pass. It was written by ``signoff run signoff/stim.toml
+--only slack,clocks,electrical,placement,routing,power,ir,size,bench --record`` on the same layout, and the sign-off's
+record check compares each later run with it.

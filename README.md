@@ -71,7 +71,6 @@ Open:
   and 16 tree pins over the SDC's 0.5 ns at ss (own check `check-clock-slew`).
 - Global-route overflow of 407 in the routed pass. Detailed routing ended with 86 markers in the router's own report;
   the sign-off's fresh check of the routed layout found none, and its DRC and LVS passed.
-- `runs/signoff.csv` is not written yet, so the sign-off's record check is open.
 - One surviving mutant, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the offset load). It changes the
   resolver's offset register only while no group is valid and group 0 waits for credit; the value is rewritten before
   any group reads it, so no input has been found that shows it at an output, and the sign-off proof did not finish.
