@@ -27,7 +27,7 @@ Each figure names the run that produced it, recorded in [runs/](runs/). All figu
 | Cells outside the approved list | 0 | 0 of 47,245 netlist cells, physical cells approved by their LEF class | first-pass (check-cells-final) |
 | Hold buffers | under 8% of cell area | 3,081 buffers, 3.22% of 486,365 um2 | first-pass (check-hold-share) |
 | Starting utilization | 46% | 45.98% at floorplan; 51.65% routed, with taps and diodes | first-pass (check-utilization) |
-| Outline | about 1.5:1 | 2,501 x 1,670 um (1.50:1) | first-pass |
+| Outline | about 1.5:1 | 2,503 x 1,673 um (1.50:1) | first-pass |
 | Scan | 8 balanced chains | 8 chains of 617 to 618 flops, 4,942 flops, each shifted intact | first-pass (check-scan-shift) |
 | Control outputs after reset | never unknown | known in all samples (four-state Icarus run) | first-pass (check-reset-x) |
 | Static IR drop | 3% per rail | 0.065% (1.18 mV) at 92.0 mW, fed at the met5 pins | first-pass |
@@ -60,7 +60,7 @@ Closed:
 
 Open:
 
-- Setup at ss in func: -0.881 ns on 14 endpoints, all on the one-cycle loop from the sequencer's slot logic to
+- Setup at ss in func: -0.881 ns on 14 endpoints, the worst on the one-cycle loop from the sequencer's slot logic to
   `row_tready`.
 - Hold: in func, pclk-to-clk paths from the scan lockup latch into scan inputs (-1.687 ns at ss); in shift, row inputs
   with a zero hold budget (-0.076 ns at tt). Repair at global route was left out of this pass, and no ECO stage has run.
