@@ -42,3 +42,17 @@ array set budget {
 set scan_share 0.40
 
 source [file join $constraints_dir stim_common.sdc]
+
+# -----------------------------------------------------------------------------
+# Scan lockup latch
+# -----------------------------------------------------------------------------
+
+# The lockup latch is clocked by pclk and feeds the scan input of a clk flop,
+# which in operation never captures it since scan_en is held low. In this mode
+# the two clocks are unrelated, so the path is bounded like the other crossings
+# and its hold check is false.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lockup_latches -to [get_clocks clk]
+  set_false_path -hold -from $lockup_latches -to [get_clocks clk]
+}
