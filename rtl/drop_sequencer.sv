@@ -219,6 +219,8 @@ module drop_sequencer (
     logic [3:0]  source_offset;
     logic        source_exercise;
     logic        source_swap;
+    logic        wait_match;
+    logic        plan_match;
     logic        head_match;
     logic        claim_now;
 
@@ -237,8 +239,12 @@ module drop_sequencer (
     assign source_exercise = wait_begin ? wait_exercise : plan_exercise;
     assign source_swap     = wait_begin ? wait_swap     : shadow_ready;
 
-    assign head_match = head_valid & (head_tag == source_tag);
-    assign claim_now  = begin_now & source_print & head_match;
+    // Both sources are compared with the head tag ahead of the choice between
+    // them, which waits on the run state
+    assign wait_match = head_valid & (head_tag == wait_tag);
+    assign plan_match = head_valid & (head_tag == plan_tag);
+    assign head_match = wait_begin ? wait_match : plan_match;
+    assign claim_now  = begin_now & (wait_begin ? wait_print & wait_match : plan_print & plan_match);
 
     assign claim      = claim_now;
     assign swap_claim = drop_start_q & !waiting & shadow_ready;

@@ -163,6 +163,9 @@ module row_ingress (
     logic [4:0] print_next;
     logic       print_busy_next;
     logic [4:0] tail_next;
+    logic       discard_idle;
+    logic [4:0] tail_claimed;
+    logic [4:0] tail_idle;
     logic       full_hold;
     logic       full_step;
 
@@ -173,10 +176,15 @@ module row_ingress (
     assign print_busy_next = claim | (print_busy & ~release_slot);
     assign tail_next       = print_busy_next ? print_next : head_next;
 
-    // Both outcomes of a closing beat are prepared, so the stream inputs
-    // only pick one
-    assign full_hold = ((write_pointer ^ tail_next) == 5'b10000);
-    assign full_step = ((write_step ^ tail_next) == 5'b10000);
+    // Both outcomes of a closing beat and of the sequencer's claim are
+    // prepared, so the stream inputs and the late claim only pick one
+    assign discard_idle = running & head_valid & stale;
+    assign tail_claimed = head_pointer;
+    assign tail_idle    = (print_busy & ~release_slot) ? print_pointer : head_pointer + {4'd0, discard_idle};
+    assign full_hold    = claim ? ((write_pointer ^ tail_claimed) == 5'b10000)
+                                : ((write_pointer ^ tail_idle)    == 5'b10000);
+    assign full_step    = claim ? ((write_step ^ tail_claimed) == 5'b10000)
+                                : ((write_step ^ tail_idle)    == 5'b10000);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
