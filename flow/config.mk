@@ -108,9 +108,11 @@ export SETUP_SLACK_MARGIN = 0.0
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Approved clock buffers only (clkbuf of drive 1 to 8). Leaf clusters of ten
-# flops within 60 um keep the register clock pins near 0.1 to 0.2 ns at ss.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# Approved clock buffers only (clkbuf of drive 1 to 8), and no dummy loads,
+# which the tree builder would otherwise take from any inverter or buffer in
+# the library. Leaf clusters of ten flops within 60 um keep the register clock
+# pins near 0.1 to 0.2 ns at ss.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
   -sink_clustering_size 10 -sink_clustering_max_diameter 60
 
