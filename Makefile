@@ -156,9 +156,13 @@ OWN_CHECKS = check-cells-final check-hold-share check-utilization check-clock-sl
              check-layout-selftest check-scan-shift-selftest check-reset-x-selftest
 
 # Every own check runs even after a failure, so that one run shows every miss.
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	status=0; \
-	signoff run signoff/stim.toml -j $(NUM_CORES) --out build/signoff/stim || status=1; \
+	signoff run signoff/stim.toml -j $(NUM_CORES) --out build/signoff/stim $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -143,3 +143,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # shows each miss rather than stopping here.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Slew, capacitance, setup and hold are repaired once more on the routed
+# database, against extracted wires, before the filler cells go in.
+export PRE_FILLCELL_TCL = $(STIM_ROOT)/flow/eco.tcl
+
