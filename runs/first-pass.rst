@@ -46,6 +46,22 @@ same layout would be SIGNOFF OPEN; the whole run has not been repeated to show i
 slack,clocks,electrical,placement,routing,power,ir,size,bench --record`` on the same layout, with the new list, gave
 OPEN for slack, clocks and electrical and PASS for the rest, and wrote runs/signoff.csv.
 
+A second clone, of commit 38d8880, ran ``make signoff NUM_CORES=8`` from an empty build folder without a
+stop. It gave the same layout and the same figures as above (global-route overflow 407, 86 router markers, setup
+-0.88063 ns, hold -1.687 ns, 4,331 slew and 21 capacitance misses, 92.0 mW, 486,365 um2 of cells), and its verdict
+was::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+            exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL stim (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable:
+            lock, frozen, rebuilt, levels, faults
+
+Every miss but ``record`` stood on its pending row. The own checks gave the same lines as below, with
+``check-clock-slew`` failing on the same 16 pins. The figures file had been written by an ``--only`` run that left
+out the checks that give those four figures, so ``make signoff`` now takes ``SIGNOFF_FLAGS=--record`` for a run that
+renews it.
+
 .. table:: Slack by mode and corner (ns)
 
    =====  ===============  ========  ========
