@@ -112,9 +112,13 @@ on cells and nets, and 10% on the SRAMs.
 
 Each clock port drives one ``clkbuf_8`` placed at its pin, so that the port sees a short net and the tree starts inside the
 core. The tree below it is built from ``clkbuf_2``, ``clkbuf_4`` and ``clkbuf_8`` in clusters of at most ten sinks within
-60 um. The SRAM clock pins and the clock gates form a sparse tree across the die, so every clock sink that still sees more
-than 0.4 ns of slew at ss gets a ``clkbuf_8`` halfway along its wire. The port budgets count from the mean clock arrival at
-the registers, so the constraints are read again once the tree is built.
+60 um, without dummy loads. The tree builder leaves larger leaves behind the clock gates and on the APB tree, so every leaf
+of more than ten flops, wider than 100 um or more than 80 um from its driver is split into clusters with a ``clkbuf_8``
+each. Each SRAM clock pin has its own ``clkbuf_8``, fed by a ``clkbuf_8`` tap beside the trunk buffer of the nearest
+register-tree leaf. Every clock sink that still sees more than 0.4 ns of slew at ss gets a ``clkbuf_8`` halfway along its
+wire. Chains of ``clkbuf_1`` ahead of each clock gate, leaf buffer and SRAM tap then bring the mean arrival of every branch
+at ss to within half a stage of the clock's mean, because the port budgets count from that mean and the gated branches
+arrived about 1.2 ns early. The constraints are read again once the tree is built.
 
 4.2 Clock-domain crossings
 --------------------------
