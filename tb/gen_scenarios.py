@@ -579,7 +579,7 @@ def underrun():
     at_speed.at(0, 'ready 1')
     at_speed.at(12 * drop_period + 20, 'stop')
     at_speed.end = 14 * drop_period
-    return [late, at_speed, buffer_full(), row_deadline()]
+    return [late, at_speed, buffer_full(), row_deadline(), full_on_claim()]
 
 
 def buffer_full():
@@ -641,6 +641,29 @@ def row_deadline():
         scenario.at(drop * drop_period + 100 + length, 'ready 1')
     scenario.at(13 * drop_period + 20, 'stop')
     scenario.end = 15 * drop_period
+    return scenario
+
+
+def full_on_claim():
+    """The sixteenth slot filled in the cycle of a claim, with no print slot held."""
+    draw = random.Random(610)
+    scenario = Scenario('full_on_claim', 'Last beat of the sixteenth row in the cycle of the first claim')
+    drop_period = 264
+    base_config(scenario, draw, drop_period, 0x00020000, 0x400, 0, 64, 2, 0)
+
+    # Position 0 prints in the drop start of cycle 528, the first claim of the run, so no print slot is
+    # held. Fifteen rows wait by then, and the sixteenth closes in that cycle, which fills the ring.
+    # The rows behind it must wait for the first slot to be released.
+    web = Web()
+    web.run(67 + drop_period, 132, 44)
+    scenario.web(web)
+    claim = 2 * drop_period
+    for index in range(20):
+        cycle = 0 if index < 15 else claim - (ROW_WORDS - 1)
+        scenario.row(cycle, (0, index), random_row(draw, 0.4))
+    scenario.at(0, 'ready 1')
+    scenario.at(22 * drop_period + 20, 'stop')
+    scenario.end = 24 * drop_period
     return scenario
 
 

@@ -1516,7 +1516,7 @@ module stim_tb;
       "speeds":     steps = '{"speed_slow", "speed_fast"};
       "stalls":     steps = '{"stalls", "stall_ends", "stall_long"};
       "encoder":    steps = '{"encoder_motion", "calibrated encoder_gap", "encoder_early"};
-      "underrun":   steps = '{"underrun", "calibrated at_speed", "buffer_full", "row_deadline"};
+      "underrun":   steps = '{"underrun", "calibrated at_speed", "buffer_full", "row_deadline", "full_on_claim"};
       "drops":      steps = '{"catch_drops"};
       "tables":     steps = '{"table sequence", "late_credit"};
       "writes":     steps = '{"writes_waveform", "writes_trim_low", "writes_trim_high"};
