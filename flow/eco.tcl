@@ -70,6 +70,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair
 # -----------------------------------------------------------------------------
 
+# The incremental route after antenna repair stopped with GRT-0183 (heap
+# underflow) once the router had dropped a clock net's rule for congestion.
+# The clock nets keep their routed wires and lose only the rule.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule "NULL"
+  }
+}
+
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
