@@ -147,3 +147,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # database, against extracted wires, before the filler cells go in.
 export PRE_FILLCELL_TCL = $(STIM_ROOT)/flow/eco.tcl
 
+# -----------------------------------------------------------------------------
+# Final database
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(STIM_ROOT)/flow/pre_final_report.tcl
+
