@@ -20,16 +20,19 @@ figure.
    place-reach1b   661043c     placement     -0.131    -1.72       +0.07   3,074     -      288,103 (synth)
    spread C        1902c49     global route  -2.430    -10.7       +0.04   146       -      -
    first-pass      fbfacf1     sign-off      -0.881    -2.857      -1.687  407       0      486,365 (routed)
+   first-pass      38d8880     sign-off      -0.881    -2.857      -1.687  407       0      486,365 (routed)
+   second-pass     d27c750     sign-off      -0.826    -10.39      -0.030  464       3      507,070 (routed)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
-Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_.
+Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
+`second-pass.rst`_.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst
 .. _place-reach1.rst: place-reach1.rst
 .. _spread-and-tree.rst: spread-and-tree.rst
 .. _first-pass.rst: first-pass.rst
+.. _second-pass.rst: second-pass.rst
 
-runs/signoff.csv holds the main figures of the first full pass. It was written by ``signoff run signoff/stim.toml
---only slack,clocks,electrical,placement,routing,power,ir,size,bench --record`` on the same layout, and the sign-off's
-record check compares each later run with it.
+runs/signoff.csv holds the main figures of the second full pass. It was written by ``make signoff
+SIGNOFF_FLAGS=--record`` on that layout, and the sign-off's record check compares each later run with it.

@@ -5,72 +5,76 @@ printhead. Every drop period it turns a row bitmap, each nozzle's drop history, 
 into 256 pattern beats of eight nozzles by 16 heater slots, and it fires catch drops wherever no row prints. It is one
 hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subset with six SRAM macros.
 
-![Routed block](runs/first-pass/layout.png)
+![Routed block](runs/second-pass/layout.png)
 
-The block is **not signed off**. It has been taken through the whole flow to GDS and through the whole sign-off once
-(runs/first-pass). DRC, LVS, antennas, the grid and IR drop pass on that layout. Setup at ss is 0.88 ns short on 14
-endpoints, and hold, slew, capacitance, clock port-skew and clock-slew misses remain; each stands in signoff/pending
-with its figure (section *Status*).
+The block is **not signed off**. It has been taken through the whole flow to GDS and through the whole sign-off twice.
+The first pass (runs/first-pass) is clean in DRC, LVS and antennas but misses setup, hold, slew and the clock-tree
+limits. The second pass (runs/second-pass) adds a routed-layout ECO and a rebalanced clock tree. It meets hold at ss and
+the clock-pin slew limit and is 0.83 ns short of setup at ss, but the ECO's reroute left shorts, DRC and LVS faults and
+antenna faults beside one SRAM. Every miss stands in signoff/pending with its figure (section *Status*).
 
 ## Targets
 
-Each figure names the run that produced it, recorded in [runs/](runs/). All figures marked first-pass come from
-`make signoff` in a clean clone brought forward to commit fbfacf1, whose RTL is that of the freeze commit 6d8e94c.
+Each figure names the run that produced it, recorded in [runs/](runs/). The second-pass figures come from a clean clone
+of commit de1f7aa brought forward to d27c750 before its ECO and final stages reran, whose flow inputs are those of the
+current commit; the first-pass figures from `make signoff` in a clean clone of commit 38d8880.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss_100C_1v60 | setup WNS -0.881 ns, TNS -2.857 ns (14 of 10,284 endpoints) in func at ss | first-pass |
-| Hold | met at every corner and mode | func: -1.687 ns (ss), -0.587 (tt), -0.092 (ff); shift: -0.032 to -0.076 ns | first-pass |
-| Drop start to first beat | at most 9 cycles | 8 cycles | first-pass (bench) |
-| First to last beat of a period | at most 264 cycles | 256 cycles | first-pass (bench) |
-| Cells | about 34,000 (bar 68,000) | 34,502 in the synthesized netlist | first-pass |
-| Cells outside the approved list | 0 | 0 of 47,245 netlist cells, physical cells approved by their LEF class | first-pass (check-cells-final) |
-| Hold buffers | under 8% of cell area | 3,081 buffers, 3.22% of 486,365 um2 | first-pass (check-hold-share) |
-| Starting utilization | 46% | 45.98% at floorplan; 51.65% routed, with taps and diodes | first-pass (check-utilization) |
-| Outline | about 1.5:1 | 2,503 x 1,673 um (1.50:1) | first-pass |
-| Scan | 8 balanced chains | 8 chains of 617 to 618 flops, 4,942 flops, each shifted intact | first-pass (check-scan-shift) |
-| Control outputs after reset | never unknown | known in all samples (four-state Icarus run) | first-pass (check-reset-x) |
-| Static IR drop | 3% per rail | 0.065% (1.18 mV) at 92.0 mW, fed at the met5 pins | first-pass |
-| Power | reported | 92.0 mW in the workload run at tt (54.7 mW of it the SRAMs, an estimate) | first-pass |
-| DRC / LVS | clean | DRC clean (the kit's deck, SRAMs as black boxes, density not checked); LVS clean (SRAMs as the kit's black boxes) | first-pass |
-| Antennas | none | none (2,388 diodes and 501 jumpers after global route, 4 after routing) | first-pass |
-| Clock-pin slew | 150 ps at tt (sign-off), 0.5 ns (SDC) | 284.6 ps at tt on 654 of 4,943 register pins; 0.770 ns at ss on 16 tree pins | first-pass |
-| Port-register skew | 0.5 ns | 1.202 ns at ss, 0.671 ns at tt | first-pass |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | first-pass |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | first-pass |
+| Clock | 12.8 ns at ss_100C_1v60 | setup WNS -0.826 ns, TNS -10.39 ns (41 of 10,271 endpoints) in func at ss | second-pass |
+| Hold | met at every corner and mode | ss met (+0.021 ns); -0.030 ns at tt and -0.027 ns at ff on row inputs, both modes | second-pass |
+| Drop start to first beat | at most 9 cycles | 8 cycles | second-pass (bench) |
+| First to last beat of a period | at most 264 cycles | 256 cycles | second-pass (bench) |
+| Cells | about 34,000 (bar 68,000) | 34,155 in the synthesized netlist | second-pass |
+| Cells outside the approved list | 0 | 0 (196 cell types checked), physical cells approved by their LEF class | second-pass (check-cells-final) |
+| Hold buffers | under 8% of cell area | 2,738 buffers, 2.72% of 507,070 um2 | second-pass (check-hold-share) |
+| Starting utilization | 46% | 45.97% at floorplan; 52.18% routed, with taps and diodes | second-pass (check-utilization) |
+| Outline | about 1.5:1 | 2,502 x 1,673 um (1.50:1) | second-pass |
+| Scan | 8 balanced chains | 8 chains, 4,942 flops, each shifted intact | second-pass (check-scan-shift) |
+| Control outputs after reset | never unknown | known in all samples (four-state Icarus run) | second-pass (check-reset-x) |
+| Static IR drop | 3% per rail | 0.065% (1.18 mV) at 94.4 mW, fed at the met5 pins | second-pass |
+| Power | reported | 94.4 mW in the workload run at tt (54.7 mW of it the SRAMs, an estimate; clock 17.0 mW) | second-pass |
+| DRC / LVS | clean | second pass: 3 m3.2 faults; LVS 24 wires at an SRAM's edge and 1 short. First pass: both clean | second-pass, first-pass |
+| Antennas | none | second pass: 16 nets; first pass: none | second-pass, first-pass |
+| Clock-pin slew | 150 ps at tt (sign-off), 0.5 ns (SDC) | 93.1 ps at tt on register pins; 0.802 ns at ss on 84 tree pins | second-pass |
+| Port-register skew | 0.5 ns | 0.525 ns at ss (3 of 1,776 registers over), 0.298 ns at tt | second-pass |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | second-pass |
+| Mutants | 85% of all, 70% in control | 29 of 30, all control mutants | second-pass |
 
 ## Status
 
-The RTL is frozen at commit 6d8e94c. Any later change to rtl/ names the report, review row or failing test that calls for
-it in its commit message.
+The RTL was frozen at commit 6d8e94c. One later change, commit c64b3d1, restructured the claim path that the first
+pass's setup report named; each changed module was proved equal to its frozen version. Any later change to rtl/ names
+the report, review row or failing test that calls for it in its commit message.
 
 Closed:
 
 - Specification, interface, design review and integration notes in [doc/](doc/).
-- Reference model (model/) and the twelve-run self-checking testbench (tb/), with vectors generated by the model in
-  tests/cases/. All runs pass on the RTL in about 20 s.
+- Reference model (model/) and the self-checking testbench (tb/), with vectors generated by the model in tests/cases/.
+  All runs pass on the RTL in about 30 s.
 - The whole RTL at full size with `CROSSTALK_REACH` = 1.
 - Constraints for the `func` and `shift` modes, the flow's own constraints, and the sign-off configuration.
-- The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees, antenna repair,
-  routing and fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
+- The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees with leaf
+  splitting and branch balancing, antenna repair, routing, a repair stage on the routed layout, and fill cells
+  (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
 - Coverage (100% of lines, 99.7% of branches) and mutants run in CI.
-- In the routed pass: DRC and LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level bench
-  runs, constraints and exceptions pass, as do the own checks of cells, hold-buffer share, utilization, scan shift and
-  reset. The hand-off views (`make views`) were written from its layout.
+- In the second pass: placement, macros, grid, IR drop, crossings, equivalence, gate-level bench runs, constraints,
+  exceptions and power pass, as do hold at ss, clock-pin slew at tt, and the own checks of cells, hold-buffer share,
+  utilization, scan shift and reset. In the first pass, DRC, LVS and antennas passed as well, and the hand-off views
+  (`make views`) were written from its layout; they have not been written from the second.
 
 Open:
 
-- Setup at ss in func: -0.881 ns on 14 endpoints, the worst on the one-cycle loop from the sequencer's slot logic to
-  `row_tready`.
-- Hold: in func, pclk-to-clk paths from the scan lockup latch into scan inputs (-1.687 ns at ss); in shift, row inputs
-  with a zero hold budget (-0.076 ns at tt). Repair at global route was left out of this pass, and no ECO stage has run.
-- Slew (4,331 pins over 0.5 ns at ss) and capacitance (21 pins, among them SRAM data outputs) after routing. The 130
-  SRAM address and mask pins of review row R12 are held to the SDC's 0.5 ns; the worst slew miss is on the net into
-  one of their drivers, which antenna repair loaded with diodes.
-- Clock tree: port-register skew 1.202 ns at ss against 0.5 ns, register clock-pin slew 284.6 ps at tt against 150 ps,
-  and 16 tree pins over the SDC's 0.5 ns at ss (own check `check-clock-slew`).
-- Global-route overflow of 407 in the routed pass. Detailed routing ended with 86 markers in the router's own report;
-  the sign-off's fresh check of the routed layout found none, and its DRC and LVS passed.
+- Setup at ss in func: -0.826 ns on 41 endpoints, from the conflict resolver into the pulse engines and from the drop
+  period into the catch scheduler.
+- Hold at tt and ff: -0.030 ns on row inputs with a zero hold budget, in both modes.
+- Slew (2,296 pins over 0.5 ns at ss, worst 5.09 ns on `rb_out[114]`) and capacitance (4 SRAM data outputs) after the
+  ECO, whose buffered nets were routed again far longer than estimated.
+- Routing: 4 shorts to the rails and 56 rule faults beside `u_waveform_table`, 3 m3.2 DRC faults, 24 LVS faults at that
+  SRAM's edge and 1 LVS short, and 16 antenna nets, all from the ECO's second detailed route (99 markers left).
+- Clock tree: port-register skew 0.525 ns at ss against 0.5 ns, and 84 tree pins over the SDC's 0.5 ns at ss (own check
+  `check-clock-slew`). The branch balance added 1,242 delay buffers and 1.2 ns of latency.
+- Global-route overflow of 464 in the second pass.
 - One surviving mutant, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the offset load). It changes the
   resolver's offset register only while no group is valid and group 0 waits for credit; the value is rewritten before
   any group reads it, so no input has been found that shows it at an output, and the sign-off proof did not finish.
@@ -91,6 +95,7 @@ command, which is the project's sign-off.
 | `make place` | Synthesis, floorplan, grid, scan and placement, with the floorplan checks |
 | `make finish` | The same through clock trees, routing and the final database and GDS |
 | `make signoff` | Everything from a clean checkout, then `signoff run signoff/stim.toml` and the own checks |
+| `make signoff SIGNOFF_FLAGS=--record` | The same, and renews runs/signoff.csv after a change that moves the figures |
 | `make views` | Hand-off views of the routed block in build/views/ |
 | `make ci-place` | The flow through global placement, as CI runs it |
 | `bash .ci/run` | Everything that CI runs |
