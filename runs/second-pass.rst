@@ -70,6 +70,17 @@ The first sign-off of the layout, with the pending list of the first pass::
     SIGNOFF FAIL stim (not signed off): 21 passed; failed: routing, antenna, drc, lvs, clocks; open: slack,
             electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+With the pending list of commit 01141d9, ``make signoff SIGNOFF_FLAGS=--record`` in the same clone reran only the
+sign-off and the own checks, and gave::
+
+    OPEN  lvs          9 of 11 items passed, 692 s
+    OPEN  drc          3 of 4 items passed, 1235 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN stim (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not
+            applicable: lock, frozen, rebuilt, levels, faults, record
+
+That run wrote runs/signoff.csv. Its figures equal those of the first sign-off of the layout.
+
 .. table:: Slack by mode and corner (ns)
 
    =====  ===============  ========  ========

@@ -11,7 +11,8 @@ The block is **not signed off**. It has been taken through the whole flow to GDS
 The first pass (runs/first-pass) is clean in DRC, LVS and antennas but misses setup, hold, slew and the clock-tree
 limits. The second pass (runs/second-pass) adds a routed-layout ECO and a rebalanced clock tree. It meets hold at ss and
 the clock-pin slew limit and is 0.83 ns short of setup at ss, but the ECO's reroute left shorts, DRC and LVS faults and
-antenna faults beside one SRAM. Every miss stands in signoff/pending with its figure (section *Status*).
+antenna faults beside one SRAM. Every miss stands in signoff/pending with its figure, and the sign-off of the second
+pass with that list gives SIGNOFF OPEN (section *Status*).
 
 ## Targets
 
