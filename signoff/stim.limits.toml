@@ -103,3 +103,10 @@ max    = 264
 [[goal]]
 figure = "bench_first_beat_cycles"
 max    = 9
+
+# Outline at RTL freeze: 46% starting utilization of 289,470 um2 of standard cells
+# and 1,613,405 um2 of SRAM gives a 4.137 mm2 core near 1.5:1, and 5.5 um margins
+# bring the die to about 4.183 mm2. The bar leaves room for row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+max    = 4190000
