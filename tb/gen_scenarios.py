@@ -456,7 +456,7 @@ def stalls():
         scenario.at(20 * drop_period, 'ready 1')
     scenario.at(22 * drop_period + 20, 'stop')
     scenario.end = 25 * drop_period
-    return [scenario, stall_ends(), stall_long()]
+    return [scenario, stall_ends(), stall_long(), offset_credit()]
 
 
 def stall_ends():
@@ -480,6 +480,20 @@ def stall_long():
     # A stale row offered after the stop stays in the buffer
     scenario.row(21 * 264 + 100, (0, 1), random_row(random.Random(407), 0.4))
     scenario.end = 23 * 264
+    return scenario
+
+
+def offset_credit():
+    """Group 0 of a period with a new offset waits for credit."""
+    # pat_ready falls in the cycle that group 255 issues, 8 cycles before an on-time drop start, so all 8
+    # credits are taken and group 0 of the next period waits after its offset has reached the resolver.
+    # Each stall ends within 13 cycles, so the period between two stalls starts on time again.
+    scenario, _ = steady('offset_credit', 'Group 0 waits for credit at drop starts whose offsets step', 411,
+                         264, 0x0002C000, 102, 20, 26)
+    for number, boundary in enumerate(range(3, 25, 2)):
+        first = boundary * 264 - 8
+        scenario.at(first, 'ready 0')
+        scenario.at(first + 9 + number % 5, 'ready 1')
     return scenario
 
 

@@ -1514,7 +1514,7 @@ module stim_tb;
       "workload":   steps = '{"workload"};
       "boundaries": steps = '{"boundaries", "raster_clamp", "band_swap"};
       "speeds":     steps = '{"speed_slow", "speed_fast"};
-      "stalls":     steps = '{"stalls", "stall_ends", "stall_long"};
+      "stalls":     steps = '{"stalls", "stall_ends", "stall_long", "offset_credit"};
       "encoder":    steps = '{"encoder_motion", "calibrated encoder_gap", "encoder_early"};
       "underrun":   steps = '{"underrun", "calibrated at_speed", "buffer_full", "row_deadline", "full_on_claim"};
       "drops":      steps = '{"catch_drops"};
