@@ -3,7 +3,8 @@
 # Own checks of the routed layout, and hand-off views
 # =============================================================================
 
-.PHONY: check-cells-final check-hold-share check-utilization check-clock-slew views check-layout-selftest
+.PHONY: check-cells-final check-hold-share check-utilization check-clock-slew views check-layout-selftest \
+        check-views-selftest cells-report
 
 LAYOUT_CHECKS   = $(ROOT)/build/layout_checks
 HANDOFF         = $(ROOT)/build/views
@@ -81,34 +82,107 @@ check-clock-slew:
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-VIEW_CORNERS    = $(CLOCK_CORNERS)
-VIEW_MODES      = $(CLOCK_MODES)
-VIEW_SDC        ?= $(ROOT)/flow/views_func.sdc
-VIEW_PARASITICS ?= $(FINAL_SPEF)
-VIEW_FILES      = stim.gds stim.lef stim.v stim.spef $(foreach corner,$(VIEW_CORNERS),stim_$(corner).lib) \
-                  $(foreach mode,$(VIEW_MODES),stim_$(mode).sdc)
+VIEW_CORNERS = $(CLOCK_CORNERS)
+VIEW_MODES   = $(CLOCK_MODES)
+VIEW_SDC    ?= $(ROOT)/flow/views_func.sdc
+PIN_PLAN    ?= $(BUILD)/floorplan/pins.tcl
+SIGNOFF_RUN ?= $(ROOT)/build/signoff/stim
+
+# Each corner is timed with the sign-off's own extraction of that corner where
+# its run left one, else with the flow's single extraction.
+VIEW_EXTRACTIONS = $(foreach corner,$(VIEW_CORNERS),$(if $(wildcard $(SIGNOFF_RUN)/parasitics/$(corner).spef),$(corner)))
+
+VIEW_FILES = stim.gds stim.lef stim.v stim_pwr.v stim.spef $(foreach corner,$(VIEW_EXTRACTIONS),stim_$(corner).spef) \
+             $(foreach corner,$(VIEW_CORNERS),stim_$(corner).lib) $(foreach mode,$(VIEW_MODES),stim_$(mode).sdc)
 
 # One OpenROAD run for each view: kind, corner, constraints and file
-VIEW_RUNS = lef:ss_100C_1v60:$(VIEW_SDC):stim.lef \
+VIEW_RUNS = lef:-:-:stim.lef verilog:-:-:stim_pwr.v \
             $(foreach corner,$(VIEW_CORNERS),liberty:$(corner):$(VIEW_SDC):stim_$(corner).lib) \
             $(foreach mode,$(VIEW_MODES),sdc:ss_100C_1v60:$(ROOT)/constraints/stim_$(mode).sdc:stim_$(mode).sdc)
 
+VIEW_CHECK = --def $(FINAL_DEF) --pins $(PIN_PLAN) --pdn flow/pdn.tcl --constraints constraints/stim_common.sdc \
+             --odb $(FINAL_ODB) --signoff-report $(SIGNOFF_RUN)/report.json $(foreach sram,$(SRAMS),--macro $(sram))
+
 views:
 	mkdir -p $(HANDOFF) $(LAYOUT_CHECKS)
-	rm -f $(addprefix $(HANDOFF)/,$(VIEW_FILES))
+	rm -f $(addprefix $(HANDOFF)/,$(VIEW_FILES) check_views.txt) $(LAYOUT_CHECKS)/views_stim*
 	-cp $(FINAL_GDS) $(HANDOFF)/stim.gds
 	-cp $(FINAL_NETLIST) $(HANDOFF)/stim.v
 	-cp $(FINAL_SPEF) $(HANDOFF)/stim.spef
+	for corner in $(VIEW_EXTRACTIONS); do cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/stim_$$corner.spef; done
 	for run in $(VIEW_RUNS); do \
 	  IFS=: read kind corner constraints file <<< "$$run"; \
-	  log=$(LAYOUT_CHECKS)/views_$${file%.*}.log; \
+	  stem=$(LAYOUT_CHECKS)/views_$${file%.*}; \
+	  parasitics=$(SIGNOFF_RUN)/parasitics/$$corner.spef; test -f $$parasitics || parasitics=$(FINAL_SPEF); \
 	  STIM_VIEW_KIND=$$kind STIM_VIEW_ODB=$(FINAL_ODB) STIM_VIEW_SDC=$$constraints \
 	  STIM_VIEW_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-	  STIM_VIEW_PARASITICS=$(VIEW_PARASITICS) STIM_VIEW_RC=$(PLATFORM_RC) \
-	  STIM_VIEW_NAME=stim_$$corner STIM_VIEW_OUT=$(HANDOFF)/$$file \
-	    $(LAYOUT_OPENROAD) flow/views.tcl > $$log 2>&1 || echo "openroad failed: $$log"; \
+	  STIM_VIEW_PARASITICS=$$parasitics STIM_VIEW_RC=$(PLATFORM_RC) STIM_VIEW_CORNER=$$corner \
+	  STIM_VIEW_NAME=stim_$$corner STIM_VIEW_OUT=$(HANDOFF)/$$file STIM_VIEW_TIMING=$$stem.tsv \
+	    $(LAYOUT_OPENROAD) flow/views.tcl > $$stem.log 2>&1 || echo "openroad failed: $$stem.log"; \
 	done
 	$(PYTHON) scripts/layout_report.py views --folder $(HANDOFF) --files $(VIEW_FILES) | tee $(LAYOUT_CHECKS)/views.txt
+	$(PYTHON) scripts/check_views.py $(VIEW_CHECK) --lef $(HANDOFF)/stim.lef --gds $(HANDOFF)/stim.gds \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(HANDOFF)/stim_$(corner).lib=$(LAYOUT_CHECKS)/views_stim_$(corner).tsv) \
+	  | tee $(HANDOFF)/check_views.txt
+
+# The faults are planted in a small layout of a few pins, so the check reads the
+# real grid settings and output load but no routed database.
+VIEW_SELFTEST = $(LAYOUT_CHECKS)/views_selftest
+VIEW_FAULTS   = --def tests/cases/views_faults.def --pins tests/cases/views_faults_pins.tcl --pdn flow/pdn.tcl \
+                --constraints constraints/stim_common.sdc --gds tests/cases/views_faults.lib
+
+check-views-selftest: $(CELLS)/approved.txt
+	rm -rf $(VIEW_SELFTEST)
+	mkdir -p $(VIEW_SELFTEST)
+
+	! $(PYTHON) scripts/check_views.py $(VIEW_FAULTS) --lef tests/cases/views_faults.lef \
+	  --liberty ss_100C_1v60=tests/cases/views_faults.lib=tests/cases/views_faults.tsv > $(VIEW_SELFTEST)/faults.txt
+	grep -q '^FAIL signal pins: shape, layer, side and direction agree for 7 of 8' $(VIEW_SELFTEST)/faults.txt
+	grep -q '^     pat_data\[0\] LEF met2 .* north, database met2 .* south' $(VIEW_SELFTEST)/faults.txt
+	grep -q '^FAIL views_faults.lib: readback setup arcs .* to +250.0 ps (rb_in\[0\] rise), tolerance 20 ps' \
+	  $(VIEW_SELFTEST)/faults.txt
+	grep -q '^FAIL gds cannot run: tests/cases/views_faults.lib unreadable' $(VIEW_SELFTEST)/faults.txt
+	test $$(grep -c '^FAIL' $(VIEW_SELFTEST)/faults.txt) -eq 3
+
+	sed '$$d' tests/cases/views_faults.lib > $(VIEW_SELFTEST)/unterminated.lib
+	grep -v '^end ' tests/cases/views_faults.tsv > $(VIEW_SELFTEST)/unfinished.tsv
+	sed 's/^  CLASS BLOCK ;/&\n  PROPERTY unread ;/' tests/cases/views_faults.lef > $(VIEW_SELFTEST)/unread.lef
+	! $(PYTHON) scripts/check_views.py $(VIEW_FAULTS) --lef $(VIEW_SELFTEST)/unread.lef \
+	  --liberty ss_100C_1v60=$(VIEW_SELFTEST)/unterminated.lib=tests/cases/views_faults.tsv \
+	  --liberty tt_025C_1v80=tests/cases/views_faults.lib=$(VIEW_SELFTEST)/unfinished.tsv > $(VIEW_SELFTEST)/unread.txt
+	grep -q '^FAIL abstract cannot run: .*unread.lef:[0-9]*: unparsed line: PROPERTY unread ;' $(VIEW_SELFTEST)/unread.txt
+	grep -q '^FAIL ss_100C_1v60 cannot run: .*unterminated.lib: unterminated group library' $(VIEW_SELFTEST)/unread.txt
+	grep -q '^FAIL tt_025C_1v80 cannot run: .*unfinished.tsv: no end line' $(VIEW_SELFTEST)/unread.txt
+	! $(PYTHON) scripts/check_views.py $(subst views_faults.def,missing.def,$(VIEW_FAULTS)) \
+	  --lef tests/cases/views_faults.lef > $(VIEW_SELFTEST)/missing.txt
+	grep -q '^FAIL check-views cannot run: missing file tests/cases/missing.def' $(VIEW_SELFTEST)/missing.txt
+
+	-$(PYTHON) scripts/layout_report.py cells $(FAULT_CELLS) --approved $(CELLS)/approved.txt > $(VIEW_SELFTEST)/cells.txt
+	! $(PYTHON) scripts/cell_list.py --report $(VIEW_SELFTEST)/cells.txt --database tests/cases/layout_faults.def \
+	  --def tests/cases/layout_faults.def --run selftest --out $(VIEW_SELFTEST)/cell-list.rst > $(VIEW_SELFTEST)/cell_list.txt
+	grep -q '3 outside the approved list' $(VIEW_SELFTEST)/cell_list.txt
+	grep -q 'sky130_fd_sc_hd__dlygate4sd3_1 .*outside the approved list (fails)' $(VIEW_SELFTEST)/cell-list.rst
+	sed '$$d' $(VIEW_SELFTEST)/cells.txt > $(VIEW_SELFTEST)/cells_unfinished.txt
+	! $(PYTHON) scripts/cell_list.py --report $(VIEW_SELFTEST)/cells_unfinished.txt --database tests/cases/layout_faults.def \
+	  --def tests/cases/layout_faults.def --run selftest --out $(VIEW_SELFTEST)/unfinished.rst > $(VIEW_SELFTEST)/cell_list_unfinished.txt
+	grep -q 'no closing line' $(VIEW_SELFTEST)/cell_list_unfinished.txt
+	@echo "check-views-selftest: the view check and the cell list failed on every planted fault"
+
+# -----------------------------------------------------------------------------
+# Cell list of the final netlist
+# -----------------------------------------------------------------------------
+
+# CELL_LIST_RUN names the run that built FINAL_ODB, as the run table does.
+CELL_LIST     ?= runs/cell-list.rst
+CELL_LIST_RUN ?=
+
+cells-report: $(CELLS)/approved.txt
+	test -n "$(CELL_LIST_RUN)" || { echo "cells-report: name the run, as in CELL_LIST_RUN=second-pass"; exit 1; }
+	mkdir -p $(LAYOUT_CHECKS)
+	-$(PYTHON) scripts/layout_report.py cells $(CELL_INPUTS) --approved $(CELLS)/approved.txt \
+	  $(foreach sram,$(SRAMS),--macro $(sram)) > $(LAYOUT_CHECKS)/cell_list.txt
+	$(PYTHON) scripts/cell_list.py --report $(LAYOUT_CHECKS)/cell_list.txt --database $(FINAL_ODB) \
+	  --def $(FINAL_DEF) --run "$(CELL_LIST_RUN)" --out $(CELL_LIST)
 
 # -----------------------------------------------------------------------------
 # Self-tests: every check fails on its planted fault
