@@ -116,6 +116,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [box_json [$row getBBox]]
+}
+
 set pins {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -123,6 +128,56 @@ foreach bterm [$block getBTerms] {
       lappend pins "{\"name\": \"[$bterm getName]\", \"layer\": \"[[$box getTechLayer] getName]\", \"box\": [box_json $box], \"signal\": \"[$bterm getSigType]\"}"
     }
   }
+}
+
+# -----------------------------------------------------------------------------
+# Readback stages, traced from the pins through buffers
+# -----------------------------------------------------------------------------
+
+proc readback_flop { net direction } {
+  for { set step 0 } { $step < 8 && $net != "NULL" } { incr step } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { $direction == "load" && [$iterm isInputSignal] } {
+        if { $pin == "D" && [regexp {__s?df} $master] } {
+          return $inst
+        }
+        if { $pin == "A" && [regexp {__(clk)?buf_\d+$} $master] } {
+          set next [[$inst findITerm X] getNet]
+        }
+      } elseif { $direction == "driver" && [$iterm isOutputSignal] } {
+        if { $pin == "Q" && [regexp {__s?df} $master] } {
+          return $inst
+        }
+        if { $pin == "X" && [regexp {__(clk)?buf_\d+$} $master] } {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+proc flop_json { inst } {
+  if { $inst == "NULL" } {
+    return null
+  }
+  return "{\"name\": \"[string map {\\ {}} [$inst getName]]\", \"box\": [box_json [$inst getBBox]],\
+    \"status\": \"[$inst getPlacementStatus]\"}"
+}
+
+set readback {}
+for { set bit 0 } { [$block findBTerm "rb_in\[$bit\]"] != "NULL" } { incr bit } {
+  set stage_1 [readback_flop [[$block findBTerm "rb_in\[$bit\]"] getNet] load]
+  set stage_2 "NULL"
+  if { [$block findBTerm "rb_out\[$bit\]"] != "NULL" } {
+    set stage_2 [readback_flop [[$block findBTerm "rb_out\[$bit\]"] getNet] driver]
+  }
+  lappend readback "{\"bit\": $bit, \"stage_1\": [flop_json $stage_1], \"stage_2\": [flop_json $stage_2]}"
 }
 
 set out [open $::env(STIM_CHECK_JSON) w]
@@ -133,6 +188,8 @@ puts $out "\"cell_area\": $cell_area, \"tap_area\": $tap_area, \"macro_area\": $
 puts $out "\"halo_intruders\": $intruders,"
 puts $out "\"macros\": \[[join $macros ",\n"]\],"
 puts $out "\"pins\": \[[join $pins ",\n"]\],"
+puts $out "\"rows\": \[[join $rows ",\n"]\],"
+puts $out "\"readback\": \[[join $readback ",\n"]\],"
 puts $out "\"chains\": \[[join $chains ",\n"]\]"
 puts $out "}"
 close $out

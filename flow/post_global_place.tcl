@@ -1,6 +1,6 @@
 # =============================================================================
 # post_global_place.tcl
-# SRAM input flops and drivers beside their pins
+# SRAM flops and drivers beside their pins
 # =============================================================================
 
 # Hooks run inside a procedure, and beside_pin reads these two.
@@ -12,8 +12,9 @@ set halo [expr { 15 * $dbu }]
 set reach [expr { 100 * $dbu }]
 set drive_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 
-# Point just outside the halo, off the macro face that holds the pin
-proc beside_pin { macro iterm gap } {
+# Lower-left corner of a cell of the given size just outside the halo, off the
+# macro face that holds the pin
+proc beside_pin { macro iterm gap { width 0 } { height 0 } } {
   set box [$macro getBBox]
   set pin [$iterm getBBox]
   set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
@@ -23,9 +24,9 @@ proc beside_pin { macro iterm gap } {
     south [expr { $y - [$box yMin] }] north [expr { [$box yMax] - $y }]]
   set face [lindex [lsort -integer -stride 2 -index 1 $distance] 0]
   switch $face {
-    west  { set x [expr { [$box xMin] - $gap }] }
+    west  { set x [expr { [$box xMin] - $gap - $width }] }
     east  { set x [expr { [$box xMax] + $gap }] }
-    south { set y [expr { [$box yMin] - $gap }] }
+    south { set y [expr { [$box yMin] - $gap - $height }] }
     north { set y [expr { [$box yMax] + $gap }] }
   }
   set core [$::block getCoreArea]
@@ -89,7 +90,8 @@ foreach macro [$block getInsts] {
         set points {}
         break
       }
-      lappend points [beside_pin $owner $load [expr { $halo + 4 * $dbu }]]
+      set master [$driver getMaster]
+      lappend points [beside_pin $owner $load [expr { $halo + 4 * $dbu }] [$master getWidth] [$master getHeight]]
     }
     if { [llength $points] == 0 } {
       continue
@@ -139,7 +141,8 @@ foreach macro [$block getInsts] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $pin_net
     $iterm connect $pin_net
-    lassign [beside_pin $macro $iterm [expr { $halo + 2 * $dbu }]] x y
+    lassign [beside_pin $macro $iterm [expr { $halo + 2 * $dbu }] [$drive_master getWidth] \
+      [$drive_master getHeight]] x y
     $buffer setLocation [expr { int($x) }] [expr { int($y) }]
     $buffer setPlacementStatus PLACED
   }
@@ -147,6 +150,74 @@ foreach macro [$block getInsts] {
 # The pin net stays as it is, the buffer may still be sized up.
 set_dont_touch [get_nets sram_drive_*_x]
 utl::info FLW 922 "Placed $buffers buffers at SRAM address and mask pins."
+
+# -----------------------------------------------------------------------------
+# SRAM data outputs
+# -----------------------------------------------------------------------------
+
+# The macro outputs drive at most 27.56 fF in their Liberty. A net whose only
+# load is a flop's D pin takes that flop beside the pin. Any other net gets a
+# buf_4 at the pin, whose output takes the old loads.
+set output_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set output_counts [dict create]
+set output_flops 0
+set output_buffers 0
+foreach macro [$block getInsts] {
+  if { [[$macro getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getSigType] != "SIGNAL" || ![$iterm isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if { $other != $iterm } {
+        lappend loads $other
+      }
+    }
+    if { [llength $loads] == 0 && [llength [$net getBTerms]] == 0 } {
+      continue
+    }
+    set load [lindex $loads 0]
+    if { [llength $loads] == 1 && [llength [$net getBTerms]] == 0 && [[$load getMTerm] getName] == "D"
+         && [regexp {__s?df} [[[$load getInst] getMaster] getName]] } {
+      set flop [$load getInst]
+      set master [$flop getMaster]
+      lassign [beside_pin $macro $iterm [expr { $halo + 4 * $dbu }] [$master getWidth] [$master getHeight]] \
+        x y face
+      $flop setLocation [expr { int($x) }] [expr { int($y) }]
+      dict incr output_counts "[$macro getName] $face flops"
+      incr output_flops
+      continue
+    }
+    set name "sram_output_[incr output_buffers]"
+    set buffer [odb::dbInst_create $block $output_master $name]
+    set pin_net [odb::dbNet_create $block "${name}_x"]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    lassign [beside_pin $macro $iterm [expr { $halo + 2 * $dbu }] [$output_master getWidth] \
+      [$output_master getHeight]] x y face
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    dict incr output_counts "[$macro getName] $face buffers"
+  }
+}
+set_dont_touch [get_nets -quiet sram_output_*_x]
+foreach key [lsort [dict keys $output_counts]] {
+  lassign $key macro face kind
+  utl::info FLW 965 "SRAM output $kind beside $macro $face face: [dict get $output_counts $key]"
+}
+utl::info FLW 966 "Moved $output_flops SRAM output flops and placed $output_buffers output buffers at their pins."
+
+# -----------------------------------------------------------------------------
+# Readback stages and repeaters
+# -----------------------------------------------------------------------------
+
+source $::env(STIM_ROOT)/flow/place_readback.tcl
 
 estimate_parasitics -placement
 

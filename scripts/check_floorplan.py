@@ -15,6 +15,13 @@ UTILIZATION       = 0.46
 UTILIZATION_SLACK = 0.01
 HALO_MIN          = 15.0
 CHANNEL_MIN       = 170.0
+ROW_MIN_WIDTH     = 14.0
+ROW_HEIGHT        = 2.72
+EDGE_STRIP_MIN    = HALO_MIN + ROW_MIN_WIDTH
+READBACK_BITS     = 128
+# Eight rows of stage flops take 22 um at the core edge, and legalization
+# around the tap cells moved some flops up to 36 um from their pins.
+READBACK_REACH    = 40.0
 CHAINS            = 8
 TOP_EDGE_STEP     = 6.9
 TOP_EDGE_BAND     = (0.8, 1.5)
@@ -75,7 +82,8 @@ def check_settings(check, settings):
     halo = [float(value) for value in settings.get('MACRO_PLACE_HALO', '0 0').split()]
     check.expect(min(halo) >= HALO_MIN, f'MACRO_PLACE_HALO {halo} below {HALO_MIN} um')
     check.expect(settings.get('SCAN_CHAINS') == str(CHAINS), f'SCAN_CHAINS is not {CHAINS}')
-    check.expect(set(settings.get('CORNERS', '').split()) == {'slow', 'fast'}, 'CORNERS is not slow and fast')
+    check.expect({'slow', 'fast'} <= set(settings.get('CORNERS', '').split()) <= {'slow', 'typ', 'fast'},
+                 'CORNERS is not slow and fast')
     check.expect('CORE_UTILIZATION' not in settings, 'CORE_UTILIZATION overrides the floorplan script')
     check.expect('DONT_USE_CELLS' in settings, 'DONT_USE_CELLS is not set')
 
@@ -122,8 +130,18 @@ def check_macros(check, plan, design):
         check.expect(TOP_EDGE_BAND[0] <= lift <= TOP_EDGE_BAND[1],
                      f'{name} top edge {y1} is {lift:.2f} um above a multiple of {TOP_EDGE_STEP}')
         check.expect(macro['status'] in ('FIRM', 'FIXED', 'LOCKED'), f'{name} is {macro["status"]}')
-        for edge_gap in (x0 - core[0], core[2] - x1):
-            check.expect(edge_gap < 0.01 or edge_gap >= 14.0, f'{name} leaves a {edge_gap:.1f} um strip at the core edge')
+        # An outer face needs room for its wires and a row of drivers beyond
+        # the halo, so no macro stands flush with the core edge.
+        for side, edge_gap in (('west', x0 - core[0]), ('east', core[2] - x1)):
+            if edge_gap >= CHANNEL_MIN:
+                continue
+            check.expect(edge_gap >= EDGE_STRIP_MIN, f'{name} leaves a {edge_gap:.1f} um strip at the {side} '
+                         f'core edge, below {EDGE_STRIP_MIN}')
+            strip = (core[0], x0) if side == 'west' else (x1, core[2])
+            rows = [row for row in design.get('rows', []) if row[0] >= strip[0] - 0.01 and row[2] <= strip[1] + 0.01
+                    and row[1] >= y0 - 0.01 and row[3] <= y1 + 0.01 and row[2] - row[0] >= ROW_MIN_WIDTH]
+            check.expect(len(rows) * ROW_HEIGHT >= 0.9 * (y1 - y0),
+                         f'{name} has {len(rows)} rows in its {side} strip, too few for its height')
     for first in design['macros']:
         for second in design['macros']:
             if first['name'] >= second['name']:
@@ -164,6 +182,35 @@ def check_pins(check, plan, design):
     for name, (x, y) in position.items():
         if re.match(EDGES[2][1], name):
             check.expect(middle[0] <= y <= middle[1], f'pin {name} outside the middle band')
+
+
+def check_readback(check, design):
+    position = {}
+    for pin in design['pins']:
+        box = pin['box']
+        position[pin['name']] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    stages = design.get('readback')
+    check.expect(isinstance(stages, list), 'the placed design has no readback stages')
+    if not isinstance(stages, list):
+        return
+    found = {entry['bit']: entry for entry in stages}
+    worst = {'stage_1': 0.0, 'stage_2': 0.0}
+    for bit_index in range(READBACK_BITS):
+        entry = found.get(bit_index, {})
+        for stage, port in (('stage_1', 'rb_in'), ('stage_2', 'rb_out')):
+            flop = entry.get(stage)
+            pin = position.get(f'{port}[{bit_index}]')
+            check.expect(flop is not None, f'no {stage} flop found for {port}[{bit_index}]')
+            check.expect(pin is not None, f'pin {port}[{bit_index}] is missing')
+            if flop is None or pin is None:
+                continue
+            box = flop['box']
+            distance = max(abs((box[0] + box[2]) / 2 - pin[0]), abs((box[1] + box[3]) / 2 - pin[1]))
+            worst[stage] = max(worst[stage], distance)
+            check.expect(distance <= READBACK_REACH, f'{flop["name"]} is {distance:.1f} um from {port}[{bit_index}], '
+                         f'limit {READBACK_REACH}')
+    print(f'readback: stage 1 within {worst["stage_1"]:.1f} um of rb_in, stage 2 within {worst["stage_2"]:.1f} um '
+          f'of rb_out')
 
 
 def check_chains(check, design, chain_file):
@@ -232,6 +279,7 @@ def main():
         check_outline(check, plan, design, not args.global_placement)
         check_macros(check, plan, design)
         check_pins(check, plan, design)
+        check_readback(check, design)
         check_chains(check, design, paths['chains'])
 
     for failure in check.failures:

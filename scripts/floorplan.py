@@ -30,7 +30,19 @@ MET2_OFFSET   = 0.23
 MET2_PITCH    = 0.46
 MET3_OFFSET   = 0.34
 MET3_PITCH    = 0.68
+MET4_PITCH    = 0.92
 PIN_PITCH_MIN = 1.38
+ROW_MIN_WIDTH = 14.0
+STRAP_PITCH   = 27.14
+STRAP_TRACKS  = 3
+PIN_TRACKS    = 2
+
+# Share of each layer's tracks that global route may use, after the layer
+# adjustments of the flow (met1 0.45, met2 0.35, met3 and met4 0.10)
+TRACK_SHARE = {'met1': 0.55, 'met2': 0.65, 'met3': 0.90, 'met4': 0.90}
+PITCH       = {'met1': 0.34, 'met2': MET2_PITCH, 'met3': MET3_PITCH, 'met4': MET4_PITCH}
+VERTICAL    = ('met2', 'met4')
+HORIZONTAL  = ('met1', 'met3')
 
 # Band heights of the plan, south to north, scaled to the core.
 BANDS = {'south': 260.0, 'middle': 360.0, 'north': 220.0}
@@ -55,6 +67,42 @@ def lef_size(path):
     macro = re.search(r'MACRO\s+(\S+)', text).group(1)
     width, height = map(float, re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', text).groups())
     return macro, width, height
+
+
+def lef_faces(path):
+    """Signal pins of a macro by the face that holds them, in R0."""
+    with open(path) as handle:
+        text = handle.read()
+    width, height = map(float, re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', text).groups())
+    faces = {'west': [], 'east': [], 'south': [], 'north': []}
+    for match in re.finditer(r'^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$', text, re.S | re.M):
+        name, body = match.groups()
+        if re.search(r'USE\s+(POWER|GROUND)', body):
+            continue
+        rect = re.search(r'LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)', body)
+        if not rect:
+            raise SystemExit(f'error: pin {name} of {path} has no rectangle')
+        x0, y0, x1, y1 = map(float, rect.groups()[1:])
+        distance = {'west': x0, 'east': width - x1, 'south': y0, 'north': height - y1}
+        faces[min(distance, key=distance.get)].append((name, rect.group(1)))
+    return faces
+
+
+def oriented(faces, orientation):
+    swap = {'R0': {}, 'MX': {'south': 'north', 'north': 'south'}, 'MY': {'west': 'east', 'east': 'west'},
+            'R180': {'south': 'north', 'north': 'south', 'west': 'east', 'east': 'west'}}[orientation]
+    return {swap.get(face, face): pins for face, pins in faces.items()}
+
+
+def usable_tracks(gap, layers):
+    """Tracks that global route may use over a gap, less the met4 straps."""
+    tracks = 0.0
+    for layer in layers:
+        count = gap / PITCH[layer] * TRACK_SHARE[layer]
+        if layer == 'met4':
+            count -= STRAP_TRACKS * math.ceil(gap / STRAP_PITCH)
+        tracks += max(count, 0.0)
+    return int(tracks)
 
 
 def spread(names, low, high, pitch_min, offset, step):
@@ -87,9 +135,11 @@ def main():
 
     # Areas
     macro_sizes = {}
+    macro_faces = {}
     for path in args.lef:
         macro, width, height = lef_size(path)
         macro_sizes[macro] = (width, height)
+        macro_faces[macro] = lef_faces(path)
     areas = {name: cell.area for name, cell in liberty.read_cells(args.liberty).items()}
     modules = cell_report.read_netlist(args.netlist)
     instances = modules['stim']
@@ -121,12 +171,26 @@ def main():
     if placed != set(macros):
         sys.exit(f'error: macros outside the plan: {sorted(set(macros) - placed)}')
 
-    # Columns: flush with the core edges, the two channels take the rest.
+    # Columns. The outer faces of the west and east columns hold port 0 address
+    # and controls (west) and port 1 address (east). A strip between those faces
+    # and the core edge gives their wires a way out and their drivers rows of at
+    # least ROW_MIN_WIDTH beyond the halo, which the tap cells need. The strip
+    # is taken from the two channels.
     column_width = [max(macro_sizes[macros[row[column]]][0] for row in (lower, upper)) for column in range(3)]
-    channel = (core_width - sum(column_width)) / 2
+    outer_pins = max(len(oriented(macro_faces[macros[row[column]]], orientation)[face])
+                     for row, orientation in ((lower, 'R0'), (upper, 'MX'))
+                     for column, face in ((0, 'west'), (2, 'east')))
+    # The tap insertion dropped a strip row of 32 sites (14.72 um) at its 14 um
+    # minimum and kept one of 33 sites, so the row gets two sites above it.
+    strip_rows = HALO + (math.ceil(ROW_MIN_WIDTH / SITE_WIDTH) + 2) * SITE_WIDTH
+    strip = strip_rows
+    while usable_tracks(strip, VERTICAL) < outer_pins * PIN_TRACKS:
+        strip += SITE_WIDTH
+    strip = round(strip, 3)
+    channel = (core_width - sum(column_width) - 2 * strip) / 2
     if not CHANNEL_MIN <= channel <= CHANNEL_MAX:
         sys.exit(f'error: channel width {channel:.1f} um outside {CHANNEL_MIN} to {CHANNEL_MAX}')
-    column_x = [core_x0, core_x0 + column_width[0] + channel, core_x1 - column_width[2]]
+    column_x = [core_x0 + strip, core_x0 + strip + column_width[0] + channel, core_x1 - strip - column_width[2]]
     channels = [(column_x[0] + column_width[0], column_x[1]),
                 (column_x[1] + column_width[1], column_x[2])]
 
@@ -152,9 +216,9 @@ def main():
             width, height = macro_sizes[macros[name]]
             x = snap(column_x[column] + (column_width[column] - width) / 2)
             if column == 0:
-                x = snap(core_x0)
+                x = snap(column_x[0])
             elif column == 2:
-                x = snap(core_x1 - width)
+                x = snap(core_x1 - strip - width)
             y = snap(top - height)
             placements.append({'name': name, 'master': macros[name], 'x': x, 'y': y, 'width': width,
                                'height': height, 'orientation': orientation, 'row': row_name})
@@ -171,6 +235,41 @@ def main():
             sys.exit(f'error: band {band} is only {high - low:.1f} um high')
 
     # -------------------------------------------------------------------------
+    # Routing budget at the macro faces
+    # -------------------------------------------------------------------------
+
+    # Wires run along a face in the gap in front of it and leave the face on
+    # the layer of its pins. Every pin is given two tracks along the face, one
+    # for its own net and one for the net of its driver or load.
+    budget = []
+    for row_name in ('lower', 'upper'):
+        row = sorted((placement for placement in placements if placement['row'] == row_name),
+                     key=lambda placement: placement['x'])
+        below = core_y0 if row_name == 'lower' else rows['lower'][1]
+        above = rows['upper'][0] if row_name == 'lower' else core_y1
+        for index, placement in enumerate(row):
+            x0, y0 = placement['x'], placement['y']
+            x1, y1 = x0 + placement['width'], y0 + placement['height']
+            gaps = {
+                'west':  x0 - (row[index - 1]['x'] + row[index - 1]['width'] if index > 0 else core_x0),
+                'east':  (row[index + 1]['x'] if index + 1 < len(row) else core_x1) - x1,
+                'south': y0 - below,
+                'north': above - y1,
+            }
+            faces = oriented(macro_faces[placement['master']], placement['orientation'])
+            for face in ('west', 'east', 'south', 'north'):
+                pins = len(faces[face])
+                if not pins:
+                    continue
+                sideways = face in ('west', 'east')
+                along = usable_tracks(gaps[face], VERTICAL if sideways else HORIZONTAL)
+                exits = usable_tracks(placement['height'] if sideways else placement['width'],
+                                      ('met3',) if sideways else VERTICAL)
+                budget.append({'macro': placement['name'], 'face': face, 'pins': pins, 'gap': round(gaps[face], 2),
+                               'along': along, 'need': pins * PIN_TRACKS, 'exits': exits})
+    short = [entry for entry in budget if entry['along'] < entry['need'] or entry['exits'] < entry['pins']]
+
+    # -------------------------------------------------------------------------
     # Pins
     # -------------------------------------------------------------------------
 
@@ -179,8 +278,7 @@ def main():
     north = []
     north += spread(bus('row_tdata', 64) + bus('row_tuser', 24) + ['row_tvalid', 'row_tlast', 'row_tready'],
                     column_x[0] + edge_gap, channels[0][0] - edge_gap, PIN_PITCH_MIN, MET2_OFFSET, MET2_PITCH)
-    readback_pins = spread(list(range(128)), readback[0] + edge_gap, readback[1] - edge_gap, PIN_PITCH_MIN,
-                           MET2_OFFSET, MET2_PITCH)
+    readback_pins = spread(list(range(128)), readback[0], readback[1], PIN_PITCH_MIN, MET2_OFFSET, MET2_PITCH)
     north += [(f'rb_out[{bit}]', x) for bit, x in readback_pins]
     middle_x = column_x[1] + column_width[1] / 2
     north += spread(['rst_n', 'clk'], middle_x - 10, middle_x + 10, PIN_PITCH_MIN, MET2_OFFSET, MET2_PITCH)
@@ -266,7 +364,8 @@ def main():
         'utilization': UTILIZATION, 'aspect': ASPECT, 'halo': HALO,
         'cell_area_um2': round(cell_area, 1), 'macro_area_um2': round(macro_area, 1),
         'die': die, 'core': (core_x0, core_y0, core_x1, core_y1),
-        'bands': bands, 'channels': channels, 'macros': placements, 'blockages': blockages,
+        'bands': bands, 'channels': channels, 'edge_strip': strip, 'macros': placements, 'blockages': blockages,
+        'face_budget': budget,
         'pins': {'north': [name for name, _ in north], 'south': [name for name, _ in south],
                  'west': [name for name, _ in west]},
         'readback_pairs': [[f'rb_in[{bit}]', f'rb_out[{bit}]'] for bit in range(128)],
@@ -276,8 +375,15 @@ def main():
 
     print(f'floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width:.2f} x '
           f'{core_height:.2f} um at {UTILIZATION:.0%}')
-    print(f'floorplan: channels {channel:.1f} um wide, bands ' +
+    print(f'floorplan: channels {channel:.1f} um wide, edge strips {strip:.2f} um, bands ' +
           ', '.join(f'{band} {high - low:.1f}' for band, (low, high) in bands.items()))
+    print('floorplan: tracks at the macro faces')
+    print(f'  {"macro":<28} {"face":<6} {"pins":>5} {"gap um":>8} {"along":>6} {"need":>5} {"exits":>6}')
+    for entry in budget:
+        print(f'  {entry["macro"]:<28} {entry["face"]:<6} {entry["pins"]:>5} {entry["gap"]:>8.2f} '
+              f'{entry["along"]:>6} {entry["need"]:>5} {entry["exits"]:>6}')
+    if short:
+        sys.exit('error: too few tracks at ' + ', '.join(f'{entry["macro"]} {entry["face"]}' for entry in short))
 
 
 if __name__ == '__main__':
