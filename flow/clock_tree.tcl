@@ -1,0 +1,319 @@
+# =============================================================================
+# clock_tree.tcl
+# Clock gates and SRAM clock pins on the register tree
+# =============================================================================
+
+# The tree builder balances clock gates on a tree of their own and pads the
+# register tree to match it, which cost 0.9 ns of latency and left the gated
+# flops 1.2 ns early. The gates and the SRAM clock pins are therefore taken off
+# before the tree is built (pre_cts.tcl). Here each gate is joined to the net of
+# the register tree whose arrival, plus the gate's own delay and its branch,
+# lands its flops on the mean of the register tree; each SRAM clock pin gets a
+# clkbuf_8 beside it, joined the same way. No delay cells or chains are added:
+# the choice of net is the only balance.
+
+source /opt/signoff/sdc.tcl
+
+# Latest arrival over the loaded corners, in seconds
+proc clock_pin_arrival { pin } {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set latest ""
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    dict for {corner time} $corners {
+      if { $latest == "" || $time > $latest } {
+        set latest $time
+      }
+    }
+  }
+  return $latest
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_tree_buffer { inst } {
+  regexp {^sky130_fd_sc_hd__clkbuf_[0-9]+$} [[$inst getMaster] getName]
+}
+
+# Nets of the register tree below a root net, with their driver pins
+proc tree_nets { root } {
+  set found {}
+  set queue [list $root]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [net_driver $net]
+    if { $driver != "" } {
+      lappend found [list $net $driver]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [is_tree_buffer $inst] } {
+        set output [$inst findITerm X]
+        if { [$output getNet] != "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc sinks_below { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [is_tree_buffer $inst] } {
+      lappend pins {*}[sinks_below [[$inst findITerm X] getNet]]
+    } elseif { [regexp {dlclkp} [$master getName]] } {
+      lappend pins {*}[sinks_below [[$inst findITerm GCLK] getNet]]
+    } elseif { [$master isSequential] && [$iterm isClocked] } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival { iterms } {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach iterm $iterms {
+    set time [clock_pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $time != "" } {
+      lappend times $time
+    }
+  }
+  if { [llength $times] == 0 } {
+    return ""
+  }
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+
+# Points where a branch can join the tree: the input of every buffer of the
+# register tree, with its net, arrival and location. A tap placed there adds
+# only a short stub to that net. Nets behind a tap are no candidates, since a
+# tap joined there would drive itself.
+proc tree_candidates { root } {
+  sta::worst_slack_cmd max
+  set candidates {}
+  foreach entry [tree_nets $root] {
+    lassign $entry net driver
+    if { [string match "*_tap_*" [[$driver getInst] getName]] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![is_tree_buffer $inst] || [string match "*_tap_*" [$inst getName]] } {
+        continue
+      }
+      set time [clock_pin_arrival "[$inst getName]/A"]
+      if { $time == "" } {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      lappend candidates [list $net $time $x $y]
+    }
+  }
+  return $candidates
+}
+
+# Joins a clock input through its own tap, placed beside a buffer of the tree.
+# Each pair of net and tap size is judged by the arrival that it would give,
+# from the delay measured below the tap and the tap's own delay: the drive of
+# the tap is the fine step between two levels of the tree. Only points within
+# reach count, and distance costs 0.5 ns a millimetre, so that no tap drives a
+# long wire. A later call moves the same tap.
+set ::tap_sizes         { sky130_fd_sc_hd__clkbuf_8 0.0 sky130_fd_sc_hd__clkbuf_4 0.12e-9 }
+set ::tap_reach         700
+set ::tap_distance_cost 0.5e-12
+
+proc join_tree { iterm wanted tap_delay candidates name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tap [$block findInst $name]
+  set offset 0.0
+  if { $tap != "NULL" } {
+    set offset [dict get $::tap_sizes [[$tap getMaster] getName]]
+  }
+  lassign [$iterm getAvgXY] - x y
+  set best ""
+  set best_score 0
+  set best_error 0
+  foreach candidate $candidates {
+    lassign $candidate net time net_x net_y
+    set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($dbu) }]
+    if { $distance > $::tap_reach } {
+      continue
+    }
+    dict for {size extra} $::tap_sizes {
+      set error [expr { abs($time + $tap_delay - $offset + $extra - $wanted) }]
+      set score [expr { $error + $distance * $::tap_distance_cost }]
+      if { $best == "" || $score < $best_score } {
+        set best [list {*}$candidate $size]
+        set best_score $score
+        set best_error $error
+      }
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 971 "No tree net within $::tap_reach um of [[$iterm getInst] getName]."
+  }
+  lassign $best net time net_x net_y size
+
+  set master [[ord::get_db] findMaster $size]
+  if { $tap == "NULL" } {
+    set tap [odb::dbInst_create $block $master $name]
+    set tap_net [odb::dbNet_create $block $name]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    if { [$iterm getNet] != "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $tap_net
+  } elseif { [[$tap getMaster] getName] != $size } {
+    $tap swapMaster $master
+  }
+  set input [$tap findITerm A]
+  if { [$input getNet] != "NULL" } {
+    $input disconnect
+  }
+  $input connect $net
+  $tap setLocation [expr { int($net_x) }] [expr { int($net_y) }]
+  $tap setPlacementStatus PLACED
+  return $best_error
+}
+
+# Brings each branch (a clock input with the sinks below it) to its target in a
+# few rounds, measuring again after each.
+proc balance_branches { root branches rounds } {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    estimate_parasitics -placement
+    set candidates [tree_candidates $root]
+    set worst 0
+    set targets {}
+    foreach branch $branches {
+      lassign $branch iterm name target_sinks sinks
+      lappend targets [mean_arrival $target_sinks]
+    }
+    foreach branch $branches target $targets {
+      lassign $branch iterm name target_sinks sinks
+      set tap [[ord::get_db_block] findInst $name]
+      set below [mean_arrival $sinks]
+      if { $tap == "NULL" } {
+        set wanted [expr { $target - 1.2e-9 }]
+        set tap_delay 0.0
+      } else {
+        set input [clock_pin_arrival "$name/A"]
+        set tap_delay [expr { $below - $input }]
+        set wanted $target
+        set worst [expr { max($worst, abs($below - $target)) }]
+      }
+      join_tree $iterm $wanted $tap_delay $candidates $name
+    }
+    utl::info FLW 970 "Round $round: branches up to [format %.3f [expr { $worst * 1e9 }]] ns from their targets."
+  }
+
+  # The last round's moves, measured
+  estimate_parasitics -placement
+  set worst 0
+  set worst_name ""
+  foreach branch $branches {
+    lassign $branch iterm name target_sinks sinks
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    set error [expr { [mean_arrival $sinks] - [mean_arrival $target_sinks] }]
+    if { abs($error) > abs($worst) } {
+      set worst $error
+      set worst_name $name
+    }
+  }
+  if { $worst_name != "" } {
+    utl::info FLW 975 "After the last round: worst branch $worst_name at [format %+.3f [expr { $worst * 1e9 }]] ns\
+      from its target."
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Leaves behind the smaller gates
+# -----------------------------------------------------------------------------
+
+proc insert_clock_buffer { net master name loads x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+}
+
+# Halves a group of sinks across its longer side until every part is small
+# enough for one buffer.
+proc split_sinks { sinks max_size max_span } {
+  set points [lmap iterm $sinks { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $sinks] <= $max_size && $width + $height <= $max_span } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $max_size $max_span] \
+                 [split_sinks [lrange $sorted $half end] $max_size $max_span]]
+}
+
+# A gate without a tree of its own drives at most ten flops, but they can lie
+# far apart. Such flops are split into leaves within 100 um, each with a
+# clkbuf_8 at its centre; a gate whose flops already fit stays as it is.
+proc split_gated_leaves { gate } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [$iterm isClocked] && [$master isSequential] } {
+      lappend sinks $iterm
+    }
+  }
+  if { [llength $sinks] == 0 } {
+    return 0
+  }
+  set parts [split_sinks $sinks 10 [expr { 100 * $dbu }]]
+  if { [llength $parts] == 1 } {
+    return 0
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  foreach part $parts {
+    set x 0
+    set y 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] - sink_x sink_y
+      set x [expr { $x + $sink_x / double([llength $part]) }]
+      set y [expr { $y + $sink_y / double([llength $part]) }]
+    }
+    insert_clock_buffer $net $master "clock_gate_leaf_[incr ::clock_gate_leaves]" $part $x $y
+  }
+  return [llength $parts]
+}
+set ::clock_gate_leaves 0
