@@ -38,8 +38,11 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram)_TT_1p8V_25C.lib)
 export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
-export CORNERS        = slow fast
+# Sign-off times hold at tt as well, where the second pass missed it by 30 ps,
+# so repair sees all three corners.
+export CORNERS        = slow typ fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # Approved cells only, in synthesis, repair, clock tree and hold repair. The
@@ -108,13 +111,13 @@ export SETUP_SLACK_MARGIN = 0.0
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Approved clock buffers only (clkbuf of drive 1 to 8), and no dummy loads,
-# which the tree builder would otherwise take from any inverter or buffer in
-# the library. Leaf clusters of ten flops within 60 um keep the register clock
-# pins near 0.1 to 0.2 ns at ss.
+# Approved clock buffers only (clkbuf_8), and no dummy loads, which the tree
+# builder would otherwise take from any inverter or buffer in the library.
+# Leaves of up to 12 flops within 50 um in one clustering level: two levels
+# gave a register tree 0.1 ns shallower, but nets of up to 20 leaf buffers
+# whose far ends saw over 0.45 ns of slew at ss.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -buf_list {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-  -sink_clustering_size 10 -sink_clustering_max_diameter 60
+  -buf_list sky130_fd_sc_hd__clkbuf_8 -sink_clustering_size 12 -sink_clustering_max_diameter 50
 
 # Repair waits for the tree's own constraints, which the hook reads again.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -130,21 +133,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(STIM_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(STIM_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
-# Detailed routing stops after 30 passes. A first pass with global-route
-# overflow left is judged on what remains rather than run to the default 64.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Setup, hold and electrical repair run here against the global route's
+# parasitics at all three corners, and the route must end without overflow.
+export SKIP_INCREMENTAL_REPAIR = 0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# Setup and hold are repaired after the clock tree at both corners. Repair at
-# global route reroutes through the congested cells after every pass and took
-# over half an hour before its first incremental route stopped.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# A first full pass routes whatever overflow remains, so that detailed routing
-# shows each miss rather than stopping here.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-
-# Slew, capacitance, setup and hold are repaired once more on the routed
-# database, against extracted wires, before the filler cells go in.
+# What the extracted wires still miss is repaired once more on the routed
+# database, before the filler cells go in.
 export PRE_FILLCELL_TCL = $(STIM_ROOT)/flow/eco.tcl
 
 # -----------------------------------------------------------------------------

@@ -29,7 +29,7 @@ proc stim_eco_timing { odb tag extract sdc } {
 
 set flow_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 stim_eco_timing $::env(RESULTS_DIR)/5_2_route.odb before 1 $flow_sdc
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before_$corner.spef
 }
 

@@ -13,20 +13,20 @@ read_db $::env(STIM_ECO_ODB)
 # Extraction
 # -----------------------------------------------------------------------------
 
-# The kit's via resistances and its max and min rule decks, for the slow and
-# fast corners
+# The kit's via resistances and its max, nominal and min rule decks, for the
+# slow, typical and fast corners
 set spef_stem $::env(STIM_ECO_SPEF)
 if { $::env(STIM_ECO_EXTRACT) } {
   foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
-  foreach {corner rules} {slow max fast min} {
+  foreach {corner rules} {slow max typ nom fast min} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
     write_spef ${spef_stem}_$corner.spef
   }
 }
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   read_spef -corner $corner ${spef_stem}_$corner.spef
 }
 

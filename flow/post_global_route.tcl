@@ -4,15 +4,13 @@
 # =============================================================================
 
 # The SRAM inputs carry antenna gate area only in the run-time LEF copies, and
-# the margin covers what detailed routing adds to each net. Each pass reroutes
-# through the remaining overflow, which took 22 minutes for five passes, so one
-# pass is made here and detailed routing repairs the rest.
+# the margin covers what detailed routing adds to each net.
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The SRAM address and mask nets were kept from repair at placement, but they
 # need diodes like any other.
 unset_dont_touch [get_nets sram_drive_*_x]
-repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
+repair_antennas -iterations 5 -ratio_margin 30
 utl::info FLW 951 "Placement violations [check_placement -verbose]."
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing

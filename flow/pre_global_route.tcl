@@ -11,16 +11,3 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# The flow passes GLOBAL_ROUTE_ARGS only to the first route, so the
-# incremental routes after repair stop on the overflow that the first one
-# allowed (GRT-0232). They get the same allowance here.
-if { [info commands ::stim_global_route] == "" } {
-  rename ::global_route ::stim_global_route
-  proc ::global_route { args } {
-    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
-      lappend args -allow_congestion
-    }
-    ::stim_global_route {*}$args
-  }
-}
