@@ -141,8 +141,10 @@ for { set bit 0 } { $bit < $bits } { incr bit } {
 
 # Pins lie 1.38 um apart, so each stage is spread over as many rows as its
 # flop needs to sit centered on its own pin with a site to spare for the tap
-# cells. The flops take the rows at the core edge and the port buffers the rows
-# behind them.
+# cells. The port buffers take the rows at the core edge and the flops the
+# rows behind them, so that each bit crosses those rows with one wire: with
+# the flops at the edge, pin, buffer and flop wires overlapped, and global
+# route overflowed by 689 in the 200 um above the rb_in pins.
 proc rows_for { master pitch } {
   return [expr { int(ceil(double([$master getWidth] + $::site_width) / $pitch)) }]
 }
@@ -161,21 +163,21 @@ set top_row [expr { $row_count - 1 }]
 for { set bit 0 } { $bit < $bits } { incr bit } {
   set x_in [lindex [pin_center [$block findBTerm "rb_in\[$bit\]"]] 0]
   set x_out [lindex [pin_center [$block findBTerm "rb_out\[$bit\]"]] 0]
-  place_cell [lindex $stage_1 $bit] $x_in [expr { $bit % $flop_rows }]
   foreach buffer [lindex $input_buffers $bit] {
-    place_cell $buffer $x_in [expr { $flop_rows + $bit % $port_rows }]
+    place_cell $buffer $x_in [expr { $bit % $port_rows }]
   }
-  place_cell [lindex $stage_2 $bit] $x_out [expr { $top_row - $bit % $flop_rows }]
+  place_cell [lindex $stage_1 $bit] $x_in [expr { $port_rows + $bit % $flop_rows }]
   foreach buffer [lindex $output_buffers $bit] {
-    place_cell $buffer $x_out [expr { $top_row - $flop_rows - $bit % $port_rows }]
+    place_cell $buffer $x_out [expr { $top_row - $bit % $port_rows }]
   }
+  place_cell [lindex $stage_2 $bit] $x_out [expr { $top_row - $port_rows - $bit % $flop_rows }]
   set buffer [lindex $scan_buffers $bit]
   if { $buffer != "NULL" } {
     place_cell $buffer $x_out [expr { $top_row - $flop_rows - $port_rows - $bit % $scan_rows }]
   }
 }
-utl::info FLW 967 "Placed $bits readback stage 1 flops in the $flop_rows rows at the south core edge and $bits\
-  stage 2 flops in the $flop_rows rows at the north core edge, port buffers in the $port_rows rows behind them."
+utl::info FLW 967 "Placed $bits readback stage 1 flops in $flop_rows rows at the south core edge and $bits\
+  stage 2 flops in $flop_rows rows at the north core edge, behind port buffers in the $port_rows rows at each edge."
 
 # -----------------------------------------------------------------------------
 # Repeaters
