@@ -9,7 +9,8 @@ The plan was reviewed against the requirements before any design work, by workin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. Every fault below was shown with a failing case. The plan was fixed as stated, and the specification carries the
 fix. A second pass over the plan gave rows S1 to S6, and the change of the pattern datapath from a stalled pipeline to
-credit gave row C1.
+credit gave row C1. The floorplan strips, the readback and SRAM-output placement, the single register tree and the repair
+order of the third pass were reviewed the same way before their first full run, and gave rows P1 to P6.
 
 2 Findings
 ==========
@@ -75,4 +76,20 @@ testbench run, and a stage name is a flow run recorded in runs/.
    C1     High      A stalled pipeline cannot hold SRAM read data, because  Groups issue only against credit from an         Bench run ``stalls``; the workload's figures.
                     an OpenRAM macro latches its address at every edge and  eight-beat queue, and the datapath never
                     its output goes unknown after the next edge.            stalls.
+   P1     High      Readback stage flops held FIRM at their pins sit on     The flops are legalized like any other cell,     third-pass-a stopped in detailed placement
+                    tap cells (102 of 256), and detailed placement stops    and the floorplan check holds each within 50 um  (DPL-0033); third-pass-b placed legally.
+                    (DPL-0033).                                             of its pin.
+   P2     High      Repeaters put in front of each slow clock sink after    One clustering level (12 flops in 50 um), so     third-pass-b: 156 repeaters. Open until the own
+                    the balance: 601 to 917 of them, up to 0.72 ns each,    that the tree meets slew itself; the repeaters   clock-slew check runs on a routed layout.
+                    and 265 pins over 0.5 ns at their inputs.               that remain are still added after the balance.
+   P3     High      The row ingress's slot-tag gates have no tree point     Not fixed: the north band has no early point     Port-register skew at sign-off; open.
+                    within 700 um early enough, so 254 row-port registers   within reach. An earlier spur from the trunk
+                    land over 0.5 ns from the mean on the second pass's     is the planned fix.
+                    placement.
+   P4     Medium    The balance rounds report each round before its moves   The state after the last round is measured and   FLW-0975 in the clock-tree log (third-pass-b:
+                    and never the result.                                   reported (FLW-0975).                             +0.333 ns for the worst gate).
+   P5     Low       Every SRAM clock buffer went above or below the macro,  The buffer goes off the face that holds the      third-pass-b clock-tree stage.
+                    62 to 67 um from the clk0 pins on the west face.        pin, 17 um outside the halo.
+   P6     Low       The channels are 0.62 um above their 190 um minimum,    Not fixed; the floorplan script stops rather     floorplan.py on each synthesis.
+                    so a netlist 0.66% smaller stops the floorplan script.  than place a narrower channel.
    =====  ========  ======================================================  ===============================================  ================================================

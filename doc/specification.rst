@@ -111,14 +111,18 @@ on cells and nets, and 10% on the SRAMs.
    =========  ==============  ===============  ==============================================
 
 Each clock port drives one ``clkbuf_8`` placed at its pin, so that the port sees a short net and the tree starts inside the
-core. The tree below it is built from ``clkbuf_2``, ``clkbuf_4`` and ``clkbuf_8`` in clusters of at most ten sinks within
-60 um, without dummy loads. The tree builder leaves larger leaves behind the clock gates and on the APB tree, so every leaf
-of more than ten flops, wider than 100 um or more than 80 um from its driver is split into clusters with a ``clkbuf_8``
-each. Each SRAM clock pin has its own ``clkbuf_8``, fed by a ``clkbuf_8`` tap beside the trunk buffer of the nearest
-register-tree leaf. Every clock sink that still sees more than 0.4 ns of slew at ss gets a ``clkbuf_8`` halfway along its
-wire. Chains of ``clkbuf_1`` ahead of each clock gate, leaf buffer and SRAM tap then bring the mean arrival of every branch
-at ss to within half a stage of the clock's mean, because the port budgets count from that mean and the gated branches
-arrived about 1.2 ns early. The constraints are read again once the tree is built.
+core. The clock gates and the SRAM clock pins are taken off the clock before the tree is built, so that the tree builder
+makes one register tree for ``clk``, of ``clkbuf_8`` only, with leaves of up to 20 flops within 80 um clustered in two
+levels and no dummy loads. It also builds the trees below the two gates that have more than 30 flops. The smaller gates
+drive their flops directly.
+
+Each clock gate then joins the register tree through a tap of its own, a ``clkbuf_8`` or ``clkbuf_4`` placed at the input
+of a tree buffer within 700 um. The tap point and the tap's drive are chosen in rounds from the measured delay of the gate's
+branch, so that the gate's flops arrive at the mean arrival of the register tree at ss, the point from which the port
+budgets count. Each SRAM clock pin has a ``clkbuf_8`` 17 um from the pin and a tap chosen in the same way against the mean
+of the registers on that SRAM port. Every clock sink that still sees more than 0.45 ns of slew at ss gets a ``clkbuf_8``
+halfway along its wire. No delay cells or buffer chains balance the tree. The constraints are read again once the tree is
+built.
 
 4.2 Clock-domain crossings
 --------------------------
@@ -538,11 +542,19 @@ ingress and the APB registers.
    North band          Row ingress, APB bridge and registers, readback stage 2
    ==================  =============================================================================
 
-Two vertical channels cut both macro rows at the same x positions. The first carries the readback bus between its pins,
-which lie directly below and above it. The second carries the table-write bus and the engines' traffic between the middle
-and south bands. Readback stage 1 sits next to ``rb_in`` and stage 2 next to ``rb_out``, with a full cycle between them.
-Pattern pins run west to east in lane order under their engines. Encoder and scan pins sit on the west edge at the height of
-the middle band. Macros keep a placement halo of at least 15 um.
+Two vertical channels about 190 um wide cut both macro rows at the same x positions. The first carries the readback bus
+between its pins, which lie directly below and above it. The second carries the table-write bus and the engines' traffic
+between the middle and south bands. The west and east macro columns stand 30 um in from the core edge, because their outer
+faces hold the port 0 address and control pins (west) and port 1 address pins (east). The strip holds the 15 um halo and
+rows wide enough for tap cells, and the floorplan script prints the pins and tracks of every macro face.
+
+Readback stage 1 sits in eight rows at the south core edge, each flop under its ``rb_in`` pin, and stage 2 likewise at the
+north edge under ``rb_out``, with a full cycle between them. Four stations of ``buf_4`` repeaters, in bit order so that the bus
+never crosses itself, divide the crossing into segments of about 400 um along the first channel. Every SRAM data output is
+captured by a flop placed beside its pin, or buffered at the pin where the net has more than one load. The flops that drive
+SRAM inputs sit beside their pins, and every address and write-mask pin has its own ``buf_8``. Pattern pins run west to east
+in lane order under their engines. Encoder and scan pins sit on the west edge at the height of the middle band. Macros keep
+a placement halo of at least 15 um.
 
 The gaps between the macros of each row carry soft placement blockages, so that they stay free for routing, and the cells
 are placed at a density of 0.28. The cells fill about a tenth of the free core, and at a density of 0.5 they packed around

@@ -22,10 +22,12 @@ figure.
    first-pass      fbfacf1     sign-off      -0.881    -2.857      -1.687  407       0      486,365 (routed)
    first-pass      38d8880     sign-off      -0.881    -2.857      -1.687  407       0      486,365 (routed)
    second-pass     d27c750     sign-off      -0.826    -10.39      -0.030  464       3      507,070 (routed)
+   third-pass-a    (working)   placement     -         -           -       -         -      - (DPL-0033)
+   third-pass-b    56bbff8     global route  +0.006    0.000       +0.05   802       -      -
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
-`second-pass.rst`_.
+`second-pass.rst`_, `third-pass.rst`_.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst
@@ -33,6 +35,7 @@ Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-a
 .. _spread-and-tree.rst: spread-and-tree.rst
 .. _first-pass.rst: first-pass.rst
 .. _second-pass.rst: second-pass.rst
+.. _third-pass.rst: third-pass.rst
 
 runs/signoff.csv holds the main figures of the second full pass. It was written by ``make signoff
 SIGNOFF_FLAGS=--record`` on that layout, and the sign-off's record check compares each later run with it.

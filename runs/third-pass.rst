@@ -1,0 +1,110 @@
+==========================================================
+third-pass: floorplan strips, one clock tree, repair order
+==========================================================
+
+The second pass ended with SIGNOFF OPEN, and most of its misses came from one routed-database ECO that buffered and
+rerouted 7,037 nets through a global route with 464 of overflow. This pass moves repair to global route at three
+corners, forbids overflow there, rebuilds the clock tree without delay chains and gives the macro faces, the SRAM outputs
+and the readback stages their own room. It was run in a working build, one stage at a time; it has not reached detailed
+routing or sign-off, so the second pass's sign-off figures still stand for the last complete layout.
+
+Changes
+=======
+
+.. table:: What the pass changed, and why
+
+   ========  ==========================================================================================================
+   Commit    Change
+   ========  ==========================================================================================================
+   75f1b31   limits: the locked outline goal, die area at most 4,190,000 um2 (the die is 4,185,246 um2)
+   01606ef   formal proof that the one surviving mutant is equivalent, and the offset_credit scenario
+   f8aa80e   hand-off views, their check and the cell-list report
+   8d552de   floorplan: 30.18 um strips at the outer macro faces, SRAM outputs and readback stages at their pins
+   7e85f34   clock tree: gates and SRAM clock pins join one register tree through taps chosen by arrival
+   56bbff8   repair at global route at ss, tt and ff, no overflow allowed, five antenna rounds
+   ========  ==========================================================================================================
+
+Clock tree trials
+=================
+
+The trials ran the tree builder alone on the second pass's placement (commit d27c750) with only ss loaded and the
+placement's wire estimates, and read the register clock pins' arrival. The stock tree balanced the clock gates on a macro
+tree of their own and padded the register tree by two clkbuf_8 (0.87 ns) to match it.
+
+.. table:: Register-tree latency at ss by tree-builder settings
+
+   =====  ===========  ============================================  =============  ===============================
+   Trial  Gates        Buffers and clustering                        Median (ns)    Notes
+   =====  ===========  ============================================  =============  ===============================
+   e1     on the tree  clkbuf_2/4/8, 10 flops in 60 um (stock)        5.29           the first pass's settings
+   e2     taken off    clkbuf_2/4/8, 10 in 60 um                      4.34
+   e3     taken off    clkbuf_8, 20 in 80 um, two levels              4.26           p5 4.04, p95 4.44
+   e4     taken off    clkbuf_8, 16 in 70 um, buffers every 250 um    5.00
+   e5     taken off    clkbuf_8, 12 in 50 um                          4.39
+   e6     taken off    clkbuf_8, 12 in 50 um, two levels              4.54
+   e7     taken off    clkbuf_8, 12 in 50 um, buffers every 150 um    5.75
+   e8     taken off    clkbuf_8, 12 in 50 um, buffers every 100 um    7.89
+   =====  ===========  ============================================  =============  ===============================
+
+Each stage of the register tree costs 0.45 to 0.8 ns at ss, since the H-tree's branch nets carry 0.1 to 0.15 pF, and the
+tree has seven stages from the pin at the north edge to the leaves. The second pass's 6.50 ns came from that tree, the
+0.87 ns of padding and 1.2 ns of clkbuf_1 chains.
+
+The gates were then joined to the e3 tree through taps. Joined straight onto trunk nets, without taps, they slowed whole
+subtrees and moved the mean from 4.05 to 4.90 ns. With a clkbuf_8 or clkbuf_4 tap at a tree buffer's input the mean
+stayed at 4.17 to 4.24 ns. Two-level clustering then left nets of up to 20 leaf buffers whose far ends saw more than 0.45
+ns, and 917 sinks got a repeater, so the flow takes the e5 settings. Gates of 24 flops driven directly gave their far
+flops 0.45 to 0.6 ns of slew, so every gate with more than ten flops gets a tree of its own.
+
+Placement and clock tree
+========================
+
+The first attempt (third-pass-a) ran from a working tree that placed the readback stage flops FIRM; that version never
+landed. About 100 of them sat on tap cells, and detailed
+placement stopped (DPL-0033); the flops are now legalized like any other cell. The second attempt (third-pass-b) placed
+and built the tree from the files of commit 56bbff8:
+
+::
+
+    [INFO FLW-0966] Moved 246 SRAM output flops and placed 52 output buffers at their pins.
+    [INFO FLW-0968] Placed 512 readback repeaters in 4 stations at rows 11, 158, 304, 451, segments of 400, 397, 400, 397 um.
+    check_floorplan: 2346 passed, 0 failed
+    readback: stage 1 within 34.5 um of rb_in, stage 2 within 38.9 um of rb_out
+    setup slow clk   wns    0.006 tns      0.000
+    [INFO FLW-0975] After the last round: worst branch clock_gate_tap_47 at +0.333 ns from its target.
+    [INFO FLW-0975] After the last round: worst branch sram_clock_tap_11 at -0.383 ns from its target.
+    [INFO FLW-0953] Repeaters at 156 clock sinks slower than 0.45 ns.
+
+After repair at the clock tree, setup was at 0.00 ns and hold at -0.06 ns over the three corners (flow constraints,
+placement estimates).
+
+Global route
+============
+
+Global route of third-pass-b stopped after its 30 congestion passes, as it now must:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            414767        192722           46.47%             3 /  1 / 108
+    met2            420054        201013           47.85%             0 /  8 / 425
+    met3            450194        143975           31.98%             4 /  0 / 168
+    met4            284256         69164           24.33%             0 /  5 / 101
+    Total          1569271        606874           38.67%             7 / 14 / 802
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report puts 689 of the 802 in the 200 um square above the rb_in pins (x 700 to 900 um, y 0 to 100 um),
+on the rb_in nets, the stage 1 outputs, the readback repeaters and the scan-enable tree there. The overflow at the outer
+macro faces is gone (44 in capacity-0 cells, against 416). The readback stage placed each bit's port buffer behind its
+flop, so that the wires from the pin to the buffer, from the buffer to the flop and from the flop to the first repeater
+ran one over another in the same column: about three vertical wires for each bit in the 176 um between the pins, where
+met2 and met4 give about 420 tracks after the layer adjustments. The port buffers now take the two rows at the core edge
+and the flops the eight behind them, so that each bit crosses those rows with one wire. That run (third-pass-c) was
+started from placement; its result is not part of this record.
+
+Not run
+=======
+
+Detailed routing, the ECO, the final database, the sign-off and the own checks did not run on this pass. The clock-tree
+figures are placement estimates at ss; latency and port-register skew at sign-off are not known yet. The row ingress's
+slot-tag gates stay up to 0.33 ns late, since the north band has no early tree point within 700 um of them.

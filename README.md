@@ -12,7 +12,10 @@ The first pass (runs/first-pass) is clean in DRC, LVS and antennas but misses se
 limits. The second pass (runs/second-pass) adds a routed-layout ECO and a rebalanced clock tree. It meets hold at ss and
 the clock-pin slew limit and is 0.83 ns short of setup at ss, but the ECO's reroute left shorts, DRC and LVS faults and
 antenna faults beside one SRAM. Every miss stands in signoff/pending with its figure, and the sign-off of the second
-pass with that list gives SIGNOFF OPEN (section *Status*).
+pass with that list gives SIGNOFF OPEN (section *Status*). The flow has since changed (runs/third-pass: macro-face strips,
+SRAM outputs and readback stages at their pins, one register tree without delay chains, repair at global route at three
+corners with no overflow allowed); that flow has reached global route, not yet the layout or the sign-off, so the
+figures below are still those of the second pass.
 
 ## Targets
 
@@ -55,9 +58,12 @@ Closed:
   All runs pass on the RTL in about 30 s.
 - The whole RTL at full size with `CROSSTALK_REACH` = 1.
 - Constraints for the `func` and `shift` modes, the flow's own constraints, and the sign-off configuration.
-- The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees with leaf
-  splitting and branch balancing, antenna repair, routing, a repair stage on the routed layout, and fill cells
-  (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
+- The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees, antenna
+  repair, routing, a repair stage on the routed layout, and fill cells (`make finish`), and `make signoff`, which runs
+  the sign-off command and the own checks. The current flow (commit 56bbff8 and later) has run to global route only
+  (runs/third-pass).
+- Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
+  (runs/cell-list.rst, written from the second pass's layout by `make cells-report`).
 - Coverage (100% of lines, 99.7% of branches) and mutants run in CI.
 - In the second pass: placement, macros, grid, IR drop, crossings, equivalence, gate-level bench runs, constraints,
   exceptions and power pass, as do hold at ss, clock-pin slew at tt, and the own checks of cells, hold-buffer share,
@@ -75,10 +81,21 @@ Open:
   SRAM's edge and 1 LVS short, and 16 antenna nets, all from the ECO's second detailed route (99 markers left).
 - Clock tree: port-register skew 0.525 ns at ss against 0.5 ns, and 84 tree pins over the SDC's 0.5 ns at ss (own check
   `check-clock-slew`). The branch balance added 1,242 delay buffers and 1.2 ns of latency.
-- Global-route overflow of 464 in the second pass.
-- One surviving mutant, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the offset load). It changes the
-  resolver's offset register only while no group is valid and group 0 waits for credit; the value is rewritten before
-  any group reads it, so no input has been found that shows it at an output, and the sign-off proof did not finish.
+- Global-route overflow of 464 in the second pass. The current flow forbids overflow at global route; its first run
+  (runs/third-pass, third-pass-b) stopped there with 802, 689 of it above the rb_in pins, where the readback stage's
+  pin, buffer and flop wires overlapped. The stage's rows have been reordered for that; the run is not finished.
+- Clock tree of the current flow, at placement estimates: the row ingress's slot-tag gates join the tree up to 0.33 ns
+  late, and 156 sinks still needed a repeater for slew; latency, skew and slew after routing are not measured yet.
+- The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
+  load of the resolver's `period_offset`), is equivalent. It loads the register early, with the offset of a period whose
+  group 0 is still waiting for credit, and no group samples the register before group 0 loads the same value.
+  `make formal-offset` proves this without a bound (abc pdr) on the drop sequencer and the resolver against its mutant:
+  the proof passes from a reset with any power-up state in 162 s and from zeros in 205 s, and fails on the stuck-at-0
+  mutant of that line with a counterexample at step 543. The step that an output sees `period_offset` only while a group
+  is valid in the next stage is argued in the proof's comments from the pulse engine, descriptor bank and pattern output,
+  not proved. The scenario `offset_credit` makes group 0 wait for credit at drop starts whose offsets change, and passes
+  on the RTL and on the mutant. The sign-off command's own proof of the whole block does not finish, so the command still
+  counts the mutant as a survivor (29 of 30).
 - Items listed in signoff/pending, each with its figure and reason.
 
 Flat timing across a hierarchy does not apply: `stim` is a single level, signed off flat.
@@ -97,7 +114,10 @@ command, which is the project's sign-off.
 | `make finish` | The same through clock trees, routing and the final database and GDS |
 | `make signoff` | Everything from a clean checkout, then `signoff run signoff/stim.toml` and the own checks |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, and renews runs/signoff.csv after a change that moves the figures |
-| `make views` | Hand-off views of the routed block in build/views/ |
+| `make views` | Hand-off views of the routed block in build/views/, with their own check |
+| `make check-views-selftest` | The view check and the cell list on their planted faults |
+| `make cells-report CELL_LIST_RUN=NAME` | runs/cell-list.rst from the final netlist |
+| `make formal-offset` | Proof that the surviving mutant is equivalent, and its failing control |
 | `make ci-place` | The flow through global placement, as CI runs it |
 | `bash .ci/run` | Everything that CI runs |
 
