@@ -139,19 +139,19 @@ for { set bit 0 } { $bit < $bits } { incr bit } {
 # Rows at the pins
 # -----------------------------------------------------------------------------
 
-# Pins lie 1.38 um apart, so each stage is spread over as many rows as its
-# flop needs to sit centered on its own pin with a site to spare for the tap
-# cells. The port buffers take the rows at the core edge and the flops the
-# rows behind them, so that each bit crosses those rows with one wire: with
-# the flops at the edge, pin, buffer and flop wires overlapped, and global
-# route overflowed by 689 in the 200 um above the rb_in pins.
+# Pins lie 1.38 um apart. The port buffers take the rows at the core edge and
+# the flops the rows behind them, four times as many rows as a flop centred on
+# its own pin needs, so that each bit crosses those rows with one wire and
+# the flops stand 44 um apart in a row. Packed into the fewest rows, the 200
+# um above the rb_in pins overflowed by about 700 in global route, with the
+# buffers ahead of the flops as well as behind them.
 proc rows_for { master pitch } {
   return [expr { int(ceil(double([$master getWidth] + $::site_width) / $pitch)) }]
 }
 
 set pin_pitch [expr { abs([lindex [pin_center [$block findBTerm {rb_in[1]}]] 0]
                           - [lindex [pin_center [$block findBTerm {rb_in[0]}]] 0]) }]
-set flop_rows [rows_for [[lindex $stage_1 0] getMaster] $pin_pitch]
+set flop_rows [expr { 4 * [rows_for [[lindex $stage_1 0] getMaster] $pin_pitch] }]
 set port_rows 1
 foreach buffer [concat {*}$input_buffers {*}$output_buffers] {
   set port_rows [expr { max($port_rows, [rows_for [$buffer getMaster] $pin_pitch]) }]

@@ -19,10 +19,9 @@ ROW_MIN_WIDTH     = 14.0
 ROW_HEIGHT        = 2.72
 EDGE_STRIP_MIN    = HALO_MIN + ROW_MIN_WIDTH
 READBACK_BITS     = 128
-# Two rows of port buffers and eight of stage flops take 27 um at the core
-# edge, and legalization around the tap cells moves some flops up to 15 um
-# further.
-READBACK_REACH    = 50.0
+# Two rows of port buffers and 32 of stage flops take 93 um at the core
+# edge, and legalization moves some flops up to 15 um further.
+READBACK_REACH    = 110.0
 CHAINS            = 8
 TOP_EDGE_STEP     = 6.9
 TOP_EDGE_BAND     = (0.8, 1.5)
