@@ -4,9 +4,9 @@ third-pass: floorplan strips, one clock tree, repair order
 
 The second pass ended with SIGNOFF OPEN, and most of its misses came from one routed-database ECO that buffered and
 rerouted 7,037 nets through a global route with 464 of overflow. This pass moves repair to global route at three
-corners, forbids overflow there, rebuilds the clock tree without delay chains and gives the macro faces, the SRAM outputs
-and the readback stages their own room. It was run in a working build, one stage at a time; it has not reached detailed
-routing or sign-off, so the second pass's sign-off figures still stand for the last complete layout.
+corners, forbids overflow there, rebuilds the clock tree without delay chains and gives the macro faces, the SRAM
+outputs and the readback stages their own room. It was run in a working build, one stage at a time. Its global route now
+ends without overflow; detailed routing and the sign-off of that layout are recorded below where they ran.
 
 Changes
 =======
@@ -98,9 +98,36 @@ on the rb_in nets, the stage 1 outputs, the readback repeaters and the scan-enab
 macro faces is gone (44 in capacity-0 cells, against 416). The readback stage placed each bit's port buffer behind its
 flop, so that the wires from the pin to the buffer, from the buffer to the flop and from the flop to the first repeater
 ran one over another in the same column: about three vertical wires for each bit in the 176 um between the pins, where
-met2 and met4 give about 420 tracks after the layer adjustments. The port buffers now take the two rows at the core edge
-and the flops the eight behind them, so that each bit crosses those rows with one wire. That run (third-pass-c) was
-started from placement; its result is not part of this record.
+met2 and met4 give about 420 tracks after the layer adjustments. Commit c7e8ba2 put the port buffers in the two rows at the core edge and the flops in the eight behind them, so that
+each bit crosses those rows with one wire. That run (third-pass-c) placed with clk WNS -0.130 ns and a clean floorplan
+check (stage flops within 33.5 and 36.2 um of their pins), built the tree (worst gate branch +0.442 ns, worst SRAM tap
++0.312 ns, 133 slew repeaters; setup +0.01 ns and hold +0.15 ns after repair) and stopped at global route again:
+
+::
+
+    met1            414720        189681           45.74%             4 /  1 / 107
+    met2            420054        198198           47.18%             1 /  7 / 411
+    met3            450194        146934           32.64%             5 /  1 / 182
+    met4            284256         71755           25.24%             0 /  4 / 121
+    Total          1569224        606568           38.65%            10 / 13 / 821
+
+693 of the 821 lie in the same 200 um square above the pins. Between x 600 and 1,000 um, 452 of the vertical and 250 of
+the horizontal overflow lie within 50 um of the core edge, in the flop rows. The order of the rows was not the cause:
+128 flops, 128 port buffers and their scan, clock and readback nets were packed into 176 x 30 um, 64% of it under flop
+area. The flops now take four times as many rows (32, standing 44 um apart in a row), and the floorplan check holds each
+within 110 um of its pin.
+
+That run (third-pass-d, commit cd38f55) placed with clk WNS -0.068 ns and a clean floorplan check (stage flops
+within 96.1 um of their pins), built the tree (worst gate branch +0.347 ns, worst SRAM tap +0.220 ns, 94 slew
+repeaters; setup -0.00 ns and hold +0.14 ns after repair) and routed globally without overflow:
+
+::
+
+    met1            414629        173911           41.94%             0 /  0 /  0
+    met2            420054        180393           42.95%             0 /  0 /  0
+    met3            450194        144043           32.00%             0 /  0 /  0
+    met4            284256         74282           26.13%             0 /  0 /  0
+    Total          1569133        572629           36.49%             0 /  0 /  0
 
 Not run
 =======
