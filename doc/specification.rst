@@ -548,8 +548,9 @@ between the middle and south bands. The west and east macro columns stand 30 um 
 faces hold the port 0 address and control pins (west) and port 1 address pins (east). The strip holds the 15 um halo and
 rows wide enough for tap cells, and the floorplan script prints the pins and tracks of every macro face.
 
-Readback stage 1 sits in eight rows at the south core edge, each flop under its ``rb_in`` pin, and stage 2 likewise at the
-north edge under ``rb_out``, with a full cycle between them. Four stations of ``buf_4`` repeaters, in bit order so that the bus
+Readback stage 1 sits in 32 rows behind two rows of port buffers at the south core edge, each flop at the x of its
+``rb_in`` pin and 44 um from its neighbours in a row, and stage 2 likewise at the north edge under ``rb_out``, with a full
+cycle between them. Packed into eight rows, the stage overflowed global routing above the pins. Four stations of ``buf_4`` repeaters, in bit order so that the bus
 never crosses itself, divide the crossing into segments of about 400 um along the first channel. Every SRAM data output is
 captured by a flop placed beside its pin, or buffered at the pin where the net has more than one load. The flops that drive
 SRAM inputs sit beside their pins, and every address and write-mask pin has its own ``buf_8``. Pattern pins run west to east

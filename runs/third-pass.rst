@@ -129,6 +129,19 @@ repeaters; setup -0.00 ns and hold +0.14 ns after repair) and routed globally wi
     met4            284256         74282           26.13%             0 /  0 /  0
     Total          1569133        572629           36.49%             0 /  0 /  0
 
+Repair at global route then took setup from -1.326 ns (99 endpoints) to -0.091 ns (7 endpoints, flow constraints, where
+scan enable is free and its paths are timed at 12.8 ns), and hold to +0.070 ns with 448 endpoints repaired, all within
+the 0.15 ns margin but a few. The antenna repair's four rounds took the faults from 1,546 to 71 with 8,050 diodes; the
+fifth round's reroute stopped on congestion:
+
+::
+
+    [INFO GRT-0015] Inserted 450 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The repair now stops after four rounds and leaves the rest to detailed routing and the routed-layout repair
+(third-pass-e, started from global route).
+
 Not run
 =======
 
