@@ -26,6 +26,7 @@ figure.
    third-pass-b    56bbff8     global route  +0.006    0.000       +0.05   802       -      -
    third-pass-c    c7e8ba2     global route  -0.130    -0.130      +0.04   821       -      -
    third-pass-d    cd38f55     global route  -0.068    -0.068      +0.14   0         -      -
+   third-pass-e    6e92d8f     detail route  -0.90     -25.9       -0.03   0         0      -
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,

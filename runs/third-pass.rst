@@ -140,11 +140,31 @@ fifth round's reroute stopped on congestion:
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 The repair now stops after four rounds and leaves the rest to detailed routing and the routed-layout repair
-(third-pass-e, started from global route).
+(third-pass-e, commit 6e92d8f, started from global route).
+
+Detailed route
+==============
+
+In third-pass-e the global route again ended without overflow, and after the four antenna rounds the flow's timing at
+global route was setup -0.25 ns and hold -0.04 ns. Detailed routing converged in 20 passes and 23 minutes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 31280.
+    [INFO DRT-0199]   Number of violations = 51.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Extracted with the kit's rules at the three corners, the routed layout read setup -0.90 ns (TNS -25.9 ns) and hold
+-0.03 ns against the flow constraints. The routed-layout repair resized 18 cells and added 83 buffers and 37 hold
+buffers, 629 cells in all, and had to route 4,553 nets again: still far more than the tens of nets that it should touch,
+since every net whose cells moved in legalization counts.
 
 Not run
 =======
 
-Detailed routing, the ECO, the final database, the sign-off and the own checks did not run on this pass. The clock-tree
-figures are placement estimates at ss; latency and port-register skew at sign-off are not known yet. The row ingress's
+The routed-layout repair's second detailed route, the final database, the sign-off and the own checks had not finished
+when this record was written. The figures of detailed routing are the router's own and the flow's extraction, not the
+sign-off's. The clock-tree figures are placement estimates at ss; latency and port-register skew at sign-off are not
+known yet. The row ingress's
 slot-tag gates stay up to 0.33 ns late, since the north band has no early tree point within 700 um of them.

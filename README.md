@@ -14,8 +14,9 @@ the clock-pin slew limit and is 0.83 ns short of setup at ss, but the ECO's rero
 antenna faults beside one SRAM. Every miss stands in signoff/pending with its figure, and the sign-off of the second
 pass with that list gives SIGNOFF OPEN (section *Status*). The flow has since changed (runs/third-pass: macro-face strips,
 SRAM outputs and readback stages at their pins, one register tree without delay chains, repair at global route at three
-corners with no overflow allowed); that flow has reached global route, not yet the layout or the sign-off, so the
-figures below are still those of the second pass.
+corners with no overflow allowed). That flow routes globally without overflow and in detail without violations or
+antenna faults (third-pass-e, commit 6e92d8f), but its routed-layout repair, final database and sign-off have not yet
+completed, so the figures below are still those of the second pass.
 
 ## Targets
 
@@ -60,7 +61,7 @@ Closed:
 - Constraints for the `func` and `shift` modes, the flow's own constraints, and the sign-off configuration.
 - The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees, antenna
   repair, routing, a repair stage on the routed layout, and fill cells (`make finish`), and `make signoff`, which runs
-  the sign-off command and the own checks. The current flow (commit 56bbff8 and later) has run to global route only
+  the sign-off command and the own checks. The current flow (commit 6e92d8f) has run through detailed routing
   (runs/third-pass).
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
   (runs/cell-list.rst, written from the second pass's layout by `make cells-report`).
@@ -81,11 +82,13 @@ Open:
   SRAM's edge and 1 LVS short, and 16 antenna nets, all from the ECO's second detailed route (99 markers left).
 - Clock tree: port-register skew 0.525 ns at ss against 0.5 ns, and 84 tree pins over the SDC's 0.5 ns at ss (own check
   `check-clock-slew`). The branch balance added 1,242 delay buffers and 1.2 ns of latency.
-- Global-route overflow of 464 in the second pass. The current flow forbids overflow at global route; its first run
-  (runs/third-pass, third-pass-b) stopped there with 802, 689 of it above the rb_in pins, where the readback stage's
-  pin, buffer and flop wires overlapped. The stage's rows have been reordered for that; the run is not finished.
-- Clock tree of the current flow, at placement estimates: the row ingress's slot-tag gates join the tree up to 0.33 ns
-  late, and 156 sinks still needed a repeater for slew; latency, skew and slew after routing are not measured yet.
+- Global-route overflow of 464 in the second pass. The current flow forbids overflow at global route. Its runs stopped
+  there twice, with 802 and 821 above the rb_in pins, until the readback stage was spread over 32 rows; third-pass-d and
+  -e then routed globally without overflow.
+- The routed-layout repair of the current flow still routes thousands of nets again (4,553 in third-pass-e), and its
+  outcome and the sign-off of that layout are not known yet.
+- Clock tree of the current flow, at placement estimates: the row ingress's slot-tag gates join the tree up to 0.35 ns
+  late, and 94 sinks still needed a repeater for slew; latency, skew and slew after routing are not measured yet.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent. It loads the register early, with the offset of a period whose
   group 0 is still waiting for credit, and no group samples the register before group 0 loads the same value.
