@@ -160,11 +160,25 @@ Extracted with the kit's rules at the three corners, the routed layout read setu
 buffers, 629 cells in all, and had to route 4,553 nets again: still far more than the tens of nets that it should touch,
 since every net whose cells moved in legalization counts.
 
+The repair made the layout worse, as it did in the second pass. Its detailed routes ended at 32 markers, and the
+antenna check found 9 nets; read again with the kit's rules, the layout gave:
+
+::
+
+    === after stim_func.sdc
+    worst slack max -1.85
+    worst slack min 0.00
+    tns max -13.33
+    wire4698/A                              0.50    5.11   -4.61 (VIOLATED)
+
+So the repair's reroute, not the placement or the first routes, is what breaks slew, setup, routing and antennas: the
+routed database before it (5_2_route.odb) is clean in the router's check and in antennas, at setup -0.90 ns. The next
+step is a repair that keeps every unchanged wire and routes only the nets that it changed, or none at all.
+
 Not run
 =======
 
-The routed-layout repair's second detailed route, the final database, the sign-off and the own checks had not finished
-when this record was written. The figures of detailed routing are the router's own and the flow's extraction, not the
+The sign-off and the own checks had not finished on the final database when this record was written. The figures of detailed routing are the router's own and the flow's extraction, not the
 sign-off's. The clock-tree figures are placement estimates at ss; latency and port-register skew at sign-off are not
 known yet. The row ingress's
 slot-tag gates stay up to 0.33 ns late, since the north band has no early tree point within 700 um of them.

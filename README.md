@@ -15,8 +15,8 @@ antenna faults beside one SRAM. Every miss stands in signoff/pending with its fi
 pass with that list gives SIGNOFF OPEN (section *Status*). The flow has since changed (runs/third-pass: macro-face strips,
 SRAM outputs and readback stages at their pins, one register tree without delay chains, repair at global route at three
 corners with no overflow allowed). That flow routes globally without overflow and in detail without violations or
-antenna faults (third-pass-e, commit 6e92d8f), but its routed-layout repair, final database and sign-off have not yet
-completed, so the figures below are still those of the second pass.
+antenna faults (third-pass-e, commit 6e92d8f), but its routed-layout repair then breaks the layout again, and no layout
+of it has been signed off, so the figures below are still those of the second pass.
 
 ## Targets
 
@@ -85,8 +85,10 @@ Open:
 - Global-route overflow of 464 in the second pass. The current flow forbids overflow at global route. Its runs stopped
   there twice, with 802 and 821 above the rb_in pins, until the readback stage was spread over 32 rows; third-pass-d and
   -e then routed globally without overflow.
-- The routed-layout repair of the current flow still routes thousands of nets again (4,553 in third-pass-e), and its
-  outcome and the sign-off of that layout are not known yet.
+- The routed-layout repair of the current flow still routes thousands of nets again (4,553 in third-pass-e) and makes
+  the layout worse: before it, detailed routing had 0 markers and 0 antenna faults at setup -0.90 ns (flow
+  constraints); after it, 32 markers, 9 antenna nets, setup -1.85 ns in func and 5.11 ns of slew on one rerouted net.
+  The sign-off of that layout has not run.
 - Clock tree of the current flow, at placement estimates: the row ingress's slot-tag gates join the tree up to 0.35 ns
   late, and 94 sinks still needed a repeater for slew; latency, skew and slew after routing are not measured yet.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
