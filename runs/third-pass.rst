@@ -175,10 +175,36 @@ So the repair's reroute, not the placement or the first routes, is what breaks s
 routed database before it (5_2_route.odb) is clean in the router's check and in antennas, at setup -0.90 ns. The next
 step is a repair that keeps every unchanged wire and routes only the nets that it changed, or none at all.
 
-Not run
-=======
+Sign-off of the final database
+==============================
 
-The sign-off and the own checks had not finished on the final database when this record was written. The figures of detailed routing are the router's own and the flow's extraction, not the
+``signoff run signoff/stim.toml -j 12`` on third-pass-e's final database, with the pending list of the second pass,
+had these results when this record was written (DRC had not finished):
+
+::
+
+    FAIL  slack        41 of 44 items passed
+    FAIL  clocks       13 of 16 items passed
+    FAIL  routing      4 of 6 items passed
+    FAIL  lvs          10 of 12 items passed
+    OPEN  antenna      0 of 1 items passed
+    OPEN  electrical   7 of 19 items passed
+    fail setup/func/ss_100C_1v60: -1.8476 ns, u_register_file.drop_period[1]_reg/Q to u_catch_scheduler.plan_offset[0]_reg/D; 20 of 10272 endpoints miss
+    fail pending/hold/func/*: nothing fails under the pending row stim:slack:hold/func/*: remove the row
+    fail port_skew/func/ss_100C_1v60/clk: 0.89602 ns, u_readback_pipe.rb_out[0]_reg/CLK at 6.287, mean 5.391; 861 of 1776 port registers over
+    fail slew/func/tt_025C_1v80: 327.88 ps (at most 150), u_descriptor_bank.gen_shadow[1].shadow_descriptor[8]_reg/CLK
+    fail rules/Short/met1: 6, u_row_buffer.u_low.u_macro and net11133 at 685.170 1064.635 um
+
+Hold now passes in every mode and corner, so its pending rows fail as stale. Everything else is worse than the second
+pass or new: setup at ss (-1.85 ns, after the repair's reroute), 3,593 slew and 6 capacitance misses (worst 5.11 ns on a
+rerouted net), 9 antenna nets, 6 met1 shorts and one LVS fault at ``u_row_buffer.u_low``'s edge, all from the
+routed-layout repair, and two from the new tree. Port-register skew is 0.896 ns: the readback stage 2 flops at the north
+edge are clocked 0.9 ns after the mean. Clock-pin slew at tt is 328 ps on the shadow-descriptor flops behind a gate with
+a tree of its own. The own check of clock-tree slew failed with 86 pins over 0.5 ns at ss, worst 1.32 ns at
+``clk_root_buffer/A``. The cell check passed (194 cell types, none outside the approved list).
+
+The pending list was not rewritten from this run, since its layout is not the best one of this flow: the routed database
+before the repair is. The next run signs off that database, after a repair that keeps the routed wires. The figures of detailed routing are the router's own and the flow's extraction, not the
 sign-off's. The clock-tree figures are placement estimates at ss; latency and port-register skew at sign-off are not
 known yet. The row ingress's
 slot-tag gates stay up to 0.33 ns late, since the north band has no early tree point within 700 um of them.

@@ -88,7 +88,9 @@ Open:
 - The routed-layout repair of the current flow still routes thousands of nets again (4,553 in third-pass-e) and makes
   the layout worse: before it, detailed routing had 0 markers and 0 antenna faults at setup -0.90 ns (flow
   constraints); after it, 32 markers, 9 antenna nets, setup -1.85 ns in func and 5.11 ns of slew on one rerouted net.
-  The sign-off of that layout has not run.
+  The sign-off of that final layout (runs/third-pass) gave hold passing at every corner, but setup -1.85 ns at ss,
+  port-register skew 0.896 ns (readback stage 2 late), clock-pin slew 328 ps at tt, 6 met1 shorts, one LVS fault and
+  9 antenna nets; DRC had not finished. signoff/pending still lists the second pass's misses.
 - Clock tree of the current flow, at placement estimates: the row ingress's slot-tag gates join the tree up to 0.35 ns
   late, and 94 sinks still needed a repeater for slew; latency, skew and slew after routing are not measured yet.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
