@@ -110,13 +110,17 @@ module catch_scheduler (
     // -------------------------------------------------------------------------
 
     // One compare-and-subtract step in the plan cycle and in each of the
-    // three cycles after it, sharing one subtractor
-    logic [2:0]  divide_step;
-    logic [15:0] remainder;
-    logic [15:0] dividend;
-    logic [16:0] trial;
-    logic        above;
-    logic [15:0] remainder_next;
+    // three cycles after it
+    logic [2:0]       divide_step;
+    logic [15:0]      remainder;
+    logic [1:0][16:0] wait_trial;
+    logic [1:0]       wait_above;
+    logic [1:0][15:0] wait_next;
+    logic [16:0]      remainder_trial;
+    logic             remainder_above;
+    logic [15:0]      remainder_step;
+    logic             above;
+    logic [15:0]      remainder_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -126,10 +130,25 @@ module catch_scheduler (
         end
     end
 
-    assign dividend       = plan_cycle ? entry_wait[chosen][15:0] : remainder;
-    assign trial          = {dividend, 1'b0} - {1'b0, drop_period};
-    assign above          = ~trial[16];
-    assign remainder_next = above ? trial[15:0] : {dividend[14:0], 1'b0};
+    // Each source gets its own subtractor, fed straight from its register,
+    // because a subtractor shared behind the entry mux waits for the due compare.
+    // The select is placed after the remainder step, not on the trials, since
+    // Yosys opt_share merges subtractors that feed one mux back into one.
+    assign wait_trial[0]   = {entry_wait[0][15:0], 1'b0} - {1'b0, drop_period};
+    assign wait_trial[1]   = {entry_wait[1][15:0], 1'b0} - {1'b0, drop_period};
+    assign remainder_trial = {remainder, 1'b0} - {1'b0, drop_period};
+
+    assign wait_above[0]   = ~wait_trial[0][16];
+    assign wait_above[1]   = ~wait_trial[1][16];
+    assign remainder_above = ~remainder_trial[16];
+
+    assign wait_next[0]    = wait_above[0] ? wait_trial[0][15:0] : {entry_wait[0][14:0], 1'b0};
+    assign wait_next[1]    = wait_above[1] ? wait_trial[1][15:0] : {entry_wait[1][14:0], 1'b0};
+    assign remainder_step  = remainder_above ? remainder_trial[15:0] : {remainder[14:0], 1'b0};
+
+    // Step select
+    assign above          = plan_cycle ? wait_above[chosen] : remainder_above;
+    assign remainder_next = plan_cycle ? wait_next[chosen] : remainder_step;
 
     always_ff @(posedge clk) begin
         remainder <= remainder_next;
