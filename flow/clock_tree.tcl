@@ -202,9 +202,13 @@ proc balance_branches { root branches rounds } {
     set candidates [tree_candidates $root]
     set worst 0
     set targets {}
+    set means {}
     foreach branch $branches {
       lassign $branch iterm name target_sinks sinks
-      lappend targets [mean_arrival $target_sinks]
+      if { ![dict exists $means $target_sinks] } {
+        dict set means $target_sinks [mean_arrival $target_sinks]
+      }
+      lappend targets [dict get $means $target_sinks]
     }
     foreach branch $branches target $targets {
       lassign $branch iterm name target_sinks sinks
@@ -282,38 +286,190 @@ proc split_sinks { sinks max_size max_span } {
                  [split_sinks [lrange $sorted $half end] $max_size $max_span]]
 }
 
-# A gate without a tree of its own drives at most ten flops, but they can lie
-# far apart. Such flops are split into leaves within 100 um, each with a
-# clkbuf_8 at its centre; a gate whose flops already fit stays as it is.
+# The flops below a gate can lie far apart, whether the gate drives them
+# directly or through the small tree built below it. Every net below a gate
+# whose flops do not fit one leaf (twelve within 100 um) gets a clkbuf_8 at the
+# centre of each part. Such nets drove flops 330 um apart and gave them 330 ps
+# of slew at tt.
 proc split_gated_leaves { gate } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set net [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { [$iterm isInputSignal] && [$iterm isClocked] && [$master isSequential] } {
-      lappend sinks $iterm
-    }
-  }
-  if { [llength $sinks] == 0 } {
-    return 0
-  }
-  set parts [split_sinks $sinks 10 [expr { 100 * $dbu }]]
-  if { [llength $parts] == 1 } {
-    return 0
-  }
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-  foreach part $parts {
-    set x 0
-    set y 0
-    foreach iterm $part {
-      lassign [$iterm getAvgXY] - sink_x sink_y
-      set x [expr { $x + $sink_x / double([llength $part]) }]
-      set y [expr { $y + $sink_y / double([llength $part]) }]
+  set count 0
+  foreach entry [tree_nets [[$gate findITerm GCLK] getNet]] {
+    set net [lindex $entry 0]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst_master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [$iterm isClocked] && [$inst_master isSequential] } {
+        lappend sinks $iterm
+      }
     }
-    insert_clock_buffer $net $master "clock_gate_leaf_[incr ::clock_gate_leaves]" $part $x $y
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    set parts [split_sinks $sinks 12 [expr { 100 * $dbu }]]
+    if { [llength $parts] == 1 } {
+      continue
+    }
+    foreach part $parts {
+      set x 0
+      set y 0
+      foreach iterm $part {
+        lassign [$iterm getAvgXY] - sink_x sink_y
+        set x [expr { $x + $sink_x / double([llength $part]) }]
+        set y [expr { $y + $sink_y / double([llength $part]) }]
+      }
+      insert_clock_buffer $net $master "clock_gate_leaf_[incr ::clock_gate_leaves]" $part $x $y
+      incr count
+    }
   }
-  return [llength $parts]
+  return $count
 }
 set ::clock_gate_leaves 0
+
+# -----------------------------------------------------------------------------
+# Trunk from the clock pin
+# -----------------------------------------------------------------------------
+
+# The root buffer stands at the pin on the north edge, and the tree starts at
+# the core's centre, 830 um away. Driven by the port alone, that wire gave the
+# root buffer 1.35 ns of input slew at ss. The buffer goes back to its pin, and
+# clkbuf_8 repeaters at most 250 um apart carry the trunk down to the tree.
+proc drive_root_trunk { port } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set buffer [$block findInst ${port}_root_buffer]
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set pin_y [expr { min([$pin yMin], [$core yMax] - 4 * $dbu) }]
+  lassign [$buffer getLocation] old_x old_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  set net [[$buffer findITerm X] getNet]
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] - load_x load_y
+      set x [expr { $x + $load_x / double([llength [$net getITerms]] - 1) }]
+      set y [expr { $y + $load_y / double([llength [$net getITerms]] - 1) }]
+    }
+  }
+  set vertical [expr { abs($y - $pin_y) }]
+  set length [expr { $vertical + abs($x - $pin_x) }]
+  set count [expr { int(ceil($length / (250.0 * $dbu))) - 1 }]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set driver $net
+  for { set index 1 } { $index <= $count } { incr index } {
+    set along [expr { $length * $index / ($count + 1) }]
+    if { $along <= $vertical } {
+      set at_x $pin_x
+      set at_y [expr { $pin_y + ($y > $pin_y ? $along : -$along) }]
+    } else {
+      set at_x [expr { $pin_x + ($x > $pin_x ? 1 : -1) * ($along - $vertical) }]
+      set at_y $y
+    }
+    set repeater [odb::dbInst_create $block $master "${port}_trunk_$index"]
+    set trunk [odb::dbNet_create $block "${port}_trunk_$index"]
+    $trunk setSigType CLOCK
+    [$repeater findITerm A] connect $driver
+    [$repeater findITerm X] connect $trunk
+    $repeater setLocation [expr { int($at_x) }] [expr { int($at_y) }]
+    $repeater setPlacementStatus PLACED
+    set driver $trunk
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driver
+  }
+  utl::info FLW 976 "Root buffer of $port back at its pin from ([expr { $old_x / double($dbu) }]\
+    [expr { $old_y / double($dbu) }]), $count trunk repeaters over [format %.0f [expr { $length / $dbu }]] um."
+}
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Clock pins of the registers that a data port reaches through logic alone,
+# for one clock. Resets and scan ports are left out.
+proc port_registers { clock } {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { ![regexp {^(scan_|rst_n$|presetn$)} [get_name $port]] } {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if { ![regexp {^scan_} [get_name $port]] } {
+      lappend outputs $port
+    }
+  }
+  set ends [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                   [get_fanin -to $outputs -startpoints_only -flat]]
+  set registers {}
+  foreach end $ends {
+    if { [$end is_top_level_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$end instance]]
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [$master getType] == "BLOCK" || [regexp {dlclkp} [$master getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm isClocked] } {
+        set clocks [get_property [get_pins "[get_full_name [$end instance]]/[[$iterm getMTerm] getName]"] clocks]
+        if { [lsearch -exact [lmap c $clocks { get_name $c }] $clock] >= 0 } {
+          dict set registers $iterm 1
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# The gate above a clock net, if any, through clock buffers
+proc gate_above { net } {
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver == "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [regexp {dlclkp} [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    if { ![is_tree_buffer $inst] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+  }
+}
+
+proc report_port_window { clock } {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach iterm [port_registers $clock] {
+    lappend times [clock_pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set outside 0
+  foreach time $times {
+    if { abs($time - $mean) > 0.5e-9 } {
+      incr outside
+    }
+  }
+  utl::info FLW 978 "$clock port registers: [llength $times], mean [format %.3f [expr { $mean * 1e9 }]] ns,\
+    from [format %.3f [expr { [tcl::mathfunc::min {*}$times] * 1e9 }]] to\
+    [format %.3f [expr { [tcl::mathfunc::max {*}$times] * 1e9 }]] ns, $outside over 0.5 ns from the mean."
+}

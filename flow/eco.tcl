@@ -33,9 +33,11 @@ foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before_$corner.spef
 }
 
-# Nets that repair changes get placement estimates, the others keep their
-# extracted wires. Without a source the resizer took new nets as bare pins.
-est::set_parasitics_src placement
+# Repair commands estimate every net again from its placement: on third-pass-e
+# they found 1,633 slew misses where the extracted wires had a few hundred, and
+# buffered 851 nets that needed nothing, whose reroute broke the layout. Here
+# only the drivers of the misses that the extracted wires show are sized up in
+# place, and hold is repaired, so that tens of nets are routed again.
 
 # -----------------------------------------------------------------------------
 # Net signatures
@@ -81,10 +83,77 @@ foreach net [[ord::get_db_block] getNets] {
 
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
-# Buffers on routed nets stay, since a merged net would follow neither
-# route nor estimate.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+# Drivers of slew and capacitance misses
+proc stim_violating_drivers { } {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  set drivers {}
+  set unmatched 0
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $pin == "" } {
+      incr unmatched
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  if { $unmatched } {
+    utl::warn FLW 964 "$unmatched pins of the slew and capacitance report not found."
+  }
+  return [dict keys $drivers]
+}
+
+# The strongest approved cell of the same function, up to drive 8
+proc stim_upsize { inst } {
+  set master [$inst getMaster]
+  if { [$master getType] == "BLOCK" || ![regexp {^(sky130_fd_sc_hd__\w+?)_([0-9]+)$} [$master getName] - base drive] } {
+    return 0
+  }
+  set best ""
+  set best_drive $drive
+  foreach cell [get_lib_cells -quiet ${base}_*] {
+    set name [get_name $cell]
+    if { ![regexp "^${base}_(\[0-9\]+)\$" $name - size] || $size <= $best_drive || $size > 8 } {
+      continue
+    }
+    set banned 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set banned 1
+      }
+    }
+    if { !$banned } {
+      set best $name
+      set best_drive $size
+    }
+  }
+  if { $best == "" } {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  return 1
+}
+
+set drivers [stim_violating_drivers]
+set resized 0
+foreach name $drivers {
+  incr resized [stim_upsize [[ord::get_db_block] findInst $name]]
+}
+utl::info FLW 961 "Sized up $resized of [llength $drivers] drivers of slew and capacitance misses."
+
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
 # Only new and resized cells move.

@@ -16,6 +16,17 @@ unset_dont_touch [get_nets sram_drive_*_x]
 repair_antennas -iterations 4 -ratio_margin 30
 utl::info FLW 951 "Placement violations [check_placement -verbose]."
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Electrical repair again
+# The diodes load nets that repair has already sized, and the antenna reroutes
+# lengthen others, so slew and capacitance are repaired once more here.
+set_dont_touch [get_nets sram_drive_*_x]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_repair.rpt
+utl::info FLW 979 "Placement violations [check_placement -verbose]."
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
