@@ -154,7 +154,7 @@ finish: route
 OWN_CHECKS = check-cells-final check-hold-share check-utilization check-clock-slew \
              check-scan-shift check-reset-x \
              check-layout-selftest check-scan-shift-selftest check-reset-x-selftest \
-             check-views-selftest formal-offset
+             check-views-selftest formal-offset formal-catch
 
 # Every own check runs even after a failure, so that one run shows every miss.
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv after a change that moves

@@ -1,9 +1,9 @@
 # =============================================================================
 # formal.mk
-# Proof that the resolver's offset-load mutant is equivalent
+# Equivalence proofs of the mutant and the revised scheduler
 # =============================================================================
 
-.PHONY: formal-offset
+.PHONY: formal-offset formal-catch
 
 FORMAL = $(ROOT)/build/formal
 
@@ -27,3 +27,25 @@ formal-offset:
 	grep -E 'failed assertion|DONE' $(FORMAL)/control.log; \
 	test $$status -eq 2 && grep -q 'failed assertion offset_miter' $(FORMAL)/control.log
 	@echo "formal-offset: the survivor is proved equal, and the control mutant failed"
+
+# The catch scheduler was restructured for timing after the RTL freeze. Its
+# frozen revision, read from the repository's history, must equal the current
+# one on every output, and a copy with one operator changed must fail.
+CATCH_FROZEN = 6dad980
+FORMAL_CATCH = $(ROOT)/build/formal_catch
+
+formal-catch:
+	rm -rf $(FORMAL_CATCH)
+	mkdir -p $(FORMAL_CATCH)
+	git show $(CATCH_FROZEN):rtl/catch_scheduler.sv \
+	  | sed 's/^module catch_scheduler /module catch_scheduler_before /' > $(FORMAL_CATCH)/catch_scheduler_before.sv
+	grep -q '^module catch_scheduler_before ' $(FORMAL_CATCH)/catch_scheduler_before.sv
+	$(PYTHON) formal/mutant_copy.py rtl/catch_scheduler.sv --line 139 --find "- {1'b0, drop_period}" \
+	  --replace "+ {1'b0, drop_period}" --module catch_scheduler --out $(FORMAL_CATCH)/catch_scheduler_broken.sv
+	sby -f -d $(FORMAL_CATCH)/equal formal/catch_equal.sby equal > $(FORMAL_CATCH)/equal.log \
+	  || { tail -n 5 $(FORMAL_CATCH)/equal.log; exit 1; }
+	grep -E 'summary: Elapsed clock|DONE' $(FORMAL_CATCH)/equal.log
+	status=0; sby -f -d $(FORMAL_CATCH)/control formal/catch_equal.sby control > $(FORMAL_CATCH)/control.log || status=$$?; \
+	grep -E 'failed assertion|DONE' $(FORMAL_CATCH)/control.log; \
+	test $$status -eq 2 && grep -q 'failed assertion catch_miter' $(FORMAL_CATCH)/control.log
+	@echo "formal-catch: the scheduler equals its frozen revision, and the broken copy failed"
