@@ -195,7 +195,11 @@ proc join_tree { iterm wanted tap_delay candidates name } {
 }
 
 # Brings each branch (a clock input with the sinks below it) to its target in a
-# few rounds, measuring again after each.
+# few rounds, measuring again after each. A branch within 0.1 ns of its target
+# stays: moving every branch in every round moved the loads and the target
+# with them, and the port registers' rounds swung between 0.35 and 1.25 ns.
+set ::tap_settled 0.1e-9
+
 proc balance_branches { root branches rounds } {
   for { set round 1 } { $round <= $rounds } { incr round } {
     estimate_parasitics -placement
@@ -222,6 +226,9 @@ proc balance_branches { root branches rounds } {
         set tap_delay [expr { $below - $input }]
         set wanted $target
         set worst [expr { max($worst, abs($below - $target)) }]
+        if { abs($below - $target) < $::tap_settled } {
+          continue
+        }
       }
       join_tree $iterm $wanted $tap_delay $candidates $name
     }
