@@ -103,7 +103,8 @@ proc mean_arrival { iterms } {
 # Points where a branch can join the tree: the input of every buffer of the
 # register tree, with its net, arrival and location. A tap placed there adds
 # only a short stub to that net. Nets behind a tap are no candidates, since a
-# tap joined there would drive itself.
+# tap joined there would drive itself. Nor is the trunk from the clock pin:
+# the north band's port taps met on it, and global route overflowed there.
 proc tree_candidates { root } {
   sta::worst_slack_cmd max
   set candidates {}
@@ -114,7 +115,7 @@ proc tree_candidates { root } {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { ![$iterm isInputSignal] || ![is_tree_buffer $inst] || [string match "*_tap_*" [$inst getName]] } {
+      if { ![$iterm isInputSignal] || ![is_tree_buffer $inst] || [regexp {_tap_|_trunk_} [$inst getName]] } {
         continue
       }
       set time [clock_pin_arrival "[$inst getName]/A"]

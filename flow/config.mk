@@ -104,13 +104,9 @@ export SCAN_CHAIN_FILE  = $(WORK_HOME)/scan/chains.txt
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# Sign-off extracts the routed wires with the kit's max rules at ss, which gave
-# third-pass-e 4,052 slew misses and setup 0.4 ns worse than the flow's own
-# estimates at global route. Repair keeps that much in hand.
+# Repair at global route keeps more in hand (pre_global_route.tcl).
 export HOLD_SLACK_MARGIN  = 0.15
-export SETUP_SLACK_MARGIN = 0.2
-export SLEW_MARGIN        = 20
-export CAP_MARGIN         = 20
+export SETUP_SLACK_MARGIN = 0.0
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -1,6 +1,6 @@
 # =============================================================================
 # pre_global_route.tcl
-# Routing resources and spacing rules for global route
+# Routing resources and repair margins for global route
 # =============================================================================
 
 # The lower layers lose tracks to pin access and the rails. These settings
@@ -11,3 +11,13 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Repair margins
+# Sign-off extracts the routed wires with the kit's max rules at ss, which gave
+# third-pass-e 4,052 slew misses and setup 0.4 ns worse than the estimates at
+# global route, so repair here keeps that much in hand. The same margins from
+# placement on added 2,900 buffers and 1,100 hold buffers before the tree, and
+# fourth-pass-a's first global route overflowed (400).
+set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(SLEW_MARGIN)        20
+set ::env(CAP_MARGIN)         20
