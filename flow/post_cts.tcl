@@ -226,10 +226,12 @@ global_connect
 
 # Sign-off holds the registers on port paths within 500 ps of their mean, and
 # the north band's ingress and readback flops came 0.9 ns after it. Each leaf,
-# or the gate above it, whose port registers lie more than 0.15 ns from that
+# or the gate above it, whose port registers come more than 0.15 ns after that
 # mean joins the tree again through a tap. The target is the mean of the port
 # registers that stay where they are, since a target that moved with the taps
-# kept the rounds from settling.
+# kept the rounds from settling. Early leaves stay: moved as well, the readback
+# stage 1 leaves brought their taps' wires over the rb_in pins, and global
+# route overflowed there again.
 set count 0
 foreach {clock root_name} {clk clk_root pclk pclk_root} {
   estimate_parasitics -placement
@@ -243,7 +245,7 @@ foreach {clock root_name} {clk clk_root pclk pclk_root} {
   set seen {}
   dict for {net_name pins} $groups {
     set net [$block findNet $net_name]
-    if { abs([mean_arrival $pins] - $mean) < 0.15e-9 } {
+    if { [mean_arrival $pins] - $mean < 0.15e-9 } {
       continue
     }
     set gate [gate_above $net]
