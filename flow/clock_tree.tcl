@@ -134,10 +134,13 @@ proc tree_candidates { root } {
 # from the delay measured below the tap and the tap's own delay: the drive of
 # the tap is the fine step between two levels of the tree. Only points within
 # reach count, and distance costs 0.5 ns a millimetre, so that no tap drives a
-# long wire. A later call moves the same tap.
+# long wire. A net takes at most three taps while another within reach has
+# room: without a limit, 31 taps went onto one level-3 net below the north
+# band, which slowed it and every branch on it. A later call moves the same tap.
 set ::tap_sizes         { sky130_fd_sc_hd__clkbuf_8 0.0 sky130_fd_sc_hd__clkbuf_4 0.12e-9 }
 set ::tap_reach         700
 set ::tap_distance_cost 0.5e-12
+set ::tap_limit         3
 
 proc join_tree { iterm wanted tap_delay candidates name } {
   set block [ord::get_db_block]
@@ -148,23 +151,43 @@ proc join_tree { iterm wanted tap_delay candidates name } {
     set offset [dict get $::tap_sizes [[$tap getMaster] getName]]
   }
   lassign [$iterm getAvgXY] - x y
-  set best ""
-  set best_score 0
-  set best_error 0
+  set taps {}
   foreach candidate $candidates {
-    lassign $candidate net time net_x net_y
-    set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($dbu) }]
-    if { $distance > $::tap_reach } {
+    set net [lindex $candidate 0]
+    if { [dict exists $taps $net] } {
       continue
     }
-    dict for {size extra} $::tap_sizes {
-      set error [expr { abs($time + $tap_delay - $offset + $extra - $wanted) }]
-      set score [expr { $error + $distance * $::tap_distance_cost }]
-      if { $best == "" || $score < $best_score } {
-        set best [list {*}$candidate $size]
-        set best_score $score
-        set best_error $error
+    set count 0
+    foreach load [$net getITerms] {
+      set load_name [[$load getInst] getName]
+      if { [string match "*_tap_*" $load_name] && $load_name ne $name } {
+        incr count
       }
+    }
+    dict set taps $net $count
+  }
+  set best ""
+  foreach limit [list $::tap_limit 1000000] {
+    set best_score 0
+    set best_error 0
+    foreach candidate $candidates {
+      lassign $candidate net time net_x net_y
+      set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($dbu) }]
+      if { $distance > $::tap_reach || [dict get $taps $net] >= $limit } {
+        continue
+      }
+      dict for {size extra} $::tap_sizes {
+        set error [expr { abs($time + $tap_delay - $offset + $extra - $wanted) }]
+        set score [expr { $error + $distance * $::tap_distance_cost }]
+        if { $best == "" || $score < $best_score } {
+          set best [list {*}$candidate $size]
+          set best_score $score
+          set best_error $error
+        }
+      }
+    }
+    if { $best != "" } {
+      break
     }
   }
   if { $best == "" } {
