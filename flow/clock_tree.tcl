@@ -103,8 +103,8 @@ proc mean_arrival { iterms } {
 # Points where a branch can join the tree: the input of every buffer of the
 # register tree, with its net, arrival and location. A tap placed there adds
 # only a short stub to that net. Nets behind a tap are no candidates, since a
-# tap joined there would drive itself. Nor is the trunk from the clock pin:
-# the north band's port taps met on it, and global route overflowed there.
+# tap joined there would drive itself. Nor is the trunk from the clock pin,
+# where the taps of the north band met and global route overflowed.
 proc tree_candidates { root } {
   sta::worst_slack_cmd max
   set candidates {}
@@ -134,13 +134,10 @@ proc tree_candidates { root } {
 # from the delay measured below the tap and the tap's own delay: the drive of
 # the tap is the fine step between two levels of the tree. Only points within
 # reach count, and distance costs 0.5 ns a millimetre, so that no tap drives a
-# long wire. A net takes at most three taps while another within reach has
-# room: without a limit, 31 taps went onto one level-3 net below the north
-# band, which slowed it and every branch on it. A later call moves the same tap.
+# long wire. A later call moves the same tap.
 set ::tap_sizes         { sky130_fd_sc_hd__clkbuf_8 0.0 sky130_fd_sc_hd__clkbuf_4 0.12e-9 }
 set ::tap_reach         700
 set ::tap_distance_cost 0.5e-12
-set ::tap_limit         3
 
 proc join_tree { iterm wanted tap_delay candidates name } {
   set block [ord::get_db_block]
@@ -151,43 +148,23 @@ proc join_tree { iterm wanted tap_delay candidates name } {
     set offset [dict get $::tap_sizes [[$tap getMaster] getName]]
   }
   lassign [$iterm getAvgXY] - x y
-  set taps {}
+  set best ""
+  set best_score 0
+  set best_error 0
   foreach candidate $candidates {
-    set net [lindex $candidate 0]
-    if { [dict exists $taps $net] } {
+    lassign $candidate net time net_x net_y
+    set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($dbu) }]
+    if { $distance > $::tap_reach } {
       continue
     }
-    set count 0
-    foreach load [$net getITerms] {
-      set load_name [[$load getInst] getName]
-      if { [string match "*_tap_*" $load_name] && $load_name ne $name } {
-        incr count
+    dict for {size extra} $::tap_sizes {
+      set error [expr { abs($time + $tap_delay - $offset + $extra - $wanted) }]
+      set score [expr { $error + $distance * $::tap_distance_cost }]
+      if { $best == "" || $score < $best_score } {
+        set best [list {*}$candidate $size]
+        set best_score $score
+        set best_error $error
       }
-    }
-    dict set taps $net $count
-  }
-  set best ""
-  foreach limit [list $::tap_limit 1000000] {
-    set best_score 0
-    set best_error 0
-    foreach candidate $candidates {
-      lassign $candidate net time net_x net_y
-      set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($dbu) }]
-      if { $distance > $::tap_reach || [dict get $taps $net] >= $limit } {
-        continue
-      }
-      dict for {size extra} $::tap_sizes {
-        set error [expr { abs($time + $tap_delay - $offset + $extra - $wanted) }]
-        set score [expr { $error + $distance * $::tap_distance_cost }]
-        if { $best == "" || $score < $best_score } {
-          set best [list {*}$candidate $size]
-          set best_score $score
-          set best_error $error
-        }
-      }
-    }
-    if { $best != "" } {
-      break
     }
   }
   if { $best == "" } {
@@ -219,24 +196,16 @@ proc join_tree { iterm wanted tap_delay candidates name } {
 }
 
 # Brings each branch (a clock input with the sinks below it) to its target in a
-# few rounds, measuring again after each. A branch within 0.1 ns of its target
-# stays: moving every branch in every round moved the loads and the target
-# with them, and the port registers' rounds swung between 0.35 and 1.25 ns.
-set ::tap_settled 0.1e-9
-
+# few rounds, measuring again after each.
 proc balance_branches { root branches rounds } {
   for { set round 1 } { $round <= $rounds } { incr round } {
     estimate_parasitics -placement
     set candidates [tree_candidates $root]
     set worst 0
     set targets {}
-    set means {}
     foreach branch $branches {
       lassign $branch iterm name target_sinks sinks
-      if { ![dict exists $means $target_sinks] } {
-        dict set means $target_sinks [mean_arrival $target_sinks]
-      }
-      lappend targets [dict get $means $target_sinks]
+      lappend targets [mean_arrival $target_sinks]
     }
     foreach branch $branches target $targets {
       lassign $branch iterm name target_sinks sinks
@@ -250,9 +219,6 @@ proc balance_branches { root branches rounds } {
         set tap_delay [expr { $below - $input }]
         set wanted $target
         set worst [expr { max($worst, abs($below - $target)) }]
-        if { abs($below - $target) < $::tap_settled } {
-          continue
-        }
       }
       join_tree $iterm $wanted $tap_delay $candidates $name
     }
@@ -317,45 +283,39 @@ proc split_sinks { sinks max_size max_span } {
                  [split_sinks [lrange $sorted $half end] $max_size $max_span]]
 }
 
-# The flops below a gate can lie far apart, whether the gate drives them
-# directly or through the small tree built below it. Every net below a gate
-# whose flops do not fit one leaf (twelve within 100 um) gets a clkbuf_8 at the
-# centre of each part. Such nets drove flops 330 um apart and gave them 330 ps
-# of slew at tt.
+# A gate without a tree of its own drives at most ten flops, but they can lie
+# far apart. Such flops are split into leaves within 100 um, each with a
+# clkbuf_8 at its centre; a gate whose flops already fit stays as it is.
 proc split_gated_leaves { gate } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-  set count 0
-  foreach entry [tree_nets [[$gate findITerm GCLK] getNet]] {
-    set net [lindex $entry 0]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      set inst_master [[$iterm getInst] getMaster]
-      if { [$iterm isInputSignal] && [$iterm isClocked] && [$inst_master isSequential] } {
-        lappend sinks $iterm
-      }
-    }
-    if { [llength $sinks] == 0 } {
-      continue
-    }
-    set parts [split_sinks $sinks 12 [expr { 100 * $dbu }]]
-    if { [llength $parts] == 1 } {
-      continue
-    }
-    foreach part $parts {
-      set x 0
-      set y 0
-      foreach iterm $part {
-        lassign [$iterm getAvgXY] - sink_x sink_y
-        set x [expr { $x + $sink_x / double([llength $part]) }]
-        set y [expr { $y + $sink_y / double([llength $part]) }]
-      }
-      insert_clock_buffer $net $master "clock_gate_leaf_[incr ::clock_gate_leaves]" $part $x $y
-      incr count
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [$iterm isClocked] && [$master isSequential] } {
+      lappend sinks $iterm
     }
   }
-  return $count
+  if { [llength $sinks] == 0 } {
+    return 0
+  }
+  set parts [split_sinks $sinks 10 [expr { 100 * $dbu }]]
+  if { [llength $parts] == 1 } {
+    return 0
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  foreach part $parts {
+    set x 0
+    set y 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] - sink_x sink_y
+      set x [expr { $x + $sink_x / double([llength $part]) }]
+      set y [expr { $y + $sink_y / double([llength $part]) }]
+    }
+    insert_clock_buffer $net $master "clock_gate_leaf_[incr ::clock_gate_leaves]" $part $x $y
+  }
+  return [llength $parts]
 }
 set ::clock_gate_leaves 0
 
@@ -420,87 +380,4 @@ proc drive_root_trunk { port } {
   }
   utl::info FLW 976 "Root buffer of $port back at its pin from ([expr { $old_x / double($dbu) }]\
     [expr { $old_y / double($dbu) }]), $count trunk repeaters over [format %.0f [expr { $length / $dbu }]] um."
-}
-
-# -----------------------------------------------------------------------------
-# Port registers
-# -----------------------------------------------------------------------------
-
-# Clock pins of the registers that a data port reaches through logic alone,
-# for one clock. Resets and scan ports are left out.
-proc port_registers { clock } {
-  set block [ord::get_db_block]
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if { ![regexp {^(scan_|rst_n$|presetn$)} [get_name $port]] } {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if { ![regexp {^scan_} [get_name $port]] } {
-      lappend outputs $port
-    }
-  }
-  set ends [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                   [get_fanin -to $outputs -startpoints_only -flat]]
-  set registers {}
-  foreach end $ends {
-    if { [$end is_top_level_port] } {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$end instance]]
-    set master [$inst getMaster]
-    if { ![$master isSequential] || [$master getType] == "BLOCK" || [regexp {dlclkp} [$master getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm isClocked] } {
-        set clocks [get_property [get_pins "[get_full_name [$end instance]]/[[$iterm getMTerm] getName]"] clocks]
-        if { [lsearch -exact [lmap c $clocks { get_name $c }] $clock] >= 0 } {
-          dict set registers $iterm 1
-        }
-      }
-    }
-  }
-  return [dict keys $registers]
-}
-
-# The gate above a clock net, if any, through clock buffers
-proc gate_above { net } {
-  while { 1 } {
-    set driver [net_driver $net]
-    if { $driver == "" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    if { [regexp {dlclkp} [[$inst getMaster] getName]] } {
-      return $inst
-    }
-    if { ![is_tree_buffer $inst] } {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-    if { $net == "NULL" } {
-      return ""
-    }
-  }
-}
-
-proc report_port_window { clock } {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach iterm [port_registers $clock] {
-    lappend times [clock_pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-  set outside 0
-  foreach time $times {
-    if { abs($time - $mean) > 0.5e-9 } {
-      incr outside
-    }
-  }
-  utl::info FLW 978 "$clock port registers: [llength $times], mean [format %.3f [expr { $mean * 1e9 }]] ns,\
-    from [format %.3f [expr { [tcl::mathfunc::min {*}$times] * 1e9 }]] to\
-    [format %.3f [expr { [tcl::mathfunc::max {*}$times] * 1e9 }]] ns, $outside over 0.5 ns from the mean."
 }

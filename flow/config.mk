@@ -76,10 +76,7 @@ export POST_FLOORPLAN_TCL = $(STIM_ROOT)/flow/post_floorplan.tcl
 export POST_PDN_TCL       = $(STIM_ROOT)/flow/post_pdn.tcl
 
 export MIN_ROUTING_LAYER     = met1
-# Clock nets may use met2 as well. Held to met3 and met4, the leaves below the
-# gates and the taps overflowed those two layers after layer assignment (met4
-# 361, met3 180 in a trial of commit 2d370d4), where the plane route had 20.
-export MIN_CLK_ROUTING_LAYER = met2
+export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
 
 # -----------------------------------------------------------------------------

@@ -49,7 +49,7 @@ dict for {root_name entries} $gate_branches {
 foreach entry $::clock_gate_pins {
   split_gated_leaves [$block findInst [lindex $entry 0]]
 }
-utl::info FLW 974 "Split the flops below the gates into $::clock_gate_leaves leaves."
+utl::info FLW 974 "Split the flops of the smaller gates into $::clock_gate_leaves leaves."
 
 dict for {root_name entries} $gate_branches {
   set branches {}
@@ -220,66 +220,6 @@ estimate_parasitics -placement
 repeat_slow_clock_sinks 0.45
 global_connect
 
-# -----------------------------------------------------------------------------
-# Port registers
-# -----------------------------------------------------------------------------
-
-# Sign-off holds the registers on port paths within 500 ps of their mean, and
-# the north band's ingress and readback flops came 0.9 ns after it. Each leaf,
-# or the gate above it, whose port registers come more than 0.15 ns after that
-# mean joins the tree again through a tap. The target is the mean of the port
-# registers that stay where they are, since a target that moved with the taps
-# kept the rounds from settling. Early leaves stay: moved as well, the readback
-# stage 1 leaves brought their taps' wires over the rb_in pins, and global
-# route overflowed there again.
-set count 0
-foreach {clock root_name} {clk clk_root pclk pclk_root} {
-  estimate_parasitics -placement
-  set registers [port_registers $clock]
-  set mean [mean_arrival $registers]
-  set groups {}
-  foreach iterm $registers {
-    dict lappend groups [[$iterm getNet] getName] $iterm
-  }
-  set branches {}
-  set seen {}
-  dict for {net_name pins} $groups {
-    set net [$block findNet $net_name]
-    if { [mean_arrival $pins] - $mean < 0.15e-9 } {
-      continue
-    }
-    set gate [gate_above $net]
-    if { $gate != "" } {
-      set tap [[net_driver [[$gate findITerm CLK] getNet]] getInst]
-      if { [dict exists $seen [$tap getName]] || ![string match "*_tap_*" [$tap getName]] } {
-        continue
-      }
-      dict set seen [$tap getName] 1
-      lappend branches [list [$gate findITerm CLK] [$tap getName] {} [sinks_below [[$gate findITerm GCLK] getNet]]]
-    } else {
-      set leaf [[net_driver $net] getInst]
-      if { ![is_tree_buffer $leaf] || [string match "*_tap_*" [$leaf getName]] } {
-        continue
-      }
-      lappend branches [list [$leaf findITerm A] "port_clock_tap_[incr count]" {} [sinks_below $net]]
-    }
-  }
-  set moving {}
-  foreach branch $branches {
-    foreach iterm [lindex $branch 3] {
-      dict set moving $iterm 1
-    }
-  }
-  set staying [lmap iterm $registers { expr { [dict exists $moving $iterm] ? [continue] : $iterm } }]
-  set branches [lmap branch $branches { lreplace $branch 2 2 $staying }]
-  utl::info FLW 977 "$clock: [llength $registers] port registers at a mean of\
-    [format %.3f [expr { $mean * 1e9 }]] ns, [llength $branches] branches to move."
-  if { [llength $branches] } {
-    balance_branches [$block findNet $root_name] $branches 6
-  }
-}
-global_connect
-
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -291,9 +231,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_skew
-foreach clock {clk pclk} {
-  report_port_window $clock
-}
 report_worst_slack -max
 report_worst_slack -min
 

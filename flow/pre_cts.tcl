@@ -57,18 +57,17 @@ foreach inst [$block getInsts] {
 utl::info FLW 954 "Took [llength $::sram_clock_pins] SRAM clock pins and [llength $::clock_gate_pins] clock gates off the tree."
 
 # The tree builder would no longer see the gated nets as clocks. Gates with
-# more than 48 flops get a tree below them in the same run, named here with
-# the clock roots. The smaller ones drive leaves of their own (post_cts.tcl),
-# one level below the gate: with a built tree and leaves below it, the row
-# ingress's slot-tag gates were two levels deeper than the register tree, and
-# no tree point within reach was early enough for their port registers.
+# more than ten flops get a tree below them in the same run, named here with
+# the clock roots; the smaller ones drive their flops directly, which keeps
+# their branch as short as the register tree's last level. Driven directly,
+# gates of 24 flops gave their leaves 0.45 to 0.6 ns of slew at ss.
 set clock_nets {}
 foreach port {clk pclk} {
   lappend clock_nets ${port}_root
 }
 foreach entry $::clock_gate_pins {
   set gated [[[$block findInst [lindex $entry 0]] findITerm GCLK] getNet]
-  if { [llength [$gated getITerms]] > 49 } {
+  if { [llength [$gated getITerms]] > 11 } {
     lappend clock_nets [$gated getName]
   }
 }
