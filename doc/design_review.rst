@@ -82,10 +82,12 @@ testbench run, and a stage name is a flow run recorded in runs/.
    P2     High      Repeaters put in front of each slow clock sink after    One clustering level (12 flops in 50 um), so     third-pass-b: 156 repeaters. Open until the own
                     the balance: 601 to 917 of them, up to 0.72 ns each,    that the tree meets slew itself; the repeaters   clock-slew check runs on a routed layout.
                     and 265 pins over 0.5 ns at their inputs.               that remain are still added after the balance.
-   P3     High      The row ingress's slot-tag gates have no tree point     Not fixed: the north band has no early point     Port-register skew at sign-off; open.
-                    within 700 um early enough, so 254 row-port registers   within reach. An earlier spur from the trunk
-                    land over 0.5 ns from the mean on the second pass's     is the planned fix.
-                    placement.
+   P3     High      The row ingress's slot-tag gates have no tree point     Not fixed. Taps for the late port leaves and     Port-register skew at sign-off; open
+                    within 700 um early enough, so 254 row-port registers   gates (fourth pass) piled onto the few early     (0.874 ns in third-pass-f); fourth-pass-a
+                    land over 0.5 ns from the mean on the second pass's     nets within reach and overflowed global route.   and c and two trials of the fourth pass.
+                    placement.                                              The trunk from the pin now reaches the north
+                                                                            band, but taps on it were barred after they
+                                                                            crowded it; a spur of its own is still needed.
    P4     Medium    The balance rounds report each round before its moves   The state after the last round is measured and   FLW-0975 in the clock-tree log (third-pass-b:
                     and never the result.                                   reported (FLW-0975).                             +0.333 ns for the worst gate).
    P5     Low       Every SRAM clock buffer went above or below the macro,  The buffer goes off the face that holds the      third-pass-b clock-tree stage.
