@@ -21,3 +21,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set ::env(SETUP_SLACK_MARGIN) 0.2
 set ::env(SLEW_MARGIN)        20
 set ::env(CAP_MARGIN)         20
+
+# Congestion allowed
+# The flow's stage closes with an incremental route of its own, which stops on
+# any overflow left by the first route (GRT-0116 in fourth-pass-g). Every
+# global route of this stage therefore allows congestion.
+rename global_route stim_global_route
+proc global_route { args } {
+  if { [lsearch -exact $args -allow_congestion] < 0 } {
+    lappend args -allow_congestion
+  }
+  stim_global_route {*}$args
+}
