@@ -12,15 +12,13 @@ set_global_routing_layer_adjustment met4 0.10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Repair margins
+# Setup margin
 # Sign-off extracts the routed wires with the kit's max rules at ss, which gave
-# third-pass-e 4,052 slew misses and setup 0.4 ns worse than the estimates at
-# global route, so repair here keeps that much in hand. The same margins from
-# placement on added 2,900 buffers and 1,100 hold buffers before the tree, and
-# fourth-pass-a's first global route overflowed (400).
+# third-pass-e setup 0.4 ns worse than the estimates at global route, so
+# repair here keeps 0.2 ns in hand. Slew and capacitance margins of 20% made
+# repair_design here visit 400 nets a minute, against 7,700 without, and are
+# left out.
 set ::env(SETUP_SLACK_MARGIN) 0.2
-set ::env(SLEW_MARGIN)        20
-set ::env(CAP_MARGIN)         20
 
 # Congestion allowed
 # The flow's stage closes with an incremental route of its own, which stops on
