@@ -27,10 +27,16 @@ figure.
    third-pass-c    c7e8ba2     global route  -0.130    -0.130      +0.04   821       -      -
    third-pass-d    cd38f55     global route  -0.068    -0.068      +0.14   0         -      -
    third-pass-e    6e92d8f     detail route  -0.90     -25.9       -0.03   0         0      -
+   third-pass-f    6e92d8f     sign-off      -0.472    -0.930      +0.037  0         0      511,732 (routed)
+   third-pass-g    d399a1f     sign-off      -0.593    -0.958      +0.037  0         0      514,605 (routed)
+   fourth-pass-a   d399a1f     global route  +0.013    0.000       -       400       -      -
+   fourth-pass-c   272bffd     global route  +0.002    0.000       -       510       -      -
+   fourth-pass-g   39ffd02     global route  +0.002    0.000       -       89        -      -
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
-`second-pass.rst`_, `third-pass.rst`_.
+`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
+signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs is at placement.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst
@@ -39,6 +45,7 @@ Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-a
 .. _first-pass.rst: first-pass.rst
 .. _second-pass.rst: second-pass.rst
 .. _third-pass.rst: third-pass.rst
+.. _fourth-pass.rst: fourth-pass.rst
 
 runs/signoff.csv holds the main figures of the second full pass. It was written by ``make signoff
 SIGNOFF_FLAGS=--record`` on that layout, and the sign-off's record check compares each later run with it.

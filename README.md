@@ -7,50 +7,49 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 
 ![Routed block](runs/second-pass/layout.png)
 
-The block is **not signed off**. It has been taken through the whole flow to GDS and through the whole sign-off twice.
-The first pass (runs/first-pass) is clean in DRC, LVS and antennas but misses setup, hold, slew and the clock-tree
-limits. The second pass (runs/second-pass) adds a routed-layout ECO and a rebalanced clock tree. It meets hold at ss and
-the clock-pin slew limit and is 0.83 ns short of setup at ss, but the ECO's reroute left shorts, DRC and LVS faults and
-antenna faults beside one SRAM. Every miss stands in signoff/pending with its figure, and the sign-off of the second
-pass with that list gives SIGNOFF OPEN (section *Status*). The flow has since changed (runs/third-pass: macro-face strips,
-SRAM outputs and readback stages at their pins, one register tree without delay chains, repair at global route at three
-corners with no overflow allowed). That flow routes globally without overflow and in detail without violations or
-antenna faults (third-pass-e, commit 6e92d8f), but its routed-layout repair then breaks the layout again, and no layout
-of it has been signed off, so the figures below are still those of the second pass.
+The block is **not signed off**, and release 1.0 has not been made. The latest sign-off is of the third pass's routed
+layout (commit 6e92d8f), taken through fill with the targeted routed-layout repair of commit d399a1f (third-pass-g,
+runs/fourth-pass.rst). Routing, DRC and LVS are clean and hold passes at every corner, but setup at ss misses by 0.59 ns
+on five endpoints, 3,488 pins are over the 0.5 ns slew limit at ss, three SRAM outputs are over their capacitance
+limit, four nets break an antenna rule, the clock-pin slew at tt is 324 ps against 150 ps and the port registers spread
+0.883 ns against 0.5 ns. The fourth pass changed the RTL, the clock trunk and the repair order (section *Status*); its
+closing run is described in runs/fourth-pass.rst. The layout picture is the second pass's.
 
 ## Targets
 
-Each figure names the run that produced it, recorded in [runs/](runs/). The second-pass figures come from a clean clone
-of commit de1f7aa brought forward to d27c750 before its ECO and final stages reran, whose flow inputs are those of the
-current commit; the first-pass figures from `make signoff` in a clean clone of commit 38d8880.
+Each figure names the run that produced it, recorded in [runs/](runs/). The third-pass-f and -g figures are sign-off runs
+of third-pass-e's routed database (commit 6e92d8f) without and with the targeted repair of commit d399a1f; the
+second-pass figures come from the clean clone of commit d27c750 described in runs/second-pass.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss_100C_1v60 | setup WNS -0.826 ns, TNS -10.39 ns (41 of 10,271 endpoints) in func at ss | second-pass |
-| Hold | met at every corner and mode | ss met (+0.021 ns); -0.030 ns at tt and -0.027 ns at ff on row inputs, both modes | second-pass |
-| Drop start to first beat | at most 9 cycles | 8 cycles | second-pass (bench) |
-| First to last beat of a period | at most 264 cycles | 256 cycles | second-pass (bench) |
-| Cells | about 34,000 (bar 68,000) | 34,155 in the synthesized netlist | second-pass |
-| Cells outside the approved list | 0 | 0 (196 cell types checked), physical cells approved by their LEF class | second-pass (check-cells-final) |
+| Clock | 12.8 ns at ss_100C_1v60 | setup WNS -0.593 ns on 5 of 10,272 endpoints in func at ss (-0.472 ns on 6 without the repair) | third-pass-g (third-pass-f) |
+| Hold | met at every corner and mode | met, worst +0.037 ns | third-pass-g |
+| Drop start to first beat | at most 9 cycles | 8 cycles | third-pass-g (bench) |
+| First to last beat of a period | at most 264 cycles | 256 cycles | third-pass-g (bench) |
+| Cells | about 34,000 (bar 68,000) | 34,155 in the synthesized netlist (third pass's RTL) | third-pass-g |
+| Cells outside the approved list | 0 | 0 (193 cell types checked) | second-pass layout (runs/cell-list.rst) |
 | Hold buffers | under 8% of cell area | 2,738 buffers, 2.72% of 507,070 um2 | second-pass (check-hold-share) |
-| Starting utilization | 46% | 45.97% at floorplan; 52.18% routed, with taps and diodes | second-pass (check-utilization) |
-| Outline | about 1.5:1 | 2,502 x 1,673 um (1.50:1) | second-pass |
+| Outline | at most 4,190,000 um2, about 1.5:1 | 2,502 x 1,673 um (1.50:1), 4,185,246 um2 | third-pass-g |
 | Scan | 8 balanced chains | 8 chains, 4,942 flops, each shifted intact | second-pass (check-scan-shift) |
-| Control outputs after reset | never unknown | known in all samples (four-state Icarus run) | second-pass (check-reset-x) |
-| Static IR drop | 3% per rail | 0.065% (1.18 mV) at 94.4 mW, fed at the met5 pins | second-pass |
-| Power | reported | 94.4 mW in the workload run at tt (54.7 mW of it the SRAMs, an estimate; clock 17.0 mW) | second-pass |
-| DRC / LVS | clean | second pass: 3 m3.2 faults; LVS 24 wires at an SRAM's edge and 1 short. First pass: both clean | second-pass, first-pass |
-| Antennas | none | second pass: 16 nets; first pass: none | second-pass, first-pass |
-| Clock-pin slew | 150 ps at tt (sign-off), 0.5 ns (SDC) | 93.1 ps at tt on register pins; 0.802 ns at ss on 84 tree pins | second-pass |
-| Port-register skew | 0.5 ns | 0.525 ns at ss (3 of 1,776 registers over), 0.298 ns at tt | second-pass |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | second-pass |
-| Mutants | 85% of all, 70% in control | 29 of 30, all control mutants | second-pass |
+| Static IR drop | 3% per rail | passes (grid and ir checks) | third-pass-g |
+| Power | reported | 94.6 mW in the workload run at tt | third-pass-g |
+| DRC / LVS | clean | clean | third-pass-g |
+| Antennas | none | 4 nets (none without the repair) | third-pass-g (third-pass-f) |
+| Slew | 0.5 ns (SDC) | 3,488 pins over at ss, 354 at tt, 112 at ff | third-pass-g |
+| Capacitance | Liberty and SDC | 3 SRAM outputs over 27.56 fF (worst 69.75 fF) | third-pass-g |
+| Clock-pin slew | 150 ps at tt | 324.3 ps, 602 of 4,943 register clock pins over | third-pass-g |
+| Port-register skew | 0.5 ns | 0.883 ns at ss, 832 of 1,776 port registers over | third-pass-g |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | third-pass-g |
+| Mutants | 85% of all, 70% in control | 29 of 30, all control mutants | third-pass-g |
 
 ## Status
 
-The RTL was frozen at commit 6d8e94c. One later change, commit c64b3d1, restructured the claim path that the first
-pass's setup report named; each changed module was proved equal to its frozen version. Any later change to rtl/ names
-the report, review row or failing test that calls for it in its commit message.
+The RTL was frozen at commit 6d8e94c. Two later changes restructured paths that a setup report named, and each changed
+module was proved equal to its frozen version: commit c64b3d1 (the claim path of the second pass) and commit dd8e199 (the
+catch scheduler, whose plan-cycle path missed setup by 1.85 ns in the third pass's sign-off). `make formal-catch` repeats
+the second proof. Any later change to rtl/ names the report, review row or failing test that calls for it in its commit
+message.
 
 Closed:
 
@@ -59,40 +58,31 @@ Closed:
   All runs pass on the RTL in about 30 s.
 - The whole RTL at full size with `CROSSTALK_REACH` = 1.
 - Constraints for the `func` and `shift` modes, the flow's own constraints, and the sign-off configuration.
-- The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees, antenna
-  repair, routing, a repair stage on the routed layout, and fill cells (`make finish`), and `make signoff`, which runs
-  the sign-off command and the own checks. The current flow (commit 6e92d8f) has run through detailed routing
-  (runs/third-pass).
+- The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees, repair and
+  antenna repair at global route, routing, a targeted repair stage on the routed layout, and fill cells (`make finish`),
+  and `make signoff`, which runs the sign-off command and the own checks.
+- The routed-layout repair no longer breaks the layout: on third-pass-e's routed database it sized 212 drivers and added
+  35 hold buffers, routed 727 nets again, and routing, DRC and LVS stayed clean (third-pass-g).
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
   (runs/cell-list.rst, written from the second pass's layout by `make cells-report`).
 - Coverage (100% of lines, 99.7% of branches) and mutants run in CI.
-- In the second pass: placement, macros, grid, IR drop, crossings, equivalence, gate-level bench runs, constraints,
-  exceptions and power pass, as do hold at ss, clock-pin slew at tt, and the own checks of cells, hold-buffer share,
-  utilization, scan shift and reset. In the first pass, DRC, LVS and antennas passed as well, and the hand-off views
-  (`make views`) were written from its layout; they have not been written from the second.
+- In third-pass-g: placement, macros, grid, IR drop, crossings, equivalence, gate-level bench runs, constraints,
+  exceptions, power, routing, DRC, LVS and hold at every corner pass.
 
 Open:
 
-- Setup at ss in func: -0.826 ns on 41 endpoints, from the conflict resolver into the pulse engines and from the drop
-  period into the catch scheduler.
-- Hold at tt and ff: -0.030 ns on row inputs with a zero hold budget, in both modes.
-- Slew (2,296 pins over 0.5 ns at ss, worst 5.09 ns on `rb_out[114]`) and capacitance (4 SRAM data outputs) after the
-  ECO, whose buffered nets were routed again far longer than estimated.
-- Routing: 4 shorts to the rails and 56 rule faults beside `u_waveform_table`, 3 m3.2 DRC faults, 24 LVS faults at that
-  SRAM's edge and 1 LVS short, and 16 antenna nets, all from the ECO's second detailed route (99 markers left).
-- Clock tree: port-register skew 0.525 ns at ss against 0.5 ns, and 84 tree pins over the SDC's 0.5 ns at ss (own check
-  `check-clock-slew`). The branch balance added 1,242 delay buffers and 1.2 ns of latency.
-- Global-route overflow of 464 in the second pass. The current flow forbids overflow at global route. Its runs stopped
-  there twice, with 802 and 821 above the rb_in pins, until the readback stage was spread over 32 rows; third-pass-d and
-  -e then routed globally without overflow.
-- The routed-layout repair of the current flow still routes thousands of nets again (4,553 in third-pass-e) and makes
-  the layout worse: before it, detailed routing had 0 markers and 0 antenna faults at setup -0.90 ns (flow
-  constraints); after it, 32 markers, 9 antenna nets, setup -1.85 ns in func and 5.11 ns of slew on one rerouted net.
-  The sign-off of that final layout (runs/third-pass) gave hold passing at every corner, but setup -1.85 ns at ss,
-  port-register skew 0.896 ns (readback stage 2 late), clock-pin slew 328 ps at tt, 6 met1 shorts, one LVS fault and
-  9 antenna nets; DRC had not finished. signoff/pending still lists the second pass's misses.
-- Clock tree of the current flow, at placement estimates: the row ingress's slot-tag gates join the tree up to 0.35 ns
-  late, and 94 sinks still needed a repeater for slew; latency, skew and slew after routing are not measured yet.
+- Setup at ss in func: -0.593 ns on five endpoints in third-pass-g, worst `u_register_file.ack_toggle_reg` to
+  `u_drop_sequencer.trim_low_csb0_reg` across the die. The catch scheduler's path that led the third pass is fixed in the
+  RTL, but no layout with that RTL has been signed off.
+- Slew at ss (3,488 pins over 0.5 ns in third-pass-g, 2,427 of the 4,183 pins of third-pass-f being antenna diodes on
+  nets that repair had sized before the diodes went in). The flow now repairs slew once more after the antenna rounds.
+- Capacitance: three SRAM data outputs of the history macro, whose routes detour at its north face.
+- Clock tree: port-register skew (0.883 ns at ss; the north band's slot-tag gates and readback stage 2 flops are clocked
+  late) and clock-pin slew at tt (324 ps, on the flops below the gates with trees of their own). Four trees with split
+  leaves and port-register taps were tried in the fourth pass; none reached detailed routing (runs/fourth-pass.rst).
+- Global route of the current RTL overflows (89 to 555 after layer assignment in five runs of the fourth pass), so the
+  flow again allows congestion at that stage and leaves the overflowed edges to detailed routing.
+- Antennas: four nets after the targeted repair's second detailed route.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent. It loads the register early, with the offset of a period whose
   group 0 is still waiting for credit, and no group samples the register before group 0 loads the same value.
@@ -103,7 +93,9 @@ Open:
   not proved. The scenario `offset_credit` makes group 0 wait for credit at drop starts whose offsets change, and passes
   on the RTL and on the mutant. The sign-off command's own proof of the whole block does not finish, so the command still
   counts the mutant as a survivor (29 of 30).
-- Items listed in signoff/pending, each with its figure and reason.
+- signoff/pending still lists the second pass's misses; its hold, antenna, routing, DRC and LVS rows are stale against
+  third-pass-f and -g.
+- Release 1.0 and the views of a closing layout.
 
 Flat timing across a hierarchy does not apply: `stim` is a single level, signed off flat.
 
@@ -125,6 +117,7 @@ command, which is the project's sign-off.
 | `make check-views-selftest` | The view check and the cell list on their planted faults |
 | `make cells-report CELL_LIST_RUN=NAME` | runs/cell-list.rst from the final netlist |
 | `make formal-offset` | Proof that the surviving mutant is equivalent, and its failing control |
+| `make formal-catch` | Proof that the catch scheduler equals its frozen revision, and its failing control |
 | `make ci-place` | The flow through global placement, as CI runs it |
 | `bash .ci/run` | Everything that CI runs |
 
