@@ -141,9 +141,14 @@ export SKIP_ANTENNA_REPAIR   = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# What the extracted wires still miss is repaired once more on the routed
-# database, before the filler cells go in.
+# The routed-layout repair (eco.tcl) runs only with STIM_ROUTED_REPAIR=1. On
+# third-pass-e's routed database it kept routing, DRC and LVS clean but left
+# setup 0.12 ns worse and four antenna nets (third-pass-g against -f), and it
+# costs two detailed routes.
+STIM_ROUTED_REPAIR ?= 0
+ifeq ($(STIM_ROUTED_REPAIR),1)
 export PRE_FILLCELL_TCL = $(STIM_ROOT)/flow/eco.tcl
+endif
 
 # -----------------------------------------------------------------------------
 # Final database
