@@ -134,11 +134,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(STIM_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(STIM_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
-# Setup, hold and electrical repair run against the global route's parasitics
-# at all three corners, in post_global_route.tcl. The route may end with a few
-# overflowed edges: five runs of the fourth pass stopped with 89 to 555 after
-# layer assignment, most at the SRAM faces, and detailed routing takes them.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup, hold and electrical repair run here against the global route's
+# parasitics at all three corners. The route may end with a few overflowed
+# edges: five runs of the fourth pass stopped with 89 to 555 after layer
+# assignment, most at the SRAM faces, and detailed routing takes them.
+export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # The routed-layout repair (eco.tcl) runs only with STIM_ROUTED_REPAIR=1. On
