@@ -194,5 +194,10 @@ flow's own closing incremental route (the recover-power step), which passes no f
 repair_design with the 20% slew and capacitance margins visited about 400 nets a minute (10,000 of 46,000 in 25
 minutes, against 46,000 in 6 minutes in third-pass-e without them), and the run was stopped. Commit d526c48 keeps only
 the setup margin, and the clone, brought forward to it, ran ``make signoff NUM_CORES=12`` again from the tree step's
-database. That run had passed its first global route (89 of overflow, allowed) and was in repair when this record was
-written.
+database. The repair in the hook was still slow, 1,000 to 1,750 nets a minute: it ran after the flow's closing
+incremental route, and the flow's own repair_design, run before that route, had taken 6 minutes for every net in
+third-pass-e. Commit 858bce3 goes back to the flow's own repair at global route, whose incremental routes now allow
+congestion through the hook, and leaves out the electrical repair after the antenna rounds. Commit d0d5b13 runs the
+routed-layout repair only on request (``STIM_ROUTED_REPAIR=1``), since on third-pass-e's layout it left setup 0.12 ns
+worse and four antenna nets for two detailed routes. The clone was brought forward to commit 858bce3 and ran
+``make signoff NUM_CORES=12`` from the tree step's database once more.

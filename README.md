@@ -59,8 +59,8 @@ Closed:
 - The whole RTL at full size with `CROSSTALK_REACH` = 1.
 - Constraints for the `func` and `shift` modes, the flow's own constraints, and the sign-off configuration.
 - The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees, repair and
-  antenna repair at global route, routing, a targeted repair stage on the routed layout, and fill cells (`make finish`),
-  and `make signoff`, which runs the sign-off command and the own checks.
+  antenna repair at global route, routing, fill cells (`make finish`), a targeted repair of the routed layout on
+  request (`STIM_ROUTED_REPAIR=1`), and `make signoff`, which runs the sign-off command and the own checks.
 - The routed-layout repair no longer breaks the layout: on third-pass-e's routed database it sized 212 drivers and added
   35 hold buffers, routed 727 nets again, and routing, DRC and LVS stayed clean (third-pass-g).
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
@@ -75,13 +75,14 @@ Open:
   `u_drop_sequencer.trim_low_csb0_reg` across the die. The catch scheduler's path that led the third pass is fixed in the
   RTL, but no layout with that RTL has been signed off.
 - Slew at ss (3,488 pins over 0.5 ns in third-pass-g, 2,427 of the 4,183 pins of third-pass-f being antenna diodes on
-  nets that repair had sized before the diodes went in). The flow now repairs slew once more after the antenna rounds.
+  nets that repair had sized before the diodes went in).
 - Capacitance: three SRAM data outputs of the history macro, whose routes detour at its north face.
 - Clock tree: port-register skew (0.883 ns at ss; the north band's slot-tag gates and readback stage 2 flops are clocked
   late) and clock-pin slew at tt (324 ps, on the flops below the gates with trees of their own). Four trees with split
   leaves and port-register taps were tried in the fourth pass; none reached detailed routing (runs/fourth-pass.rst).
 - Global route of the current RTL overflows (89 to 555 after layer assignment in five runs of the fourth pass), so the
-  flow again allows congestion at that stage and leaves the overflowed edges to detailed routing.
+  flow again allows congestion at that stage, through a wrapper in the pre-route hook that also covers the flow's own
+  incremental routes, and leaves the overflowed edges to detailed routing.
 - Antennas: four nets after the targeted repair's second detailed route.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent. It loads the register early, with the offset of a period whose
