@@ -94,8 +94,9 @@ Open:
   not proved. The scenario `offset_credit` makes group 0 wait for credit at drop starts whose offsets change, and passes
   on the RTL and on the mutant. The sign-off command's own proof of the whole block does not finish, so the command still
   counts the mutant as a survivor (29 of 30).
-- signoff/pending still lists the second pass's misses; its hold, antenna, routing, DRC and LVS rows are stale against
-  third-pass-f and -g.
+- signoff/pending lists the misses of third-pass-f, the layout that the flow's default (no routed-layout repair) gives
+  on third-pass-e's routed database: setup, slew, capacitance, clock-pin slew, port-register skew, the recorded figures
+  of runs/signoff.csv, and the own clock-slew check of third-pass-e.
 - Release 1.0 and the views of a closing layout.
 
 Flat timing across a hierarchy does not apply: `stim` is a single level, signed off flat.
