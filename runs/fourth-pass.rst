@@ -201,3 +201,19 @@ congestion through the hook, and leaves out the electrical repair after the ante
 routed-layout repair only on request (``STIM_ROUTED_REPAIR=1``), since on third-pass-e's layout it left setup 0.12 ns
 worse and four antenna nets for two detailed routes. The clone was brought forward to commit 858bce3 and ran
 ``make signoff NUM_CORES=12`` from the tree step's database once more.
+
+In that run the first global route again ended at 89 of overflow, now allowed. The flow's repair_design took 1,659 s
+(1,256 cells resized, 879 buffers in 1,530 nets), against 360 s in third-pass-e, and setup repair found 269 endpoints
+within its 0.2 ns margin, from -2.204 ns (``u_row_ingress.row_tready``, then the catch scheduler's ``plan_offset``)
+against the global route's parasitics. The tree step had left -0.10 ns against placement estimates, so the global
+route's estimates again read about 2 ns worse, as they did in third-pass-d (-1.326 ns). When this record was written,
+setup repair had reached -1.522 ns after 1,160 iterations; detailed routing and sign-off of the run had not started.
+
+What is open
+============
+
+No layout of this pass's RTL has been routed in detail or signed off. The signed-off figures of the pass are those of
+third-pass-f and -g above, on the third pass's RTL. The open items are setup (the cross-die path from the register
+file to the drop sequencer, and whatever the new RTL's routed layout shows), slew after the antenna diodes, the history
+SRAM's output capacitance, clock-pin slew at tt, port-register skew, global-route overflow, and the recorded figures.
+The views and release 1.0 wait for a signed-off or closing layout.
