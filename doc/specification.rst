@@ -110,14 +110,16 @@ on cells and nets, and 10% on the SRAMs.
    ``pclk``   40 ns           50 ns            APB clock, asynchronous to ``clk``
    =========  ==============  ===============  ==============================================
 
-Each clock port drives one ``clkbuf_8`` placed at its pin, so that the port sees a short net and the tree starts inside the
-core. The clock gates and the SRAM clock pins are taken off the clock before the tree is built, so that the tree builder
-makes one register tree for ``clk``, of ``clkbuf_8`` only, with leaves of up to 20 flops within 80 um clustered in two
-levels and no dummy loads. It also builds the trees below the two gates that have more than 30 flops. The smaller gates
-drive their flops directly.
+Each clock port drives one ``clkbuf_8`` placed at its pin, so that the port sees a short net. The tree builder starts
+the ``clk`` tree at the core's centre, about 830 um from the pin, and ``clkbuf_8`` repeaters at most 250 um apart carry
+the trunk from the root buffer to it. The clock gates and the SRAM clock pins are taken off the clock before the tree is
+built, so that the tree builder makes one register tree for ``clk``, of ``clkbuf_8`` only, with leaves of up to 12 flops
+within 50 um in one clustering level and no dummy loads. It also builds the trees below the gates that have more than ten
+flops. The smaller gates drive their flops directly, split into leaves with a ``clkbuf_8`` each where they lie more
+than 100 um apart.
 
 Each clock gate then joins the register tree through a tap of its own, a ``clkbuf_8`` or ``clkbuf_4`` placed at the input
-of a tree buffer within 700 um. The tap point and the tap's drive are chosen in rounds from the measured delay of the gate's
+of a tree buffer within 700 um, never on the trunk. The tap point and the tap's drive are chosen in rounds from the measured delay of the gate's
 branch, so that the gate's flops arrive at the mean arrival of the register tree at ss, the point from which the port
 budgets count. Each SRAM clock pin has a ``clkbuf_8`` 17 um from the pin and a tap chosen in the same way against the mean
 of the registers on that SRAM port. Every clock sink that still sees more than 0.45 ns of slew at ss gets a ``clkbuf_8``
