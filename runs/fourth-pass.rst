@@ -206,8 +206,21 @@ In that run the first global route again ended at 89 of overflow, now allowed. T
 (1,256 cells resized, 879 buffers in 1,530 nets), against 360 s in third-pass-e, and setup repair found 269 endpoints
 within its 0.2 ns margin, from -2.204 ns (``u_row_ingress.row_tready``, then the catch scheduler's ``plan_offset``)
 against the global route's parasitics. The tree step had left -0.10 ns against placement estimates, so the global
-route's estimates again read about 2 ns worse, as they did in third-pass-d (-1.326 ns). When this record was written,
-setup repair had reached -1.522 ns after 1,160 iterations; detailed routing and sign-off of the run had not started.
+route's estimates again read about 2 ns worse, as they did in third-pass-d (-1.326 ns). Setup repair ended far short,
+where third-pass-e's had reached -0.091 ns:
+
+::
+
+    final |      21 |     493 |      356 |      4 |   123 |    +0.2% |   -1.503 |     -150.7 |     -129.1 |    344 | u_row_ingress.discarded_reg/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 759 endpoints with hold violations.
+
+The worst endpoints lie in the row ingress at the north band, next to the clock pin, and in the catch scheduler. The
+difference from third-pass-e in the register tree is the trunk: the root buffer at the pin with three repeaters in
+place of the port's own 830 um wire to the tree's start, which moves every register's arrival by the same amount but
+changes the tree's reconvergence and the port registers' budgets, and the new RTL's placement. Which of these costs
+the 1.4 ns was not found in this pass. When this record was written, hold repair was running; detailed routing and
+sign-off of the run had not started.
 
 What is open
 ============

@@ -73,7 +73,9 @@ Open:
 
 - Setup at ss in func: -0.593 ns on five endpoints in third-pass-g, worst `u_register_file.ack_toggle_reg` to
   `u_drop_sequencer.trim_low_csb0_reg` across the die. The catch scheduler's path that led the third pass is fixed in the
-  RTL, but no layout with that RTL has been signed off.
+  RTL, and placement of that RTL closes at +0.002 ns, but the closing run's repair at global route ended at -1.503 ns
+  against the global route's parasitics (fourth-pass-g), and no layout with that RTL has been routed in detail or signed
+  off.
 - Slew at ss (3,488 pins over 0.5 ns in third-pass-g, 2,427 of the 4,183 pins of third-pass-f being antenna diodes on
   nets that repair had sized before the diodes went in).
 - Capacitance: three SRAM data outputs of the history macro, whose routes detour at its north face.
