@@ -219,8 +219,9 @@ The worst endpoints lie in the row ingress at the north band, next to the clock 
 difference from third-pass-e in the register tree is the trunk: the root buffer at the pin with three repeaters in
 place of the port's own 830 um wire to the tree's start, which moves every register's arrival by the same amount but
 changes the tree's reconvergence and the port registers' budgets, and the new RTL's placement. Which of these costs
-the 1.4 ns was not found in this pass. When this record was written, hold repair was running; detailed routing and
-sign-off of the run had not started.
+the 1.4 ns was not found in this pass. Hold repair then worked through the 759 endpoints and stood at -0.474 ns after
+760 iterations, when the run was stopped, since its detailed route and sign-off could not have finished in the time
+left. No database of this run was kept.
 
 What is open
 ============
