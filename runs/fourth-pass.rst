@@ -221,7 +221,7 @@ place of the port's own 830 um wire to the tree's start, which moves every regis
 changes the tree's reconvergence and the port registers' budgets, and the new RTL's placement. Which of these costs
 the 1.4 ns was not found in this pass. Hold repair then worked through the 759 endpoints and stood at -0.474 ns after
 760 iterations, when the run was stopped, since its detailed route and sign-off could not have finished in the time
-left. No database of this run was kept.
+left, and its global-route database was never written.
 
 What is open
 ============
