@@ -326,7 +326,11 @@ set ::clock_gate_leaves 0
 # The root buffer stands at the pin on the north edge, and the tree starts at
 # the core's centre, 830 um away. Driven by the port alone, that wire gave the
 # root buffer 1.35 ns of input slew at ss. The buffer goes back to its pin, and
-# clkbuf_8 repeaters at most 250 um apart carry the trunk down to the tree.
+# clkbuf_8 repeaters at most 250 um apart carry the trunk down to the tree,
+# round the macro row by the nearer channel (macro_detours.tcl): laid straight
+# across the row buffer macro, one trunk wire routed round it with 0.31 pF and
+# 0.80 ns of slew at global route in fourth-pass-g.
+source $::env(STIM_ROOT)/flow/macro_detours.tcl
 proc drive_root_trunk { port } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -351,20 +355,13 @@ proc drive_root_trunk { port } {
       set y [expr { $y + $load_y / double([llength [$net getITerms]] - 1) }]
     }
   }
-  set vertical [expr { abs($y - $pin_y) }]
-  set length [expr { $vertical + abs($x - $pin_x) }]
+  set points [stim_route_points $pin_x $pin_y $x $y]
+  set length [stim_route_length $points]
   set count [expr { int(ceil($length / (250.0 * $dbu))) - 1 }]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   set driver $net
   for { set index 1 } { $index <= $count } { incr index } {
-    set along [expr { $length * $index / ($count + 1) }]
-    if { $along <= $vertical } {
-      set at_x $pin_x
-      set at_y [expr { $pin_y + ($y > $pin_y ? $along : -$along) }]
-    } else {
-      set at_x [expr { $pin_x + ($x > $pin_x ? 1 : -1) * ($along - $vertical) }]
-      set at_y $y
-    }
+    lassign [stim_point_along $points [expr { $length * $index / ($count + 1) }]] at_x at_y
     set repeater [odb::dbInst_create $block $master "${port}_trunk_$index"]
     set trunk [odb::dbNet_create $block "${port}_trunk_$index"]
     $trunk setSigType CLOCK

@@ -219,6 +219,13 @@ utl::info FLW 966 "Moved $output_flops SRAM output flops and placed $output_buff
 
 source $::env(STIM_ROOT)/flow/place_readback.tcl
 
+# -----------------------------------------------------------------------------
+# Ways round the macros
+# -----------------------------------------------------------------------------
+
+source $::env(STIM_ROOT)/flow/macro_detours.tcl
+stim_waypoint_buffers
+
 estimate_parasitics -placement
 
 # New buffers join the supply nets.
