@@ -108,6 +108,10 @@ export SCAN_CHAIN_FILE  = $(WORK_HOME)/scan/chains.txt
 export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
+# The buffers that take nets round the macros (macro_detours.tcl) look needless
+# to placement's straight-line estimates, so repair never removes buffers.
+export SKIP_BUFFER_REMOVAL = 1
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------

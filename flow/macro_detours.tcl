@@ -140,9 +140,10 @@ proc stim_count_detours { boxes gap } {
 
 # Two buf_8 at the channel mouths for each group of sinks that one macro
 # blocks from its driver. Nets with ports, clock nets and nets held by
-# dont_touch keep their wires. The buffers are held by dont_touch, since
-# setup repair against placement estimates would otherwise take them out
-# again as needless.
+# dont_touch keep their wires. Setup repair against placement estimates would
+# take the buffers out again as needless, so the flow skips buffer removal
+# (SKIP_BUFFER_REMOVAL); dont_touch on them stopped repair_design, which
+# could then not buffer in front of their inputs (RSZ-3006).
 proc stim_waypoint_buffers { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -153,7 +154,6 @@ proc stim_waypoint_buffers { } {
 
   set count 0
   set nets 0
-  set names {}
   foreach net [$block getNets] {
     if { [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch] } {
       continue
@@ -195,7 +195,6 @@ proc stim_waypoint_buffers { } {
         [$buffer findITerm X] connect $wire
         $buffer setLocation [expr { int([lindex $point 0]) }] [expr { int([lindex $point 1]) }]
         $buffer setPlacementStatus PLACED
-        lappend names $name
         set upstream $wire
       }
       foreach load $group {
@@ -203,9 +202,6 @@ proc stim_waypoint_buffers { } {
         $load connect $upstream
       }
     }
-  }
-  if { [llength $names] } {
-    set_dont_touch [get_cells $names]
   }
   lassign [stim_count_detours $boxes $gap] after_nets after_total
   utl::info FLW 980 "Waypoint buffers: $count on $nets nets that a macro blocked\
