@@ -142,7 +142,14 @@ export SKIP_ANTENNA_REPAIR   = 1
 # parasitics at all three corners. The route may end with a few overflowed
 # edges: five runs of the fourth pass stopped with 89 to 555 after layer
 # assignment, most at the SRAM faces, and detailed routing takes them.
+# STIM_GRT_REPAIR=0 leaves that repair out and trusts the repair after the
+# tree, whose estimates see the ways round the macros (macro_detours.tcl).
+STIM_GRT_REPAIR ?= 1
+ifeq ($(STIM_GRT_REPAIR),1)
 export SKIP_INCREMENTAL_REPAIR = 0
+else
+export SKIP_INCREMENTAL_REPAIR = 1
+endif
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # The routed-layout repair (eco.tcl) runs only with STIM_ROUTED_REPAIR=1. On

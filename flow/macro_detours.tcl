@@ -101,12 +101,12 @@ proc stim_pin_point { iterm } {
 }
 
 # Blocked nets and their total detour, for the log
-proc stim_count_detours { boxes gap } {
+proc stim_count_detours { boxes gap { kind SIGNAL } } {
   set block [ord::get_db_block]
   set nets 0
   set total 0
   foreach net [$block getNets] {
-    if { [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] } {
+    if { [$net getSigType] != $kind || [llength [$net getBTerms]] } {
       continue
     }
     set driver ""
@@ -138,24 +138,33 @@ proc stim_count_detours { boxes gap } {
   return [list $nets $total]
 }
 
-# Two buf_8 at the channel mouths for each group of sinks that one macro
-# blocks from its driver. Nets with ports, clock nets and nets held by
-# dont_touch keep their wires. Setup repair against placement estimates would
-# take the buffers out again as needless, so the flow skips buffer removal
-# (SKIP_BUFFER_REMOVAL); dont_touch on them stopped repair_design, which
-# could then not buffer in front of their inputs (RSZ-3006).
-proc stim_waypoint_buffers { } {
+# Two buffers at the channel mouths for each group of sinks that one macro
+# blocks from its driver: buf_8 on signal nets after global placement, and
+# clkbuf_8 on the nets of the clock trees once they are built, whose branches
+# the tree builder lays straight across the macros as well. Nets with ports
+# and nets held by dont_touch keep their wires. Setup repair against placement
+# estimates would take the signal buffers out again as needless, so the flow
+# skips buffer removal (SKIP_BUFFER_REMOVAL); dont_touch on them stopped
+# repair_design, which could then not buffer in front of their inputs
+# (RSZ-3006).
+proc stim_waypoint_buffers { { kind SIGNAL } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set gap [expr { 22 * $dbu }]
   set boxes [stim_macro_boxes]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-  lassign [stim_count_detours $boxes $gap] before_nets before_total
+  if { $kind eq "CLOCK" } {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    set prefix clock_way
+  } else {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set prefix macro_way
+  }
+  lassign [stim_count_detours $boxes $gap $kind] before_nets before_total
 
   set count 0
   set nets 0
   foreach net [$block getNets] {
-    if { [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch] } {
+    if { [$net getSigType] != $kind || [llength [$net getBTerms]] || [$net isDoNotTouch] } {
       continue
     }
     set driver ""
@@ -188,9 +197,10 @@ proc stim_waypoint_buffers { } {
       lassign $points p1 p2
       set upstream $net
       foreach point [list $p1 $p2] {
-        set name "macro_way_[incr count]"
+        set name "${prefix}_[incr count]"
         set buffer [odb::dbInst_create $block $master $name]
         set wire [odb::dbNet_create $block "${name}_x"]
+        $wire setSigType $kind
         [$buffer findITerm A] connect $upstream
         [$buffer findITerm X] connect $wire
         $buffer setLocation [expr { int([lindex $point 0]) }] [expr { int([lindex $point 1]) }]
@@ -203,8 +213,8 @@ proc stim_waypoint_buffers { } {
       }
     }
   }
-  lassign [stim_count_detours $boxes $gap] after_nets after_total
-  utl::info FLW 980 "Waypoint buffers: $count on $nets nets that a macro blocked\
+  lassign [stim_count_detours $boxes $gap $kind] after_nets after_total
+  utl::info FLW 980 "Waypoint buffers: $count on $nets [string tolower $kind] nets that a macro blocked\
     ($before_nets nets, [format %.1f [expr { $before_total / double($dbu) / 1000 }]] mm of detour before,\
     $after_nets nets, [format %.1f [expr { $after_total / double($dbu) / 1000 }]] mm after)."
   return $count

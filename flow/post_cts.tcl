@@ -15,6 +15,16 @@ set_propagated_clock [all_clocks]
 foreach port {clk pclk} {
   drive_root_trunk $port
 }
+
+# The tree builder lays its branches straight across the macros, which the
+# route must go round: in fourth-pass-g's tree, two branch nets of the
+# encoder's flops routed with 0.32 and 0.34 pF and put their launch 2.3 ns
+# after the capture of a multiplier path at global route, and in fifth-pass-b
+# the register file's branch came 1.4 ns after the catch scheduler's, behind
+# a hold fix of 28 buf_1 that the repair here had made against the straight
+# estimate. Each blocked branch gets two clkbuf_8 at the channel mouths
+# before any arrival is measured and any repair runs.
+stim_waypoint_buffers CLOCK
 global_connect
 
 # -----------------------------------------------------------------------------
