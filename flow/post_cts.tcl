@@ -228,6 +228,11 @@ proc repeat_slow_clock_sinks { limit } {
 
 estimate_parasitics -placement
 repeat_slow_clock_sinks 0.45
+
+# The taps, SRAM clock buffers and repeaters above are laid straight as well:
+# in fifth-pass-b, 21 nets of the finished tree were blocked by a macro, where
+# the tree builder's own nets held 6.
+stim_waypoint_buffers CLOCK
 global_connect
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
