@@ -162,6 +162,7 @@ proc stim_waypoint_buffers { { kind SIGNAL } } {
   lassign [stim_count_detours $boxes $gap $kind] before_nets before_total
 
   set count 0
+  set index 0
   set nets 0
   foreach net [$block getNets] {
     if { [$net getSigType] != $kind || [llength [$net getBTerms]] || [$net isDoNotTouch] } {
@@ -197,7 +198,10 @@ proc stim_waypoint_buffers { { kind SIGNAL } } {
       lassign $points p1 p2
       set upstream $net
       foreach point [list $p1 $p2] {
-        set name "${prefix}_[incr count]"
+        incr count
+        # A second pass of the same kind numbers on after the first.
+        while { [$block findInst "${prefix}_[incr index]"] != "NULL" } { }
+        set name "${prefix}_$index"
         set buffer [odb::dbInst_create $block $master $name]
         set wire [odb::dbNet_create $block "${name}_x"]
         $wire setSigType $kind
