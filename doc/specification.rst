@@ -112,7 +112,8 @@ on cells and nets, and 10% on the SRAMs.
 
 Each clock port drives one ``clkbuf_8`` placed at its pin, so that the port sees a short net. The tree builder starts
 the ``clk`` tree at the core's centre, about 830 um from the pin, and ``clkbuf_8`` repeaters at most 250 um apart carry
-the trunk from the root buffer to it. The clock gates and the SRAM clock pins are taken off the clock before the tree is
+the trunk from the root buffer to it, round the row buffer's upper macro by the nearer channel (about 1,550 um, six
+repeaters), since the macro blocks met1 to met4 on the straight line. The clock gates and the SRAM clock pins are taken off the clock before the tree is
 built, so that the tree builder makes one register tree for ``clk``, of ``clkbuf_8`` only, with leaves of up to 12 flops
 within 50 um in one clustering level and no dummy loads. It also builds the trees below the gates that have more than ten
 flops. The smaller gates drive their flops directly, split into leaves with a ``clkbuf_8`` each where they lie more
@@ -558,6 +559,11 @@ captured by a flop placed beside its pin, or buffered at the pin where the net h
 SRAM inputs sit beside their pins, and every address and write-mask pin has its own ``buf_8``. Pattern pins run west to east
 in lane order under their engines. Encoder and scan pins sit on the west edge at the height of the middle band. Macros keep
 a placement halo of at least 15 um.
+
+Every net whose driver and sink lie on opposite sides of a macro, so that the macro blocks each shortest route between
+them, gets two ``buf_8`` at the mouths of the channel or edge strip on the shorter way round, 22 um outside the macro,
+after global placement. The repairs then buffer wires that run where they can route, and not a straight line across a
+macro that the route must go round.
 
 The gaps between the macros of each row carry soft placement blockages, so that they stay free for routing, and the cells
 are placed at a density of 0.28. The cells fill about a tenth of the free core, and at a density of 0.5 they packed around

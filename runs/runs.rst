@@ -32,11 +32,14 @@ figure.
    fourth-pass-a   d399a1f     global route  +0.013    0.000       -       400       -      -
    fourth-pass-c   272bffd     global route  +0.002    0.000       -       510       -      -
    fourth-pass-g   39ffd02     global route  +0.002    0.000       -       89        -      -
+   fifth-pass-a    838610c     placement     -         -           -       -         -      - (RSZ-3006)
+   fifth-pass-b    97eb403     global route  -0.253    -0.253      -       118       -      -
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
-`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
-signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs is at placement.
+`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
+signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs and of fifth-pass-b is at
+placement.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst
@@ -46,6 +49,7 @@ signed off without and with the targeted routed-layout repair; the WNS of the fo
 .. _second-pass.rst: second-pass.rst
 .. _third-pass.rst: third-pass.rst
 .. _fourth-pass.rst: fourth-pass.rst
+.. _fifth-pass.rst: fifth-pass.rst
 
 runs/signoff.csv holds the main figures of the second full pass. It was written by ``make signoff
 SIGNOFF_FLAGS=--record`` on that layout, and the sign-off's record check compares each later run with it.
