@@ -99,5 +99,6 @@ SRAM taps and the repeaters added after it. Both runs were stopped in the tree s
 second time after the repeaters, before the constraints are read again and repair runs. The clones were brought forward
 to that commit, which changes only the tree step, and both runs started again from the placement database. Both stopped
 at the second pass, which named its first buffer ``clock_way_1`` again (``invalid command name "NULL"`` when odb refused
-the name); commit d3cf1d4 numbers a second pass on after the first, and both runs started a third time from the
-placement database at that commit.
+the name); commit d3cf1d4 numbers a second pass on after the first. Brought forward to that commit, both clones ran every stage
+again from synthesis (the flow took their sources as newer than the copied results), so fifth-pass-c and -d are full
+runs of commit d3cf1d4 in clean checkouts, with all earlier results of the build folders replaced.
