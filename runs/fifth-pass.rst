@@ -102,3 +102,31 @@ at the second pass, which named its first buffer ``clock_way_1`` again (``invali
 the name); commit d3cf1d4 numbers a second pass on after the first. Brought forward to that commit, both clones ran every stage
 again from synthesis (the flow took their sources as newer than the copied results), so fifth-pass-c and -d are full
 runs of commit d3cf1d4 in clean checkouts, with all earlier results of the build folders replaced.
+
+fifth-pass-c and -d
+===================
+
+Both runs are identical up to global route. Placement ended at -0.253 ns, as in fifth-pass-b. The tree step's first
+clock pass put 12 buffers on 6 tree nets (2.0 mm of detour) and its second 30 on 15 nets (1.3 mm) that the taps and
+repeaters had added. Setup repair after the tree ended at -0.149 ns, but hold repair then found 1,266 endpoints and
+added 2,123 hold buffers, and left setup at -0.90 ns (TNS -3.05 ns) with the placement estimates. Global route took 25
+minutes and ended with 150 of overflow after layer assignment.
+
+fifth-pass-d skips the repair at global route. Timed with the global route's parasitics, it stood at -3.82 ns (TNS
+-229.7 ns, flow constraints), so the ways round the macros had not closed the gap. Its worst register path shows two
+further causes:
+
+::
+
+    u_register_file.drop_period[6]_reg/Q      launch 6.94 ns, behind clock_way_11/12 on its branch
+    macro_way_45/X   buf_8   0.63 pF  1.49 ns slew   the channel leg of a waypoint pair, detoured in the crowded channel
+    rebuffer7034 ... rebuffer6996   28 x buf_1        5.9 ns, a chain that the repair after the tree had added
+    u_catch_scheduler.remainder[14]_reg/D     -3.82 ns
+
+The channel leg, estimated at about 460 um, routed with 0.63 pF, so the channels themselves are now full enough for the
+global router to send their nets round (the congestion map of the placement, ``fifth-pass/congestion.png``, is
+saturated in both channels and along the middle band). The 28 ``buf_1`` in series stood on the same path in fifth-pass-b;
+neither placement database holds any ``rebuffer`` cell, and the tree step's database of fifth-pass-d holds 121
+(58 ``buf_1``). They came from the repair after the tree, which with ``SKIP_BUFFER_REMOVAL = 1`` can no longer take a
+buffer out again; fourth-pass-g's tree step, without that setting, left 69 (17 ``buf_1``). Whether that setting made
+the chain was not tested in this pass.
