@@ -130,3 +130,9 @@ neither placement database holds any ``rebuffer`` cell, and the tree step's data
 (58 ``buf_1``). They came from the repair after the tree, which with ``SKIP_BUFFER_REMOVAL = 1`` can no longer take a
 buffer out again; fourth-pass-g's tree step, without that setting, left 69 (17 ``buf_1``). Whether that setting made
 the chain was not tested in this pass.
+
+fifth-pass-c ran the flow's repair at global route. Its repair_design took 1,994 s (1,219 cells resized, 792 buffers in
+1,430 nets), and setup repair started on 387 endpoints and stood at -4.212 ns with its 0.2 ns margin after 1,140
+iterations, still on ``u_catch_scheduler.remainder[14]_reg``, whose chain of ``buf_1`` the repair may not take out. The
+run was stopped there, since its detailed route and sign-off could not have finished in the time left, and fifth-pass-d
+went on to detailed routing without that repair.
