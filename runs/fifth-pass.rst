@@ -136,3 +136,40 @@ fifth-pass-c ran the flow's repair at global route. Its repair_design took 1,994
 iterations, still on ``u_catch_scheduler.remainder[14]_reg``, whose chain of ``buf_1`` the repair may not take out. The
 run was stopped there, since its detailed route and sign-off could not have finished in the time left, and fifth-pass-d
 went on to detailed routing without that repair.
+
+Sign-off of fifth-pass-d
+========================
+
+fifth-pass-d routed to zero violations in three detailed-route rounds with antenna repair between them (1,509 s of
+global route, then 48 minutes of detailed route at seven threads), and its sign-off gave:
+
+::
+
+    SIGNOFF FAIL stim (not signed off): 26 passed; failed: slack; open: clocks, electrical, record
+
+.. table:: Sign-off of fifth-pass-d against third-pass-f (third pass's RTL and flow)
+
+   ==========================  ============================  ====================
+   Item                        fifth-pass-d                  third-pass-f
+   ==========================  ============================  ====================
+   Setup, func, ss (ns)        -4.596 (148 endpoints)        -0.472 (6 endpoints)
+   Setup at tt / ff (ns)       +2.920 / +4.139               -
+   Hold, worst (ns)            -0.732 at ss, -0.250 at ff    +0.037
+   Slew misses, ss / tt / ff   7,154 / 1,355 / 799           4,052 / 394 / 136
+   Capacitance misses (ss)     21                            3
+   Clock-pin slew at tt (ps)   347.4                         323.8
+   Port-register skew (ns)     1.836                         0.874
+   Clock latency, mean (ns)    6.413                         5.315
+   Antenna nets                0                             0
+   Routing, DRC, LVS           clean                         clean
+   Wire (m)                    4.358                         4.088
+   ==========================  ============================  ====================
+
+The layout is physically clean, but every timing and electrical figure is worse than third-pass-f's. Without any
+repair at global route, nothing corrected what the estimates after the tree had missed: hold on the row inputs into the
+slot tags (about 400 endpoints), the slew of long nets routed round the crowded channels, and setup on the paths with
+the buffer chain. The tree's branches to the north band now go round the upper macro row by a channel and arrive late,
+which doubled the port-register spread. The ways round the macros made the estimates honest about the detours, but the
+detours themselves remain and cost latency and channel capacity; the cure lies in the floorplan (channel width, macro
+faces towards their readers, the north band's paths) and in a repair at global route that converges, not in more
+buffers.

@@ -5,43 +5,45 @@ printhead. Every drop period it turns a row bitmap, each nozzle's drop history, 
 into 256 pattern beats of eight nozzles by 16 heater slots, and it fires catch drops wherever no row prints. It is one
 hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subset with six SRAM macros.
 
-![Routed block](runs/second-pass/layout.png)
+![Routed block](runs/fifth-pass/layout.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The latest sign-off is of the third pass's routed
-layout (commit 6e92d8f), taken through fill with the targeted routed-layout repair of commit d399a1f (third-pass-g,
-runs/fourth-pass.rst). Routing, DRC and LVS are clean and hold passes at every corner, but setup at ss misses by 0.59 ns
-on five endpoints, 3,488 pins are over the 0.5 ns slew limit at ss, three SRAM outputs are over their capacitance
-limit, four nets break an antenna rule, the clock-pin slew at tt is 324 ps against 150 ps and the port registers spread
-0.883 ns against 0.5 ns. The fourth pass changed the RTL, the clock trunk and the repair order (section *Status*); its
-closing run is described in runs/fourth-pass.rst. The layout picture is the second pass's.
+The block is **not signed off**. Release 1.0 is the routed database of fifth-pass-d, a full run of commit d3cf1d4 in a
+clean checkout (runs/fifth-pass.rst, runs/release-1.0.rst). Routing, DRC, LVS, antennas, IR drop and the function checks
+pass on it, but setup at ss misses by 4.60 ns on 148 endpoints, hold misses at every corner (-0.73 ns at ss, about 400
+endpoints), 7,154 pins are over the 0.5 ns slew limit at ss, 21 pins over their capacitance limit, the clock-pin slew at
+tt is 347 ps against 150 ps and the port registers spread 1.84 ns against 0.5 ns. Its sign-off gave SIGNOFF FAIL, since
+the hold misses had no pending row yet; signoff/pending now lists every miss with its cause. The signed-off figures of
+the third pass's RTL (third-pass-f and -g, runs/fourth-pass.rst) were better on setup, hold and slew, but no commit
+rebuilds that layout.
 
 ## Targets
 
-Each figure names the run that produced it, recorded in [runs/](runs/). The third-pass-f and -g figures are sign-off runs
-of third-pass-e's routed database (commit 6e92d8f) without and with the targeted repair of commit d399a1f; the
-second-pass figures come from the clean clone of commit d27c750 described in runs/second-pass.rst.
+Each figure names the run that produced it, recorded in [runs/](runs/). fifth-pass-d is the full run of commit d3cf1d4
+signed off by `make signoff`; the third-pass-f figures in brackets are the sign-off of the third pass's RTL and flow
+(commit 6e92d8f).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss_100C_1v60 | setup WNS -0.593 ns on 5 of 10,272 endpoints in func at ss (-0.472 ns on 6 without the repair) | third-pass-g (third-pass-f) |
-| Hold | met at every corner and mode | met, worst +0.037 ns | third-pass-g |
-| Drop start to first beat | at most 9 cycles | 8 cycles | third-pass-g (bench) |
-| First to last beat of a period | at most 264 cycles | 256 cycles | third-pass-g (bench) |
-| Cells | about 34,000 (bar 68,000) | 34,155 in the synthesized netlist (third pass's RTL) | third-pass-g |
-| Cells outside the approved list | 0 | 0 (193 cell types checked) | second-pass layout (runs/cell-list.rst) |
-| Hold buffers | under 8% of cell area | 2,738 buffers, 2.72% of 507,070 um2 | second-pass (check-hold-share) |
-| Outline | at most 4,190,000 um2, about 1.5:1 | 2,502 x 1,673 um (1.50:1), 4,185,246 um2 | third-pass-g |
-| Scan | 8 balanced chains | 8 chains, 4,942 flops, each shifted intact | second-pass (check-scan-shift) |
-| Static IR drop | 3% per rail | passes (grid and ir checks) | third-pass-g |
-| Power | reported | 94.6 mW in the workload run at tt | third-pass-g |
-| DRC / LVS | clean | clean | third-pass-g |
-| Antennas | none | 4 nets (none without the repair) | third-pass-g (third-pass-f) |
-| Slew | 0.5 ns (SDC) | 3,488 pins over at ss, 354 at tt, 112 at ff | third-pass-g |
-| Capacitance | Liberty and SDC | 3 SRAM outputs over 27.56 fF (worst 69.75 fF) | third-pass-g |
-| Clock-pin slew | 150 ps at tt | 324.3 ps, 602 of 4,943 register clock pins over | third-pass-g |
-| Port-register skew | 0.5 ns | 0.883 ns at ss, 832 of 1,776 port registers over | third-pass-g |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | third-pass-g |
-| Mutants | 85% of all, 70% in control | 29 of 30, all control mutants | third-pass-g |
+| Clock | 12.8 ns at ss_100C_1v60 | setup WNS -4.596 ns on 148 of 10,278 endpoints in func at ss; +2.920 ns at tt, +4.139 ns at ff [-0.472 ns] | fifth-pass-d |
+| Hold | met at every corner and mode | -0.732 ns at ss, -0.426 ns at tt, -0.250 ns at ff, about 400 endpoints [+0.037 ns] | fifth-pass-d |
+| Drop start to first beat | at most 9 cycles | 8 cycles | fifth-pass-d (bench) |
+| First to last beat of a period | at most 264 cycles | 256 cycles | fifth-pass-d (bench) |
+| Cells | about 34,000 (bar 68,000) | 34,487 in the synthesized netlist | fifth-pass-d |
+| Cells outside the approved list | 0 | 0 | fifth-pass-d (check-cells-final, runs/cell-list.rst) |
+| Hold buffers | under 8% of cell area | 2,123 buffers, 2.13% of 502,272 um2 | fifth-pass-d (check-hold-share) |
+| Outline | at most 4,190,000 um2, about 1.5:1 | 2,503.32 x 1,672.8 um (1.50:1), 4,187,554 um2 | fifth-pass-d |
+| Scan | 8 balanced chains | 8 chains, 4,942 flops, each shifted intact; 616 to 619 flops, not within one | fifth-pass-d (check-scan-shift) |
+| Static IR drop | 3% per rail | 1.18 mV (0.065%), passes | fifth-pass-d |
+| Power | reported | 97.5 mW in the workload run at tt | fifth-pass-d |
+| DRC / LVS | clean | clean | fifth-pass-d |
+| Antennas | none | none | fifth-pass-d |
+| Routing | no violations | none | fifth-pass-d |
+| Slew | 0.5 ns (SDC) | 7,154 pins over at ss, 1,355 at tt, 799 at ff [4,052 at ss] | fifth-pass-d |
+| Capacitance | Liberty and SDC | 21 pins over at ss (worst readback_repeater_3_12 at 504.8 fF) [3] | fifth-pass-d |
+| Clock-pin slew | 150 ps at tt | 347.4 ps, 619 of 4,943 register clock pins over [323.8 ps] | fifth-pass-d |
+| Port-register skew | 0.5 ns | 1.836 ns at ss, 504 of 1,775 port registers over [0.874 ns] | fifth-pass-d |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | fifth-pass-d |
+| Mutants | 85% of all, 70% in control | 29 of 30, all control mutants | fifth-pass-d |
 
 ## Status
 
@@ -58,48 +60,35 @@ Closed:
   All runs pass on the RTL in about 30 s.
 - The whole RTL at full size with `CROSSTALK_REACH` = 1.
 - Constraints for the `func` and `shift` modes, the flow's own constraints, and the sign-off configuration.
-- The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement, clock trees, repair and
-  antenna repair at global route, routing, fill cells (`make finish`), a targeted repair of the routed layout on
-  request (`STIM_ROUTED_REPAIR=1`), and `make signoff`, which runs the sign-off command and the own checks.
-- The routed-layout repair no longer breaks the layout: on third-pass-e's routed database it sized 212 drivers and added
-  35 hold buffers, routed 727 nets again, and routing, DRC and LVS stayed clean (third-pass-g).
+- The flow from synthesis to GDS: floorplan, grid, scan insertion and stitching, placement with buffers that take the
+  nets round the macros, clock trees whose trunk and branches go round them too, repair and antenna repair, routing,
+  fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
+- In fifth-pass-d: routing, DRC, LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level
+  bench runs, constraints, exceptions, power, the goals, coverage and mutants pass, and so do the own checks of cells,
+  hold-buffer share and utilization.
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
-  (runs/cell-list.rst, written from the second pass's layout by `make cells-report`).
-- Coverage (100% of lines, 99.7% of branches) and mutants run in CI.
-- In third-pass-g: placement, macros, grid, IR drop, crossings, equivalence, gate-level bench runs, constraints,
-  exceptions, power, routing, DRC, LVS and hold at every corner pass.
+  (runs/cell-list.rst, `make cells-report`).
 
-Open:
+Open (each a row of signoff/pending):
 
-- Setup at ss in func: -0.593 ns on five endpoints in third-pass-g, worst `u_register_file.ack_toggle_reg` to
-  `u_drop_sequencer.trim_low_csb0_reg` across the die. The catch scheduler's path that led the third pass is fixed in the
-  RTL, and placement of that RTL closes at +0.002 ns, but the closing run's repair at global route ended at -1.503 ns
-  against the global route's parasitics (fourth-pass-g), and no layout with that RTL has been routed in detail or signed
-  off.
-- Slew at ss (3,488 pins over 0.5 ns in third-pass-g, 2,427 of the 4,183 pins of third-pass-f being antenna diodes on
-  nets that repair had sized before the diodes went in).
-- Capacitance: three SRAM data outputs of the history macro, whose routes detour at its north face.
-- Clock tree: port-register skew (0.883 ns at ss; the north band's slot-tag gates and readback stage 2 flops are clocked
-  late) and clock-pin slew at tt (324 ps, on the flops below the gates with trees of their own). Four trees with split
-  leaves and port-register taps were tried in the fourth pass; none reached detailed routing (runs/fourth-pass.rst).
-- Global route of the current RTL overflows (89 to 555 after layer assignment in five runs of the fourth pass), so the
-  flow again allows congestion at that stage, through a wrapper in the pre-route hook that also covers the flow's own
-  incremental routes, and leaves the overflowed edges to detailed routing.
-- Antennas: four nets after the targeted repair's second detailed route.
+- Setup at ss: -4.596 ns on 148 endpoints, worst `u_register_file.drop_period` into the encoder's entry wait and the
+  catch scheduler's remainder. Global route still reads setup far below the estimate after the tree: a chain of 28
+  `buf_1` that the repair after the tree added stands on the worst path, and the channel legs of the ways round the
+  macros route round the crowded channels (0.63 pF on one 460 um leg). fifth-pass-d skipped the repair at global route,
+  whose setup repair stalled at -4.21 ns in fifth-pass-c.
+- Hold at every corner: about 400 endpoints, worst the row inputs into the north band's slot tags (-0.73 ns at ss),
+  which the skipped repair at global route would have mended.
+- Slew (7,154 pins at ss) and capacitance (21 pins), on long nets routed round the crowded channels that no repair at
+  global route sized.
+- Clock tree: port-register skew (1.836 ns at ss; the north band's branch now goes round the upper macro row) and
+  clock-pin slew at tt (347 ps, the flops below the gates with trees of their own); the own clock-slew check (1.305 ns at
+  the channel leg of a tree branch).
+- Scan balance: the chains hold 616 to 619 flops, not within one; every chain shifts intact.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
-  load of the resolver's `period_offset`), is equivalent. It loads the register early, with the offset of a period whose
-  group 0 is still waiting for credit, and no group samples the register before group 0 loads the same value.
-  `make formal-offset` proves this without a bound (abc pdr) on the drop sequencer and the resolver against its mutant:
-  the proof passes from a reset with any power-up state in 162 s and from zeros in 205 s, and fails on the stuck-at-0
-  mutant of that line with a counterexample at step 543. The step that an output sees `period_offset` only while a group
-  is valid in the next stage is argued in the proof's comments from the pulse engine, descriptor bank and pattern output,
-  not proved. The scenario `offset_credit` makes group 0 wait for credit at drop starts whose offsets change, and passes
-  on the RTL and on the mutant. The sign-off command's own proof of the whole block does not finish, so the command still
-  counts the mutant as a survivor (29 of 30).
-- signoff/pending lists the misses of third-pass-f, the layout that the flow's default (no routed-layout repair) gives
-  on third-pass-e's routed database: setup, slew, capacitance, clock-pin slew, port-register skew, the recorded figures
-  of runs/signoff.csv, and the own clock-slew check of third-pass-e.
-- Release 1.0 and the views of a closing layout.
+  load of the resolver's `period_offset`), is equivalent: `make formal-offset` proves this without a bound (abc pdr), and
+  fails on the stuck-at-0 mutant of that line. The sign-off command's own proof of the whole block does not finish, so
+  the command still counts the mutant as a survivor (29 of 30, which meets the 85% bar).
+- SIGNOFF PASS, and `signoff run --release`, which needs an empty pending list.
 
 Flat timing across a hierarchy does not apply: `stim` is a single level, signed off flat.
 
