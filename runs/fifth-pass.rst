@@ -141,7 +141,7 @@ Sign-off of fifth-pass-d
 ========================
 
 fifth-pass-d routed to zero violations in three detailed-route rounds with antenna repair between them (1,509 s of
-global route, then 48 minutes of detailed route at seven threads), and its sign-off gave:
+global route, then about 55 minutes of detailed route at seven threads), and its sign-off gave:
 
 ::
 

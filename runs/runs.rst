@@ -34,12 +34,14 @@ figure.
    fourth-pass-g   39ffd02     global route  +0.002    0.000       -       89        -      -
    fifth-pass-a    838610c     placement     -         -           -       -         -      - (RSZ-3006)
    fifth-pass-b    97eb403     global route  -0.253    -0.253      -       118       -      -
+   fifth-pass-c    d3cf1d4     global route  -0.253    -0.253      -       150       -      -
+   fifth-pass-d    d3cf1d4     sign-off      -4.596    -220.7      -0.732  150       0      502,272 (routed)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
 `second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
-signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs and of fifth-pass-b is at
-placement.
+signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs and of fifth-pass-b and -c is at
+placement. fifth-pass-d is the database of release 1.0 (release-1.0.rst).
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst
