@@ -2,7 +2,7 @@
 Ljutomer-STIM integration notes
 =================================
 
-.. |layout| replace:: second pass, commit d27c750
+.. |layout| replace:: fifth-pass-d, commit d3cf1d4, the database of release 1.0
 
 1 Block
 =======
@@ -18,7 +18,7 @@ database and are taken again from the closing run.
 2 Outline and pins
 ==================
 
-The outline is 2,501.94 x 1,672.8 um with its origin at the lower left corner. Signals use met1 to met4 only. The abstract
+The outline is 2,503.32 x 1,672.8 um with its origin at the lower left corner. Signals use met1 to met4 only. The abstract
 obstructs li1 and met1 to met4 over the whole outline and leaves met5 free apart from the supply straps (section 7).
 
 Every signal pin is a 0.28 x 1.0 um shape on met2 at the north and south edges, or a 1.0 x 0.30 um shape on met3 at the
@@ -29,24 +29,24 @@ west edge. The table gives each group by edge, with its span and bit order.
    ==============================================  ======  ======================  =============================
    Ports                                           Edge    Span (um)               Order
    ==============================================  ======  ======================  =============================
-   ``row_tdata[63:0]``, ``row_tuser[23:0]``,       North   x = 36.57 to 657.57     Bit 0 west, then
+   ``row_tdata[63:0]``, ``row_tuser[23:0]``,       North   x = 66.93 to 687.93     Bit 0 west, then
    ``row_tvalid``, ``row_tlast``, ``row_tready``                                   ``row_tuser``, then the controls
-   ``rb_out[127:0]``                               North   x = 711.39 to 886.65    Bit 0 west, above ``rb_in[k]``
-   ``rst_n``, ``clk``                              North   x = 1,245.91 and        ``rst_n`` west
-                                                           1,256.03
-   ``presetn``, ``pclk``, ``apb_*``                North   x = 1,838.39 to         ``apb_paddr``, controls,
-                                                           2,471.35                ``apb_pwdata``, ``apb_pstrb``,
+   ``rb_out[127:0]``                               North   x = 727.03 to 902.29    Bit 0 west, above ``rb_in[k]``
+   ``rst_n``, ``clk``                              North   x = 1,246.83 and        ``rst_n`` west
+                                                           1,256.49
+   ``presetn``, ``pclk``, ``apb_*``                North   x = 1,804.81 to         ``apb_paddr``, controls,
+                                                           2,477.33                ``apb_pwdata``, ``apb_pstrb``,
                                                                                    ``apb_prdata``, bit 0 west
-   ``rb_in[127:0]``                                South   x = 711.39 to 886.65    Bit 0 west, in the readback
+   ``rb_in[127:0]``                                South   x = 727.03 to 902.29    Bit 0 west, in the readback
                                                                                    channel
-   ``pat_data[127:0]``                             South   x = 25.53 to 2,475.95   Lane 0 west, bit 0 west
-   ``pat_valid``, ``pat_last``, ``pat_strobe``,    South   x = 1,335.61 to         Between lanes 3 and 4
-   ``pat_ready``                                           1,386.67
+   ``pat_data[127:0]``                             South   x = 41.17 to 2,462.15   Lane 0 west, bit 0 west
+   ``pat_valid``, ``pat_last``, ``pat_strobe``,    South   x = 1,321.81 to         Between lanes 3 and 4
+   ``pat_ready``                                           1,372.87
    ``web_*``, ``scan_en``, ``scan_mode``,          West    y = 719.78 to 991.78    South to north in that order
    ``scan_in[7:0]``, ``scan_out[7:0]``
    ==============================================  ======  ======================  =============================
 
-The pattern pins step over the readback channel between ``pat_data[38]`` and ``pat_data[39]``. The north edge holds 308 pins, the south edge 260 and the west edge 21.
+The pattern pins step over the readback channel between ``pat_data[39]`` and ``pat_data[40]``. The north edge holds 308 pins, the south edge 260 and the west edge 21.
 
 3 Clocks and resets
 ===================
@@ -54,8 +54,8 @@ The pattern pins step over the readback channel between ``pat_data[38]`` and ``p
 3.1 Clocks
 ----------
 
-``clk`` (78 MHz) and ``pclk`` (25 MHz) are asynchronous to each other and enter on met2 at the north edge, at x = 1,256.03 um
-and x = 1,845.75 um. Each drives one ``clkbuf_8`` at its pin. The block's tree is built, so the chip's
+``clk`` (78 MHz) and ``pclk`` (25 MHz) are asynchronous to each other and enter on met2 at the north edge, at x = 1,256.49 um
+and x = 1,812.63 um. Each drives one ``clkbuf_8`` at its pin. The block's tree is built, so the chip's
 tree must treat each clock pin as a sink with the insertion delay below and balance its own registers against it. The
 encoder and splice inputs are asynchronous and pass synchronizers inside the block. In shift mode both clocks run at
 20 MHz with ``scan_en`` and ``scan_mode`` high, and the eight chains run from ``scan_in[k]`` to ``scan_out[k]``.
@@ -70,13 +70,14 @@ the 5% derates, from which the port budgets count. The table gives them for each
    Corner          ``clk`` min to max      ``pclk`` min to max     ``clk``   ``pclk``
                                                                    mean      mean
    ==============  ======================  ======================  ========  ========
-   ss_100C_1v60    5.922 to 7.260 (1.338)  1.294 to 1.505 (0.211)  6.496     1.417
-   tt_025C_1v80    3.212 to 3.946 (0.734)  0.702 to 0.833 (0.131)  3.534     0.780
-   ff_n40C_1v95    2.078 to 2.531 (0.453)  0.456 to 0.546 (0.090)  2.275     0.511
+   ss_100C_1v60    5.609 to 8.204 (2.595)  1.151 to 1.252 (0.101)  6.413     1.238
+   tt_025C_1v80    3.085 to 4.474 (1.390)  0.638 to 0.702 (0.064)  3.511     0.688
+   ff_n40C_1v95    1.987 to 2.854 (0.867)  0.421 to 0.467 (0.046)  2.258     0.455
    ==============  ======================  ======================  ========  ========
 
 The spread in parentheses covers every register, including those behind the clock gates. At the port registers the sign-off
-measures 0.525 ns at ss (|layout|).
+measures 1.836 ns at ss, 0.986 ns at tt and 0.611 ns at ff (|layout|), against the specification's 0.5 ns: the north
+band's row-ingress registers arrive 1.8 ns after the mean at ss. This is an open item of the block.
 
 3.2 Resets
 ----------
@@ -134,26 +135,26 @@ against the bound of section 4.1, first as the model gives it and then with the 
    ====================  ============  ================  =========  ========  ========
    Group                 Model         With derates      Bound      tt model  ff model
    ====================  ============  ================  =========  ========  ========
-   Row inputs, setup     -1.121        -0.731            -0.480     -0.691    -0.448
-   ``row_tready``        8.092         8.484             12.512     4.362     2.805
-   ``pat_ready``, setup  -0.561        0.053             1.420      -0.382    -0.236
-   Pattern outputs       9.151         9.596             14.412     4.935     3.180
-   ``rb_in``, setup      -4.197        -3.788            0.120      -2.414    -1.576
-   ``rb_out``            10.994        11.508            13.112     6.251     4.098
+   Row inputs, setup     -1.160        -0.594            -0.397     -0.903    -0.665
+   ``row_tready``        8.290         8.692             12.429     4.486     2.883
+   ``pat_ready``, setup  -0.788        -0.235            1.503      -0.522    -0.331
+   Pattern outputs       9.058         9.499             14.329     4.901     3.141
+   ``rb_in``, setup      -4.530        -4.164            0.203      -2.586    -1.676
+   ``rb_out``            8.712         9.134             13.029     4.680     2.988
    ====================  ============  ================  =========  ========  ========
 
-Every group meets its bound with the derates. The derates add at most 0.61 ns to a setup arc and 0.55 ns to a
-clock-to-output arc at ss, 0.33 and 0.31 ns at tt, and 0.22 and 0.20 ns at ff. Every cell and wire on a clock-to-output
+Every group meets its bound with the derates. The derates add at most 0.57 ns to a setup arc and 0.45 ns to a
+clock-to-output arc at ss, 0.30 and 0.25 ns at tt, and 0.19 and 0.16 ns at ff. Every cell and wire on a clock-to-output
 path carries the same 5%, so a late cell derate of 1.05 on the block's arcs restores the block's own figure. No derate on a
 setup arc does, so the chip must keep the listed margin on the inputs, or time them against the budgets of section 4.1.
 
-The chip top must propagate its clocks. In an OpenSTA session that read the tt view with an ideal clock, the block's
-insertion delay was taken out of the clock-to-output arcs (``rb_out[0]`` 0.885 ns), and with a propagated clock it was
-kept (4.831 ns).
+The chip top must propagate its clocks. In an OpenSTA session that read the second pass's tt view with an ideal clock,
+the block's insertion delay was taken out of the clock-to-output arcs (``rb_out[0]`` 0.885 ns), and with a propagated
+clock it was kept (4.831 ns); that session was not repeated on the release views.
 
 The model lumps each output's port net into the pin capacitance that its last driver sees, so its clock-to-output arcs
 run 5 to 106 ps later at ss than the routed net gives (|layout|). This is pessimistic for setup and optimistic by the same amount for hold at the chip, where the
-largest excess at ff is 49 ps, on ``pat_data[17]``. The driver array's hold margin on the pattern and readback pins must
+largest excess at ff is 49 ps, on ``pat_data[75]``. The driver array's hold margin on the pattern and readback pins must
 cover that excess and the 5% early derate.
 
 5 Readback bus
@@ -212,7 +213,7 @@ the sign-off's drop inside the block, fed at the met5 pins with 5 mW for each SR
    ======  ===================  ===========================  ====================
    Rail    Drop                 Worst at                     Left for the chip
    ======  ===================  ===========================  ====================
-   VDD     0.948 mV (0.053%)    ``u_trim_low``               2.947% (53.0 mV)
+   VDD     0.947 mV (0.053%)    ``u_trim_low``               2.947% (53.0 mV)
    VSS     1.18 mV (0.065%)     ``u_row_buffer.u_low``       2.935% (52.8 mV)
    ======  ===================  ===========================  ====================
 
@@ -227,7 +228,7 @@ block's constraints derate them by 10%.
 The LEF abstract carries no antenna data, since ``write_abstract_lef`` writes none. The chip's antenna check must take the
 block's pins as unprotected gates and drivers of unknown area.
 
-The Liberty views hold no power data. The block's power from the sign-off's workload run is 94.4 mW at tt, 54.7 mW of it
+The Liberty views hold no power data. The block's power from the sign-off's workload run is 97.5 mW at tt, 54.7 mW of it
 the SRAMs' estimate (|layout|).
 
 9 Views and their checks
@@ -267,5 +268,7 @@ and ff_n40C_1v95.
   to tt to ff.
 
 The check does not compare the hold arcs, the APB and scan ports, or the SDC files with the chip's reading of them. The
-supply netlist was not run through LVS, and no tool but the check has read the abstract. The second pass's own sign-off is open, with the setup, hold, slew, routing, DRC, LVS and antenna misses that
-the README lists, and the views of that pass carry them.
+supply netlist was not run through LVS, and no tool but the check has read the abstract. The sign-off of fifth-pass-d is not passed: its routing, DRC, LVS and
+antennas are clean, but setup at ss, hold, slew, capacitance, the clock-pin slew at tt and the port-register spread miss,
+as the README and runs/release-1.0.rst list, and the release views carry those misses. The view check passed all 60 of
+its items on the release views.
