@@ -50,7 +50,7 @@ Own checks
 check-cells-final, check-utilization and the self-tests passed. check-hold-share failed on buffer names that its list
 of origins lacked (the trunk repeaters, the waypoint buffers, the gate taps and leaves, the readback repeaters and scan
 buffers, the SRAM output buffers), all placed by the flow's scripts; the release commit adds them, and on the same
-database the check then passes (2,123 hold buffers, 2.13% of the cell area). check-clock-slew failed (1.305 ns at
+database ``make check-hold-share`` then passes (2,123 hold buffers, 2.13% of the cell area). check-clock-slew failed (1.305 ns at
 ``clock_way_18/A`` at ss, 70 pins over 0.5 ns), and check-scan-shift failed on balance (chains of 616 to 619 flops) while
 every chain shifted intact. check-reset-x passed.
 

@@ -65,7 +65,8 @@ Closed:
   fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
 - In fifth-pass-d: routing, DRC, LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level
   bench runs, constraints, exceptions, power, the goals, coverage and mutants pass, and so do the own checks of cells,
-  hold-buffer share and utilization.
+  utilization and reset. The hold-buffer share check failed in that run on buffer names that its list of origins lacked;
+  with the release commit's list, `make check-hold-share` passes on the same database (2.13%).
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
   (runs/cell-list.rst, `make cells-report`).
 
