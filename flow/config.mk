@@ -142,9 +142,11 @@ export SKIP_ANTENNA_REPAIR   = 1
 # parasitics at all three corners. The route may end with a few overflowed
 # edges: five runs of the fourth pass stopped with 89 to 555 after layer
 # assignment, most at the SRAM faces, and detailed routing takes them.
-# STIM_GRT_REPAIR=0 leaves that repair out and trusts the repair after the
-# tree, whose estimates see the ways round the macros (macro_detours.tcl).
-STIM_GRT_REPAIR ?= 1
+# STIM_GRT_REPAIR=0, the default, leaves that repair out and trusts the
+# repair after the tree, whose estimates see the ways round the macros
+# (macro_detours.tcl): with it, setup repair stalled at -4.21 ns after 1,140
+# iterations (fifth-pass-c), and release 1.0 (fifth-pass-d) was built without.
+STIM_GRT_REPAIR ?= 0
 ifeq ($(STIM_GRT_REPAIR),1)
 export SKIP_INCREMENTAL_REPAIR = 0
 else
