@@ -173,3 +173,20 @@ which doubled the port-register spread. The ways round the macros made the estim
 detours themselves remain and cost latency and channel capacity; the cure lies in the floorplan (channel width, macro
 faces towards their readers, the north band's paths) and in a repair at global route that converges, not in more
 buffers.
+
+What is open
+============
+
+Release 1.0 is fifth-pass-d's database (runs/release-1.0.rst). The attempts on each open class so far:
+
+* Setup at ss: the third pass's repair order and routed-layout repair (third-pass-e to -g), the restructured catch
+  scheduler (commit dd8e199), repair at global route with a 0.2 ns margin (fourth-pass-g, fifth-pass-b and -c, each
+  stalled), and the ways round the macros (fifth-pass-b to -d). The chain of ``buf_1`` on the worst path and the
+  crowded channels are the causes now in view; neither has been tried.
+* Hold: held at every corner in third-pass-f with the repair at global route; it fails in fifth-pass-d, which left that
+  repair out. A hold repair that converges after the tree, or on the routed database, has not been tried.
+* Slew and capacitance: repair at global route (third pass), the targeted routed-layout repair (third-pass-g), and the
+  ways round the macros; the nets that route round the crowded channels remain.
+* Port-register skew and clock-pin slew at tt: four trees of the fourth pass, the trunk from the pin, and the branches
+  round the macros; the north band's branch is now later than before.
+* Scan balance: not attempted.
