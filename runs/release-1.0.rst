@@ -12,10 +12,12 @@ fifth-pass-d is a full run of commit d3cf1d4 in a clean clone of the repository:
 STIM_GRT_REPAIR=0``, every stage from synthesis to the final database and GDS, then ``signoff run signoff/stim.toml``
 and the own checks (runs/fifth-pass.rst gives how the clone came to that commit). ``STIM_GRT_REPAIR=0`` leaves out the
 flow's repair at global route; the run with it, fifth-pass-c, stalled in that repair and was stopped. The clone was then
-brought forward to the release commit, which changes only the pending list, one own check's list of buffer names, the
-documents, and the default of ``STIM_GRT_REPAIR`` to 0, so that a plain ``make signoff`` runs the flow as fifth-pass-d
-did, and the sign-off ran again on the same database with ``--record`` (section *Sign-off*). ``make views`` and
-``make cells-report CELL_LIST_RUN=fifth-pass-d`` wrote the views and the cell list from the same database.
+brought forward to commit 168f388, which adds the pending rows and one own check's list of buffer names, and the sign-off
+ran again on the same database with ``--record`` (section *Sign-off*). ``make views`` ran on the database before the
+clone was brought forward (its scripts are the same at both commits), and ``make check-hold-share`` and ``make
+cells-report CELL_LIST_RUN=fifth-pass-d`` after. The release commit differs from
+168f388 only in the documents, the cell list, the layout picture and the flow's default of ``STIM_GRT_REPAIR``, now 0,
+so that a plain ``make signoff`` runs the flow as fifth-pass-d did; none of these is read by the sign-off.
 
 Sign-off
 ========
