@@ -25,7 +25,16 @@ Sign-off
 The first sign-off of fifth-pass-d ended with ``SIGNOFF FAIL stim (not signed off): 26 passed; failed: slack; open:
 clocks, electrical, record``. Hold failed without a pending row, since the earlier runs had held it. Routing, DRC, LVS,
 antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level runs, constraints, exceptions, power,
-goals, coverage and mutants passed.
+goals, coverage and mutants passed. The second sign-off, at commit 168f388 with every miss in signoff/pending and
+``--record``, gave:
+
+::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN stim (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+runs/signoff.csv now holds fifth-pass-d's figures, against which later runs are compared.
 
 .. table:: Figures of fifth-pass-d at sign-off
 

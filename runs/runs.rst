@@ -53,5 +53,6 @@ placement. fifth-pass-d is the database of release 1.0 (release-1.0.rst).
 .. _fourth-pass.rst: fourth-pass.rst
 .. _fifth-pass.rst: fifth-pass.rst
 
-runs/signoff.csv holds the main figures of the second full pass. It was written by ``make signoff
-SIGNOFF_FLAGS=--record`` on that layout, and the sign-off's record check compares each later run with it.
+runs/signoff.csv holds the main figures of fifth-pass-d, the database of release 1.0. It was written by ``signoff run
+signoff/stim.toml --record`` on that layout at commit 168f388, and the sign-off's record check compares each later run
+with it.

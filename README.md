@@ -11,8 +11,9 @@ The block is **not signed off**. Release 1.0 is the routed database of fifth-pas
 clean checkout (runs/fifth-pass.rst, runs/release-1.0.rst). Routing, DRC, LVS, antennas, IR drop and the function checks
 pass on it, but setup at ss misses by 4.60 ns on 148 endpoints, hold misses at every corner (-0.73 ns at ss, about 400
 endpoints), 7,154 pins are over the 0.5 ns slew limit at ss, 21 pins over their capacitance limit, the clock-pin slew at
-tt is 347 ps against 150 ps and the port registers spread 1.84 ns against 0.5 ns. Its sign-off gave SIGNOFF FAIL, since
-the hold misses had no pending row yet; signoff/pending now lists every miss with its cause. The signed-off figures of
+tt is 347 ps against 150 ps and the port registers spread 1.84 ns against 0.5 ns. Its first sign-off gave SIGNOFF FAIL, since
+the hold misses had no pending row yet; with every miss and its cause in signoff/pending, the sign-off of the same
+database at commit 168f388 gave SIGNOFF OPEN and renewed runs/signoff.csv. The signed-off figures of
 the third pass's RTL (third-pass-f and -g, runs/fourth-pass.rst) were better on setup, hold and slew, but no commit
 rebuilds that layout.
 
