@@ -101,7 +101,7 @@ to that commit, which changes only the tree step, and both runs started again fr
 at the second pass, which named its first buffer ``clock_way_1`` again (``invalid command name "NULL"`` when odb refused
 the name); commit d3cf1d4 numbers a second pass on after the first. Brought forward to that commit, both clones ran every stage
 again from synthesis (the flow took their sources as newer than the copied results), so fifth-pass-c and -d are full
-runs of commit d3cf1d4 in clean checkouts, with all earlier results of the build folders replaced.
+runs of commit d3cf1d4 in clean checkouts, every flow stage run again into the copied build folders.
 
 fifth-pass-c and -d
 ===================
