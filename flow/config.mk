@@ -142,11 +142,12 @@ export SKIP_ANTENNA_REPAIR   = 1
 # parasitics at all three corners. The route may end with a few overflowed
 # edges: five runs of the fourth pass stopped with 89 to 555 after layer
 # assignment, most at the SRAM faces, and detailed routing takes them.
-# STIM_GRT_REPAIR=0, the default, leaves that repair out and trusts the
-# repair after the tree, whose estimates see the ways round the macros
-# (macro_detours.tcl): with it, setup repair stalled at -4.21 ns after 1,140
-# iterations (fifth-pass-c), and release 1.0 (fifth-pass-d) was built without.
-STIM_GRT_REPAIR ?= 0
+# STIM_GRT_REPAIR=1, the default, runs it; setup repair there is bounded and
+# chains of repair buffers are removed before hold repair
+# (pre_global_route.tcl). Without it (STIM_GRT_REPAIR=0, fifth-pass-d,
+# release 1.0) nothing corrected what the estimates after the tree had
+# missed: 7,154 slew misses and hold -0.73 ns at ss at sign-off.
+STIM_GRT_REPAIR ?= 1
 ifeq ($(STIM_GRT_REPAIR),1)
 export SKIP_INCREMENTAL_REPAIR = 0
 else

@@ -255,6 +255,13 @@ report_worst_slack -min
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
+
+# Chains of repair buffers (buffer_chains.tcl) are taken out, and hold is
+# repaired again on the paths that they shortened.
+source $::env(STIM_ROOT)/flow/buffer_chains.tcl
+if { [stim_remove_buffer_chains] > 0 } {
+  repair_timing_helper -hold
+}
 detailed_placement
 utl::info FLW 950 "Placement violations [check_placement -verbose]."
 

@@ -31,3 +31,19 @@ proc global_route { args } {
   }
   stim_global_route {*}$args
 }
+
+# Repair at global route
+# Setup repair is bounded: in fifth-pass-c it stood at -4.21 ns after 1,140
+# iterations, behind a chain of repair buffers that it could not take out.
+# Chains that it leaves are removed (buffer_chains.tcl) before hold repair.
+source $::env(STIM_ROOT)/flow/buffer_chains.tcl
+rename repair_timing_helper stim_repair_timing_helper
+proc repair_timing_helper { args } {
+  if { [llength $args] } {
+    stim_repair_timing_helper {*}$args
+    return
+  }
+  stim_repair_timing_helper -setup -max_iterations 1500
+  stim_remove_buffer_chains
+  stim_repair_timing_helper -hold
+}
