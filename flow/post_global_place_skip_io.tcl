@@ -10,6 +10,10 @@ log_cmd global_placement -skip_io -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# The chains follow the flops where the middle-band units will stand.
+source $::env(STIM_ROOT)/flow/bands.tcl
+stim_middle_band_strays
+
 source $::env(STIM_ROOT)/scripts/scan_insert.tcl
 scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_FILE)
 

@@ -1,0 +1,72 @@
+# =============================================================================
+# bands.tcl
+# Units of the middle band brought back from the north band after global
+# placement
+# =============================================================================
+
+# The specification's floorplan puts the resolver, descriptor bank, sequencer,
+# catch scheduler and interpolator in the middle band. Global placement counts
+# wire length straight across the upper macro row, which the signals must route
+# round, and in fifth-pass-d it left 2,993 of the interpolator's 3,287 cells in
+# the north band, with 113 of the catch scheduler's and 240 of the sequencer's.
+# The worst path of that sign-off crossed the upper row four times through
+# both channels (register file, catch scheduler, interpolator, catch
+# scheduler, interpolator; 8 waypoint buffers, -4.6 ns at ss). Each such cell
+# is moved into the middle band at the same x, its height in the north band
+# mapped onto the middle band's height inside the halos, so that the unit's
+# own arrangement is kept; legalization and repair follow in the flow.
+set ::stim_middle_units {u_encoder_interpolator u_catch_scheduler u_drop_sequencer u_descriptor_bank u_conflict_resolver}
+
+proc stim_bands { } {
+  package require json
+  set path $::env(WORK_HOME)/floorplan/floorplan.json
+  if { ![file exists $path] } {
+    utl::error FLW 983 "No floorplan plan at $path."
+  }
+  set handle [open $path]
+  set plan [json::json2dict [read $handle]]
+  close $handle
+  return [list [dict get $plan bands] [dict get $plan halo]]
+}
+
+proc stim_middle_band_strays { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [stim_bands] bands halo
+  lassign [dict get $bands north] north_low north_high
+  lassign [dict get $bands middle] middle_low middle_high
+  # Cells keep clear of the halos by a row and a half.
+  set margin [expr { $halo + 4.08 }]
+  set north_low [expr { ($north_low + $margin) * $dbu }]
+  set north_high [expr { $north_high * $dbu }]
+  set middle_low [expr { ($middle_low + $margin) * $dbu }]
+  set middle_high [expr { ($middle_high - $margin) * $dbu }]
+  set scale [expr { ($middle_high - $middle_low) / ($north_high - $north_low) }]
+
+  set moved {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "CORE" || [$inst isFixed] } {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if { ![regexp {^(u_[a-z_]+)[.]} $name -> unit] || $unit ni $::stim_middle_units } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { $y < [expr { [lindex [dict get $bands north] 0] * $dbu }] } {
+      continue
+    }
+    set y [expr { max($north_low, min($north_high, $y)) }]
+    set new_y [expr { int($middle_low + ($y - $north_low) * $scale) }]
+    $inst setLocation $x [expr { min($new_y, int($middle_high) - [[$inst getMaster] getHeight]) }]
+    dict incr moved $unit
+  }
+  set total 0
+  set parts {}
+  dict for {unit count} $moved {
+    incr total $count
+    lappend parts "$unit $count"
+  }
+  utl::info FLW 984 "Moved $total cells of middle-band units from the north band ([join $parts {, }])."
+  return $total
+}
