@@ -30,6 +30,10 @@ proc stim_bands { } {
 }
 
 proc stim_middle_band_strays { } {
+  if { [info exists ::env(STIM_BANDS)] && $::env(STIM_BANDS) == 0 } {
+    utl::info FLW 984 "Middle-band units left where global placement put them (STIM_BANDS=0)."
+    return 0
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [stim_bands] bands halo

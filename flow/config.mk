@@ -97,6 +97,12 @@ export POST_GLOBAL_PLACE_TCL         = $(STIM_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(STIM_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(STIM_ROOT)/flow/post_detail_place.tcl
 
+# The middle-band units that global placement leaves in the north band are
+# moved back into the middle band after each global placement (bands.tcl);
+# STIM_BANDS=0 leaves them.
+STIM_BANDS ?= 1
+export STIM_BANDS
+
 export SCAN_CHAINS      = 8
 export SCAN_CHAIN_FILE  = $(WORK_HOME)/scan/chains.txt
 

@@ -230,6 +230,59 @@ proc scan_serpentine { units strip } {
   return $ordered
 }
 
+# Cuts a list of {root flop may_end_here} into chain_count chains of the
+# floor or the ceiling of the mean, each ending where may_end_here is set;
+# returns each chain as a list of {root {flop}} items. Where no such end lies
+# at either length, the nearest one is taken and a warning given.
+proc scan_balanced_cuts { flat chain_count } {
+  set total [llength $flat]
+  set low [expr { $total / $chain_count }]
+  set high [expr { $low + ($total % $chain_count ? 1 : 0) }]
+  set chains {}
+  set start 0
+  for { set index 0 } { $index < $chain_count } { incr index } {
+    set left [expr { $chain_count - $index - 1 }]
+    set remaining [expr { $total - $start }]
+    if { $left == 0 } {
+      set length $remaining
+    } else {
+      set length ""
+      foreach candidate [list $high $low] {
+        set rest [expr { $remaining - $candidate }]
+        if { $rest < $left * $low || $rest > $left * $high } {
+          continue
+        }
+        if { [lindex $flat [expr { $start + $candidate - 1 }] 2] } {
+          set length $candidate
+          break
+        }
+      }
+      if { $length == "" } {
+        for { set step 1 } { $length == "" && $step < $remaining } { incr step } {
+          foreach candidate [list [expr { $low - $step }] [expr { $high + $step }]] {
+            if { $candidate > 0 && $candidate < $remaining
+                 && [lindex $flat [expr { $start + $candidate - 1 }] 2] } {
+              set length $candidate
+              break
+            }
+          }
+        }
+        if { $length == "" } {
+          utl::error FLW 986 "Chain $index: no place to end it."
+        }
+        utl::warn FLW 985 "Chain $index: no end within one of the mean, $length flops."
+      }
+    }
+    set chain {}
+    foreach item [lrange $flat $start [expr { $start + $length - 1 }]] {
+      lappend chain [list [lindex $item 0] [list [lindex $item 1]]]
+    }
+    lappend chains $chain
+    incr start $length
+  }
+  return $chains
+}
+
 proc scan_stitch { chain_count chain_file } {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -262,26 +315,24 @@ proc scan_stitch { chain_count chain_file } {
     }
   }
 
-  # Balanced cuts on unit boundaries
+  # Balanced cuts
+  # Every chain holds the floor or the ceiling of the mean. A chain may end
+  # after any flop but a synchronizer's earlier stages, whose units stay whole
+  # so that no chain ends on a first stage. Cuts on unit boundaries alone left
+  # fifth-pass-d's chains 616 to 619 flops long, where the limit is one apart.
   set total [llength $flops]
-  set chains {}
-  set chain {}
-  set length 0
-  set done 0
+  set flat {}
   foreach item $sequence {
-    set size [llength [lindex $item 1]]
-    set target [expr { double($total) * ([llength $chains] + 1) / $chain_count }]
-    if { [llength $chains] < $chain_count - 1 && $length > 0
-         && abs($done + $size - $target) > abs($done - $target) } {
-      lappend chains $chain
-      set chain {}
-      set length 0
+    lassign $item root unit
+    set synchronizer [regexp {\.stages\[\d+\]_reg$} [plain_name [lindex $unit 0]]]
+    set last [expr { [llength $unit] - 1 }]
+    set position 0
+    foreach flop $unit {
+      lappend flat [list $root $flop [expr { !$synchronizer || $position == $last }]]
+      incr position
     }
-    lappend chain $item
-    incr length $size
-    incr done $size
   }
-  lappend chains $chain
+  set chains [scan_balanced_cuts $flat $chain_count]
   if { [llength $chains] != $chain_count } {
     utl::error FLW 916 "Built [llength $chains] chains, not $chain_count."
   }
