@@ -11,11 +11,16 @@
 # the north band, with 113 of the catch scheduler's and 240 of the sequencer's.
 # The worst path of that sign-off crossed the upper row four times through
 # both channels (register file, catch scheduler, interpolator, catch
-# scheduler, interpolator; 8 waypoint buffers, -4.6 ns at ss). Each such cell
-# is moved into the middle band at the same x, its height in the north band
-# mapped onto the middle band's height inside the halos, so that the unit's
-# own arrangement is kept; legalization and repair follow in the flow.
-set ::stim_middle_units {u_encoder_interpolator u_catch_scheduler u_drop_sequencer u_descriptor_bank u_conflict_resolver}
+# scheduler, interpolator; 8 waypoint buffers, -4.6 ns at ss). Each cell of the
+# interpolator and the catch scheduler in the north band is moved into the
+# middle band at the same x, its height in the north band mapped onto the
+# middle band's height inside the halos, so that the unit's own arrangement is
+# kept; legalization and repair follow in the flow. The sequencer's cells in
+# the north band are its row credit logic, which serves the row ingress there:
+# moved as well (sixth-pass-a), they put the ingress's path from head_slot to
+# row_tready through the middle band and back, -1.24 ns at placement against
+# -0.24 ns left in place.
+set ::stim_middle_units {u_encoder_interpolator u_catch_scheduler}
 
 proc stim_bands { } {
   package require json

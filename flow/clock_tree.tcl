@@ -284,8 +284,10 @@ proc split_sinks { sinks max_size max_span } {
 }
 
 # A gate without a tree of its own drives at most ten flops, but they can lie
-# far apart. Such flops are split into leaves within 100 um, each with a
-# clkbuf_8 at its centre; a gate whose flops already fit stays as it is.
+# far apart. Such flops are split into leaves within 40 um (width plus height),
+# each with a clkbuf_8 at its centre; a gate whose flops already fit stays as it
+# is. At 100 um, an sdlclkp_4 driving nine flops gave them 207 ps of slew at tt
+# (fifth-pass-d), where the limit is 150 ps.
 proc split_gated_leaves { gate } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -300,7 +302,7 @@ proc split_gated_leaves { gate } {
   if { [llength $sinks] == 0 } {
     return 0
   }
-  set parts [split_sinks $sinks 10 [expr { 100 * $dbu }]]
+  set parts [split_sinks $sinks 10 [expr { 40 * $dbu }]]
   if { [llength $parts] == 1 } {
     return 0
   }
@@ -318,6 +320,68 @@ proc split_gated_leaves { gate } {
   return [llength $parts]
 }
 set ::clock_gate_leaves 0
+
+# The trees that the tree builder grows below the larger gates end in leaves of
+# up to 15 flops spread over as much as 330 um (the slot tags and shadow
+# descriptors), which gave their flops up to 347 ps of slew at tt in
+# fifth-pass-d. Each such leaf is cut into parts of at most 12 flops within
+# 60 um (width plus height), the register tree's own clustering; the leaf's
+# buffer keeps the first part, moved to its centre, and each other part gets a
+# clkbuf_8 of its own at its centre, driven from the leaf buffer's input net,
+# so that the gated flops gain no level.
+proc split_wide_leaves { gate } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set added 0
+  foreach entry [tree_nets [[$gate findITerm GCLK] getNet]] {
+    lassign $entry net driver
+    set buffer [$driver getInst]
+    if { ![is_tree_buffer $buffer] } {
+      continue
+    }
+    set sinks {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst_master [[$iterm getInst] getMaster]
+      if { [$iterm isClocked] && [$inst_master isSequential] && [$inst_master getType] != "BLOCK" } {
+        lappend sinks $iterm
+      } else {
+        incr other
+      }
+    }
+    if { $other > 0 || [llength $sinks] == 0 } {
+      continue
+    }
+    set parts [split_sinks $sinks 12 [expr { 60 * $dbu }]]
+    if { [llength $parts] == 1 } {
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set first 1
+    foreach part $parts {
+      set x 0
+      set y 0
+      foreach iterm $part {
+        lassign [$iterm getAvgXY] - sink_x sink_y
+        set x [expr { $x + $sink_x / double([llength $part]) }]
+        set y [expr { $y + $sink_y / double([llength $part]) }]
+      }
+      if { $first } {
+        $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+        set first 0
+        continue
+      }
+      insert_clock_buffer $input $master "clock_leaf_split_[incr ::clock_leaf_splits]" $part $x $y
+      incr added
+    }
+  }
+  return $added
+}
+set ::clock_leaf_splits 0
 
 # -----------------------------------------------------------------------------
 # Trunk from the clock pin

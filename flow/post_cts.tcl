@@ -58,8 +58,10 @@ dict for {root_name entries} $gate_branches {
 
 foreach entry $::clock_gate_pins {
   split_gated_leaves [$block findInst [lindex $entry 0]]
+  split_wide_leaves [$block findInst [lindex $entry 0]]
 }
-utl::info FLW 974 "Split the flops of the smaller gates into $::clock_gate_leaves leaves."
+utl::info FLW 974 "Split the flops of the smaller gates into $::clock_gate_leaves leaves,\
+  and the wide leaves below the larger gates with $::clock_leaf_splits more buffers."
 
 dict for {root_name entries} $gate_branches {
   set branches {}
