@@ -1,0 +1,77 @@
+=====================================================================
+sixth-pass: repair chains, the middle band's units, leaves and chains
+=====================================================================
+
+The fifth pass built release 1.0 from fifth-pass-d, whose sign-off missed setup by 4.60 ns at ss, hold at every corner,
+7,154 slew limits, the clock-pin slew at tt and the scan balance. This pass read that layout's paths again, found three
+causes that the fifth pass had not tried, and ran the flow again with the repair at global route.
+
+What fifth-pass-d's sign-off shows
+==================================
+
+Every figure in this section was read from fifth-pass-d's routed database with the sign-off's own parasitics at ss (one
+OpenSTA session on ``final.odb`` and ``ss_100C_1v60.spef`` with the functional constraints).
+
+**A chain of repair buffers.** The 148 failing endpoints split into groups by the units at their ends: 66 from the
+register file into the interpolator, 43 from the register file into the pulse engines, 14 into the catch scheduler, 12
+inside the row ingress, 10 from the resolver into the engines, 2 inside the interpolator and 1 from the row ingress into
+the sequencer. Eleven of them run through one chain of 29 ``buf_1``
+(``rebuffer6996`` to ``rebuffer7034``), all within 30 um of each other, between ``u_catch_scheduler._0916_`` and the
+inverted input of ``_1004_``. The chain is in the tree step's database (``4_cts.odb``) and in no earlier one. Hold slack
+through it was +6.95 ns at ss, so it mended no hold miss; on the worst remainder path it carries 5.9 ns of delay, and
+setup slack through it is -3.01 ns. With ``SKIP_BUFFER_REMOVAL = 1`` no later repair may take a buffer out again, which
+is why the repair at global route of fifth-pass-c stalled on the same endpoint at -4.21 ns.
+
+**The interpolator in the north band.** The specification's floorplan puts the interpolator at the west end of the
+middle band, with the resolver, descriptor bank, sequencer and catch scheduler. Counted by band in fifth-pass-d's
+placement, 2,993 of the interpolator's 3,287 cells stood in the north band (x 873 to 1,759 um), with 113 of the catch
+scheduler's 915 cells and 240 of the sequencer's 811. The worst path of the sign-off, from
+``u_register_file.drop_period[3]_reg`` to ``u_encoder_interpolator.entry_wait[16]_reg`` (-4.596 ns), crosses the upper
+macro row four times, through both channels: from the register file down to the catch scheduler, up to the
+interpolator's cells in the north band and down again, with eight waypoint buffers on it. Global placement counts wire
+straight across the macros, so it saw no cost in that split.
+
+**Long nets left unrepaired.** The next paths, from the register file's crosstalk coefficients (``xt_last``,
+``xt_this``) into the pulse engines, carry one repair buffer that drives 0.746 pF and gives its far end 4.1 ns of slew
+(``wire4093``, 2.09 ns of wire delay): the nets that route round the crowded channels, which no repair at global route
+sized, since fifth-pass-d left that repair out.
+
+**Clock-pin slew at tt.** Of the 619 register clock pins over 150 ps at tt, all but a few hang on the leaves of the trees
+below the slot-tag and shadow-descriptor gates (``clkbuf_1_0__f_*``, ``clkbuf_1_1__f_*``: 10 to 15 flops each, up to
+347 ps) or on small register-file gates that drive their nine flops directly (``sdlclkp_4``, up to 207 ps). The tree
+builder's sink clustering (12 flops within 50 um) gave the register tree's own leaves no such pin.
+
+**Scan balance.** The stitching cut the chains only between units, and a unit of flops that feed each other's D input
+holds up to 64 flops, so the cuts missed the mean by up to two flops each way.
+
+Changes
+=======
+
+.. table:: What the pass changed, and why
+
+   ========  ==========================================================================================================
+   Commit    Change
+   ========  ==========================================================================================================
+   87c2500   ``flow/buffer_chains.tcl``: every chained link of repair buffers after the first is removed after the repair
+             that follows the tree, and hold is repaired again; the repair at global route is on again
+             (``STIM_GRT_REPAIR=1``), its setup repair bounded at 1,500 iterations, then the removal, then hold repair
+   af6a783   ``flow/bands.tcl``: the middle band's units brought back from the north band after each global placement
+   f8eec6f   ``scripts/scan_insert.tcl``: chains cut between any two flops but inside a synchronizer, each to the floor or
+             ceiling of the mean; ``STIM_BANDS`` switch for the band moves
+   2b51b8a   ``flow/clock_tree.tcl``: leaves below the gates cut to 12 flops within 60 um; the band moves limited to the
+             interpolator and the catch scheduler
+   ========  ==========================================================================================================
+
+Trials before the runs, each on one of fifth-pass-d's databases in a scratch session:
+
+* The chain removal on ``4_cts.odb`` removed 32 buffers (the chain of 29 and three shorter ones) and left none chained;
+  a short setup repair after it ran, and no clock buffer was touched.
+* The band move on ``3_3_place_gp.odb`` moved 3,396 cells; detailed placement then moved cells 1.1 um on average
+  (101.9 um at most) and raised the wire length by 1%.
+* The new cuts, on ``2_floorplan.odb`` with a rough global placement and the band move, gave chains of 618, 618, 618,
+  618, 618, 618, 617 and 617 flops with one lockup latch (the chain report of ``scan_stitch``).
+* The tree step of commit 2b51b8a's tree scripts on fifth-pass-d's placement (``make do-4_1_cts`` in a scratch build)
+  left 49 of 4,993 register clock pins over 150 ps at tt with placement estimates, where fifth-pass-d's own tree step
+  left 653 in the same measurement. It added 407 buffers to cut the wide leaves, and 580 repeaters at clock inputs
+  slower than 0.45 ns, against 130 in fifth-pass-d, since the new buffers load the nets that fed the old leaves.
+  Its repair ended at -0.09 ns of setup at ss (TNS -0.18 ns) with placement estimates, against -0.90 ns in fifth-pass-d.
