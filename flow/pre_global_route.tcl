@@ -34,8 +34,13 @@ proc global_route { args } {
 
 # Repair at global route
 # Setup repair is bounded: in fifth-pass-c it stood at -4.21 ns after 1,140
-# iterations, behind a chain of repair buffers that it could not take out.
-# Chains that it leaves are removed (buffer_chains.tcl) before hold repair.
+# iterations, behind a chain of repair buffers that it could not take out, and
+# in sixth-pass-b it stood at -1.915 ns from its 970th iteration to its
+# 1,500th. Its buffer move is left out here, since the chains come from that
+# move and cannot be taken out at this stage: removing buffers after the
+# global route crashed the router (sixth-pass-b, signal 11 in
+# grt::GlobalRouter::removeNet from remove_buffers). Repair_design has
+# buffered the long nets by then. The chain check only reports.
 source $::env(STIM_ROOT)/flow/buffer_chains.tcl
 rename repair_timing_helper stim_repair_timing_helper
 proc repair_timing_helper { args } {
@@ -43,7 +48,14 @@ proc repair_timing_helper { args } {
     stim_repair_timing_helper {*}$args
     return
   }
-  stim_repair_timing_helper -setup -max_iterations 1500
-  stim_remove_buffer_chains
+  set ::env(SETUP_MOVE_SEQUENCE) sizeup,swap,clone,split
+  stim_repair_timing_helper -setup -max_iterations 800
+  unset ::env(SETUP_MOVE_SEQUENCE)
+  set links [llength [stim_buffer_chain_links]]
+  if { $links > 0 } {
+    utl::warn FLW 982 "$links repair buffers are chained after the setup repair at global route."
+  } else {
+    utl::info FLW 981 "No chains of repair buffers after the setup repair at global route."
+  }
   stim_repair_timing_helper -hold
 }
