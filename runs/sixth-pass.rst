@@ -75,3 +75,55 @@ Trials before the runs, each on one of fifth-pass-d's databases in a scratch ses
   left 653 in the same measurement. It added 407 buffers to cut the wide leaves, and 580 repeaters at clock inputs
   slower than 0.45 ns, against 130 in fifth-pass-d, since the new buffers load the nets that fed the old leaves.
   Its repair ended at -0.09 ns of setup at ss (TNS -0.18 ns) with placement estimates, against -0.90 ns in fifth-pass-d.
+
+Runs
+====
+
+Each run is a clean clone of its commit, run with ``make signoff NUM_CORES=7``; two ran side by side.
+
+sixth-pass-a (commit f8eec6f, band moves of all five middle-band units) placed with clk WNS -1.244 ns (TNS -9.86 ns) at
+ss with placement estimates, on 11 endpoints, all from ``u_row_ingress.head_slot`` to ``row_tready`` and
+``discarded``. The moved cells of the sequencer are its row credit logic, which the ingress's ready path passes
+through: moved into the middle band, they put that path through both channels and back. It had 1,248 waypoint buffers on
+572 nets. It was stopped after placement; commit 2b51b8a moves only the interpolator and the catch scheduler.
+
+sixth-pass-b (commit f8eec6f with ``STIM_BANDS=0``, the control without the band moves) placed at -0.244 ns (TNS
+-0.44 ns) with 1,028 waypoint buffers on 461 nets. Its tree step found no chain of repair buffers and ended at 0.00 ns
+of setup and +0.14 ns of hold with placement estimates, after 1,562 hold buffers on 1,081 endpoints. Its global route
+took 1,318 s and ended with 330 of overflow. repair_design then took 2,198 s (1,198 cells resized, 821 buffers in 1,441
+nets, from 1,583 slew and 9 capacitance misses), and setup repair started from -2.32 ns on 160 endpoints:
+
+::
+
+       90* |  0 |  54 |  30 | 0 | 18 | +0.0% | -2.319 | -411.6 | -107.4 | 160 | u_row_ingress.discarded_reg/D
+    final  |  0 | 297 | 186 | 3 | 56 | +0.1% | -1.915 | -280.8 |  -70.4 | 115 | u_row_ingress.row_tready_reg/D
+    Took 1639 seconds: repair_timing ... -setup -max_iterations 1500 -verbose
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*)
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+     7# rsz::remove_buffers_cmd(...)
+
+The chain removal after that repair found chained buffers and crashed the router's net callback when it removed them.
+Commit 0a4edd1 leaves the buffer move out of setup repair at global route (sizing, pin swaps, cloning and load splits
+remain, after repair_design has buffered the long nets), bounds it at 800 iterations and only reports chains there.
+
+A global route of sixth-pass-b's tree-step database in a scratch session, before any repair, read -2.70 ns at ss. Its
+worst paths are the register file's ``drop_period`` into the interpolator's ``entry_wait`` and ``entry_tag``, as in
+fifth-pass-d, which the control keeps by design. The ready path of the row ingress reads -1.96 ns there: a waypoint
+buffer on the channel leg of its trip into the sequencer drives 0.491 pF (1.16 ns of slew, 1.93 ns over two stages),
+where the leg is about 460 um, and the ingress's own registers are clocked 0.72 ns apart (6.906 ns at ``head_slot[2]``,
+6.183 ns at ``row_tready``).
+
+sixth-pass-c (commit 2b51b8a) moved 3,105 cells (2,992 of the interpolator, 113 of the catch scheduler) after global
+placement and placed at -0.111 ns (TNS -0.11 ns), with 1,186 waypoint buffers on 553 nets. Its tree step cut the wide
+leaves below the gates with 407 buffers and needed repeaters at 598 clock inputs; the gate taps ended up to 1.053 ns
+from their targets (0.436 ns in sixth-pass-b). Setup ended at -0.02 ns with placement estimates, but hold repair stopped
+at -0.16 ns (RSZ-0064) on a scan input of the resolver (``history_next[25]_reg/SCD``) whose capture clock passes two of
+those repeaters. With placement estimates at tt, 71 register clock pins were over 150 ps, against 661 in sixth-pass-b.
+The run was stopped in its global route, since it would have met the same crash, and it went on from its tree step's
+database at commit 0a4edd1 (the clone brought forward, which changes only the global-route hook), as did sixth-pass-b.
+
+A tree step with the cut parts hung below the leaf buffer instead of beside it (one more level for the gated flops), on
+sixth-pass-c's placement in a scratch build, needed repeaters at 176 clock inputs instead of 598, repaired hold fully
+(+0.15 ns, 2,221 hold buffers) and left 72 pins over 150 ps at tt; the gate taps ended up to 0.959 ns from their
+targets. That variant is not in the flow.
