@@ -117,9 +117,9 @@ repeaters), since the macro blocks met1 to met4 on the straight line. The clock 
 built, so that the tree builder makes one register tree for ``clk``, of ``clkbuf_8`` only, with leaves of up to 12 flops
 within 50 um in one clustering level and no dummy loads. It also builds the trees below the gates that have more than ten
 flops. The smaller gates drive their flops directly, split into leaves with a ``clkbuf_8`` each where they lie more
-than 40 um apart (width plus height). Each leaf of the trees below the larger gates is cut into parts of at most 12 flops
-within 60 um, the register tree's own clustering; the leaf buffer keeps the first part, and each other part gets a
-``clkbuf_8`` at its centre on the leaf buffer's input net.
+than 100 um apart (width plus height). With ``STIM_LEAF_SPLIT=1`` (not the default) the smaller gates split at 40 um, and
+each leaf of the trees below the larger gates is cut into parts of at most 12 flops within 60 um, each further part with
+a ``clkbuf_8`` at its centre on the leaf buffer's input net.
 
 Each clock gate then joins the register tree through a tap of its own, a ``clkbuf_8`` or ``clkbuf_4`` placed at the input
 of a tree buffer within 700 um, never on the trunk. The tap point and the tap's drive are chosen in rounds from the measured delay of the gate's
@@ -567,11 +567,11 @@ them, gets two ``buf_8`` at the mouths of the channel or edge strip on the short
 after global placement. The repairs then buffer wires that run where they can route, and not a straight line across a
 macro that the route must go round.
 
-Global placement counts wire straight across the macros as well, and it left most of the interpolator in the north band,
-so that the interpolator's paths with the catch scheduler and the register file crossed the upper macro row up to four
-times. After each global placement, every cell of the interpolator and the catch scheduler that stands in the north band
-is therefore moved into the middle band at the same x, its height in the north band mapped onto the middle band's. The
-sequencer's row credit logic, which serves the row ingress, stays in the north band where the placer put it.
+Global placement counts wire straight across the macros as well, and it leaves most of the interpolator in the north
+band, so that the interpolator's paths with the catch scheduler and the register file cross the upper macro row up to
+four times. With ``STIM_BANDS=1`` (not the default), every cell of the interpolator and the catch scheduler that stands in
+the north band is moved into the middle band at the same x after each global placement; in sixth-pass-c that overflowed
+global routing at the macro rows, so the block as built keeps the placer's arrangement.
 
 The gaps between the macros of each row carry soft placement blockages, so that they stay free for routing, and the cells
 are placed at a density of 0.28. The cells fill about a tenth of the free core, and at a density of 0.5 they packed around

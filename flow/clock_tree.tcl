@@ -284,10 +284,15 @@ proc split_sinks { sinks max_size max_span } {
 }
 
 # A gate without a tree of its own drives at most ten flops, but they can lie
-# far apart. Such flops are split into leaves within 40 um (width plus height),
+# far apart. Such flops are split into leaves within 100 um (width plus height),
 # each with a clkbuf_8 at its centre; a gate whose flops already fit stays as it
 # is. At 100 um, an sdlclkp_4 driving nine flops gave them 207 ps of slew at tt
-# (fifth-pass-d), where the limit is 150 ps.
+# (fifth-pass-d), where the limit is 150 ps; STIM_LEAF_SPLIT=1 splits at 40 um
+# and cuts the wide leaves below the larger gates (split_wide_leaves).
+proc stim_leaf_split { } {
+  expr { [info exists ::env(STIM_LEAF_SPLIT)] && $::env(STIM_LEAF_SPLIT) }
+}
+
 proc split_gated_leaves { gate } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -302,7 +307,8 @@ proc split_gated_leaves { gate } {
   if { [llength $sinks] == 0 } {
     return 0
   }
-  set parts [split_sinks $sinks 10 [expr { 40 * $dbu }]]
+  set span [expr { [stim_leaf_split] ? 40 : 100 }]
+  set parts [split_sinks $sinks 10 [expr { $span * $dbu }]]
   if { [llength $parts] == 1 } {
     return 0
   }
@@ -328,8 +334,14 @@ set ::clock_gate_leaves 0
 # 60 um (width plus height), the register tree's own clustering; the leaf's
 # buffer keeps the first part, moved to its centre, and each other part gets a
 # clkbuf_8 of its own at its centre, driven from the leaf buffer's input net,
-# so that the gated flops gain no level.
+# so that the gated flops gain no level. Only with STIM_LEAF_SPLIT=1: in
+# sixth-pass-c the new buffers loaded the nets that fed the old leaves, 598
+# clock inputs then needed repeaters (96 without the cuts), and the gate taps
+# ended up to 1.05 ns from their targets (0.44 ns).
 proc split_wide_leaves { gate } {
+  if { ![stim_leaf_split] } {
+    return 0
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]

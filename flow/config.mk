@@ -97,10 +97,12 @@ export POST_GLOBAL_PLACE_TCL         = $(STIM_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(STIM_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(STIM_ROOT)/flow/post_detail_place.tcl
 
-# The middle-band units that global placement leaves in the north band are
-# moved back into the middle band after each global placement (bands.tcl);
-# STIM_BANDS=0 leaves them.
-STIM_BANDS ?= 1
+# STIM_BANDS=1 moves the interpolator's and the catch scheduler's cells that
+# global placement leaves in the north band into the middle band (bands.tcl).
+# In sixth-pass-c that sent global routing to 19,141 of overflow at its 25th
+# congestion iteration (409 in sixth-pass-b without it), over the macro rows
+# whose channels the moved units' crossings filled, so it is off by default.
+STIM_BANDS ?= 0
 export STIM_BANDS
 
 export SCAN_CHAINS      = 8
@@ -134,6 +136,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 export SKIP_CTS_REPAIR_TIMING = 1
 export STIM_SDC_FILE          = $(SDC_FILE)
 export PRE_CTS_TCL            = $(STIM_ROOT)/flow/pre_cts.tcl
+# STIM_LEAF_SPLIT=1 cuts the leaves below the clock gates finer
+# (clock_tree.tcl); off by default, as sixth-pass-b was built.
+STIM_LEAF_SPLIT ?= 0
+export STIM_LEAF_SPLIT
 export POST_CTS_TCL           = $(STIM_ROOT)/flow/post_cts.tcl
 
 # -----------------------------------------------------------------------------
