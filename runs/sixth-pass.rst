@@ -123,6 +123,17 @@ those repeaters. With placement estimates at tt, 71 register clock pins were ove
 The run was stopped in its global route, since it would have met the same crash, and it went on from its tree step's
 database at commit 0a4edd1 (the clone brought forward, which changes only the global-route hook), as did sixth-pass-b.
 
+Brought forward, sixth-pass-c's global route ran for 90 minutes and was stopped in its second series of congestion
+iterations. Its congestion reports counted 19,141 of overflow at the 25th iteration, against 409 in sixth-pass-b's, and
+most of it lay over the macro rows themselves (4,077 over the lower row's west macro, 3,463 and 2,966 over the centre
+macros of the upper and lower rows, 2,560 in the middle band's centre, 2,336 over the upper row's east macro), where the
+router had pushed nets once the channels were full. The moves put 29.7k um2 of cells into the middle band's centre,
+which already held 75.9k um2 there, and 92 more nets had to cross a macro row through the channels (553 against 461):
+the interpolator's 146 nets to the register file and 61 to the row ingress now cross the upper row, where before its
+137 nets to the catch scheduler and the sequencer's did. The band move trades one kind of crossing for another and the
+channels cannot carry the sum; commit d42d97b turns the moves and the leaf cuts off by default (``STIM_BANDS=0``,
+``STIM_LEAF_SPLIT=0``), so that the flow runs as sixth-pass-b did.
+
 A tree step with the cut parts hung below the leaf buffer instead of beside it (one more level for the gated flops), on
 sixth-pass-c's placement in a scratch build, needed repeaters at 176 clock inputs instead of 598, repaired hold fully
 (+0.15 ns, 2,221 hold buffers) and left 72 pins over 150 ps at tt; the gate taps ended up to 0.959 ns from their
