@@ -130,7 +130,7 @@ macros of the upper and lower rows, 2,560 in the middle band's centre, 2,336 ove
 router had pushed nets once the channels were full. The moves put 29.7k um2 of cells into the middle band's centre,
 which already held 75.9k um2 there, and 92 more nets had to cross a macro row through the channels (553 against 461):
 the interpolator's 146 nets to the register file and 61 to the row ingress now cross the upper row, where before its
-137 nets to the catch scheduler and the sequencer's did. The band move trades one kind of crossing for another and the
+137 nets to the catch scheduler crossed it. The band move trades one kind of crossing for another and the
 channels cannot carry the sum; commit d42d97b turns the moves and the leaf cuts off by default (``STIM_BANDS=0``,
 ``STIM_LEAF_SPLIT=0``), so that the flow runs as sixth-pass-b did.
 
