@@ -17,6 +17,10 @@ database at commit 168f388 gave SIGNOFF OPEN and renewed runs/signoff.csv. The s
 the third pass's RTL (third-pass-f and -g, runs/fourth-pass.rst) were better on setup, hold and slew, but no commit
 rebuilds that layout.
 
+The flow has changed since release 1.0 (runs/sixth-pass.rst): chains of repair buffers are taken out after the repair
+that follows the clock tree, the repair at global route is on again, and the scan chains are cut to within one flop of
+each other. No sign-off of that flow has finished yet, so every figure below is still fifth-pass-d's.
+
 ## Targets
 
 Each figure names the run that produced it, recorded in [runs/](runs/). fifth-pass-d is the full run of commit d3cf1d4
@@ -85,7 +89,9 @@ Open (each a row of signoff/pending):
 - Clock tree: port-register skew (1.836 ns at ss; the north band's branch now goes round the upper macro row) and
   clock-pin slew at tt (347 ps, the flops below the gates with trees of their own); the own clock-slew check (1.305 ns at
   the channel leg of a tree branch).
-- Scan balance: the chains hold 616 to 619 flops, not within one; every chain shifts intact.
+- Scan balance: the chains hold 616 to 619 flops, not within one; every chain shifts intact. The stitching now cuts
+  between flops (commit f8eec6f), which gave 617 and 618 flops a chain in sixth-pass-b's stitching report; no own check
+  has run on such a netlist yet.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent: `make formal-offset` proves this without a bound (abc pdr), and
   fails on the stuck-at-0 mutant of that line. The sign-off command's own proof of the whole block does not finish, so
