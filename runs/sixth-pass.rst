@@ -138,3 +138,74 @@ A tree step with the cut parts hung below the leaf buffer instead of beside it (
 sixth-pass-c's placement in a scratch build, needed repeaters at 176 clock inputs instead of 598, repaired hold fully
 (+0.15 ns, 2,221 hold buffers) and left 72 pins over 150 ps at tt; the gate taps ended up to 0.959 ns from their
 targets. That variant is not in the flow.
+
+sixth-pass-b, brought forward
+=============================
+
+From its tree step's database at commit 0a4edd1, sixth-pass-b's global route repeated its first run exactly (1,316 s,
+330 of overflow). repair_design took about 37 minutes as before, and setup repair without the buffer move then ran its
+800 iterations in 481 s and ended at -2.393 ns (TNS -327.1 ns with its 0.2 ns margin, 100 endpoints), worst the
+interpolator's ``entry_wait[20]``, which the buffer move had brought to -1.915 ns in the first run. No chain of repair
+buffers was left. Hold repair started from -0.485 ns on 930 endpoints and ended within 0.11 ns of its 0.15 ns margin
+after 1,459 s. Antenna repair took three rounds (129, 83 and 80 violations), and the stage closed at -2.49 ns of setup
+and -0.28 ns of hold over the three corners with the global route's parasitics.
+
+Its detailed route converged far more slowly than fifth-pass-d's, whose global route had 150 of overflow:
+
+.. table:: Detailed-route violations by iteration (first round)
+
+   =========  ============  ============
+   Iteration  fifth-pass-d  sixth-pass-b
+   =========  ============  ============
+   0          34,695        44,003
+   1          13,338        28,717
+   2          11,875        26,131
+   3          1,232         15,749
+   =========  ============  ============
+
+Its fourth iteration was running when this record was written, and the run could not reach its sign-off in the time
+that was left. sixth-pass-b has no sign-off, so no figure of the open classes has moved.
+
+What the pass shows
+===================
+
+* The chain of 29 ``buf_1`` came from setup repair's buffer move, which can leave such chains at the tree step and at
+  global route alike. The removal after the tree step is in the flow; at global route the move is left out, since
+  removing buffers there crashes the router.
+* Placement's estimates, with the waypoints, read -0.11 to -0.24 ns, the global route -2.3 to -2.7 ns. The gap now lies
+  in the channels: the waypoint pairs' channel legs route with up to 0.49 pF where the leg is about 460 um, because the
+  channels are full, and moving units across the macro row (sixth-pass-c) or adding repair buffers (sixth-pass-b) fills
+  them further. The floorplan's channel budget, not the repair, bounds setup, slew and the detailed route's convergence.
+* The ready path of the row ingress runs through the sequencer's credit logic in the middle band and back within one
+  cycle; in every run of the pass it is among the worst after global route. It needs the credit logic beside the ingress
+  or a register on the path (an RTL change), not a placement move of the whole sequencer (sixth-pass-a).
+* The finer leaf cuts bring the clock-pin slew at tt down with placement estimates (661 to 71 pins over 150 ps), but as
+  built they load the nets above the old leaves; the variant that hangs the parts below the leaf buffer needs a third of
+  the repeaters and repairs hold fully, and should be the next trial of that class.
+
+Attempts on the open classes
+============================
+
+.. table:: Attempts so far, by class (runs/fourth-pass.rst, runs/fifth-pass.rst and this record)
+
+   ========================  =====================================================================================
+   Class                     Attempts
+   ========================  =====================================================================================
+   Setup at ss               third-pass repair order and routed repair; catch scheduler restructured (dd8e199);
+                             repair at global route with a 0.2 ns margin (stalled in fourth-pass-g, fifth-pass-b,
+                             -c); ways round the macros (fifth-pass-b to -d); chain removal and the repair at global
+                             route without the buffer move (sixth-pass-b, -2.39 ns at global route); band moves
+                             (sixth-pass-a and -c, stopped on the ready path and on overflow)
+   Hold                      repair at global route (third-pass-f passed); none at global route (fifth-pass-d
+                             failed); repair at global route after the chain removal (sixth-pass-b, within its margin
+                             at global route, -0.28 ns after antenna repair, not signed off)
+   Slew and capacitance      repair at global route (third pass); targeted routed-layout repair (third-pass-g); ways
+                             round the macros (fifth pass); repair at global route again (sixth-pass-b, 1,583 slew
+                             and 9 capacitance misses repaired there, not signed off)
+   Clock-pin slew at tt      four trees of the fourth pass; trunk from the pin; leaf cuts below the gates
+                             (sixth-pass-c, 71 pins over with estimates, not routed)
+   Port-register skew        four trees of the fourth pass; trunk from the pin; branches round the macros
+   Own clock-slew check      ways round the macros for the tree's nets (fifth pass)
+   Scan balance              cuts between flops (f8eec6f: 617 and 618 flops in sixth-pass-b's stitching report; the
+                             own check has not run on such a netlist)
+   ========================  =====================================================================================
