@@ -38,6 +38,7 @@ figure.
    fifth-pass-d    d3cf1d4     sign-off      -4.596    -220.7      -0.732  150       0      502,272 (routed)
    sixth-pass-a    f8eec6f     placement     -1.244    -9.86       -       -         -      -
    sixth-pass-b    f8eec6f     global route  -1.915    -280.8      -       330       -      - (router crash)
+   sixth-pass-b    0a4edd1     global route  -2.49     -           -0.28   330       -      - (detail route unfinished)
    sixth-pass-c    2b51b8a     placement     -0.111    -0.11       -       -         -      -
    sixth-pass-c    0a4edd1     global route  -         -           -       19,141    -      - (stopped)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
@@ -46,7 +47,8 @@ Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-a
 `second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_, `sixth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
 signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs and of fifth-pass-b and -c is at
 placement. fifth-pass-d is the database of release 1.0 (release-1.0.rst). sixth-pass-c's overflow is its congestion report's
-at the 25th iteration, when it was stopped; sixth-pass-b's first global-route row is the setup repair before the crash.
+at the 25th iteration, when it was stopped; sixth-pass-b's first global-route row is the setup repair before the crash,
+its second the stage's close after the run was brought forward (worst over the three corners).
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst

@@ -78,10 +78,12 @@ Closed:
 Open (each a row of signoff/pending):
 
 - Setup at ss: -4.596 ns on 148 endpoints, worst `u_register_file.drop_period` into the encoder's entry wait and the
-  catch scheduler's remainder. Global route still reads setup far below the estimate after the tree: a chain of 28
-  `buf_1` that the repair after the tree added stands on the worst path, and the channel legs of the ways round the
-  macros route round the crowded channels (0.63 pF on one 460 um leg). fifth-pass-d skipped the repair at global route,
-  whose setup repair stalled at -4.21 ns in fifth-pass-c.
+  catch scheduler's remainder. A chain of 29 `buf_1` from setup repair's buffer move stood on the remainder paths; the
+  flow now removes such chains after the tree step and leaves that move out at global route (runs/sixth-pass.rst).
+  Global route still reads setup about 2 ns below placement (-2.49 ns in sixth-pass-b): the channel legs of the ways
+  round the macros route round full channels (up to 0.49 pF on a 460 um leg), and the row ingress's ready path runs
+  through the sequencer's credit logic in the middle band and back. Moving the interpolator into the middle band
+  (sixth-pass-c) overflowed global routing; the channel budget of the floorplan is the cause now in view.
 - Hold at every corner: about 400 endpoints, worst the row inputs into the north band's slot tags (-0.73 ns at ss),
   which the skipped repair at global route would have mended.
 - Slew (7,154 pins at ss) and capacitance (21 pins), on long nets routed round the crowded channels that no repair at
