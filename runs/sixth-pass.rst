@@ -183,6 +183,31 @@ What the pass shows
   built they load the nets above the old leaves; the variant that hangs the parts below the leaf buffer needs a third of
   the repeaters and repairs hold fully, and should be the next trial of that class.
 
+Channel count
+=============
+
+The waypoint pairs count the signal nets that must cross a macro row, one pair for each group of sinks that a macro
+blocks, by the channel or edge strip that they take (read from each run's placement database, ``3_place.odb``; the
+readback bus, the table-write bus and the SRAM drive nets come on top):
+
+.. table:: Waypoint pairs by row and channel
+
+   ==========  =============  =============  =========  =========
+   Row         West strip     Channel 1      Channel 2  East strip
+   ==========  =============  =============  =========  =========
+   Upper, b    1              68             167        19
+   Upper, c    1              83             227        19
+   Lower, b    3              118            115        22
+   Lower, c    3              118            115        22
+   ==========  =============  =============  =========  =========
+
+Channel 1 of the upper row is 191 um wide and also carries the 128 bits of the readback bus; channel 2 of the upper row,
+also 191 um wide, carries the most crossings, and the band moves of sixth-pass-c added 60 to it. At the 6.9 um global
+route grid, a 191 um channel holds about 415 met2 and 207 met4 tracks before the grid's straps and the layer
+adjustments (0.35 on met2, 0.10 on met4) take their share. The count is a first step of the channel budget that the
+floorplan still lacks: it does not yet weigh the nets that turn along the macro faces at the channel mouths, where the
+congestion maps put the overflow.
+
 Attempts on the open classes
 ============================
 
