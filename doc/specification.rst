@@ -60,16 +60,16 @@ input is driven straight from a flip-flop, and every macro output is captured in
 
 .. table:: SRAM use
 
-   ==========================  =============================  ==========================  ==========================
-   Instance                    Organisation                   Port 0 (RW)                 Port 1 (R)
-   ==========================  =============================  ==========================  ==========================
-   ``u_row_buffer.u_low``      16 rows x 32 words, bits 31:0  Row ingress writes          Resolver reads
-   ``u_row_buffer.u_high``     16 rows x 32 words, bits 63:32 Row ingress writes          Resolver reads
-   ``u_waveform_table``        64 bands x 8 classes           APB, stopped only           Descriptor loads
-   ``u_trim_low``              Lanes 0 to 3, 2 nozzles a word Engine reads, APB stopped   Engine reads
-   ``u_trim_high``             Lanes 4 to 7, 2 nozzles a word Engine reads, APB stopped   Engine reads
-   ``u_history``               256 groups x 8 nozzles x 4 b   Write-back, group 0 read    Reads, one group ahead
-   ==========================  =============================  ==========================  ==========================
+   ==========================  ==============================  ==========================  ==========================
+   Instance                    Organisation                    Port 0 (RW)                 Port 1 (R)
+   ==========================  ==============================  ==========================  ==========================
+   ``u_row_buffer.u_low``      16 rows x 32 words, bits 31:0   Row ingress writes          Resolver reads
+   ``u_row_buffer.u_high``     16 rows x 32 words, bits 63:32  Row ingress writes          Resolver reads
+   ``u_waveform_table``        64 bands x 8 classes            APB, stopped only           Descriptor loads
+   ``u_trim_low``              Lanes 0 to 3, 2 nozzles a word  Engine reads, APB stopped   Engine reads
+   ``u_trim_high``             Lanes 4 to 7, 2 nozzles a word  Engine reads, APB stopped   Engine reads
+   ``u_history``               256 groups x 8 nozzles x 4 b    Write-back, group 0 read    Reads, one group ahead
+   ==========================  ==============================  ==========================  ==========================
 
 The row buffer address is ``{slot[3:0], word[4:0]}``. Word ``w`` of a row holds nozzles ``64w`` to ``64w+63``, nozzle
 ``64w+b`` in bit ``b``.
@@ -499,16 +499,16 @@ A descriptor is one 32-bit word of the waveform table.
 
 .. table:: Descriptor fields
 
-   ========  ==============  ==================================================================
-   Bits      Field           Meaning
-   ========  ==============  ==================================================================
-   3:0       ``START``       Early sub-pulse start slot
-   6:4       ``WIDTH_EARLY`` Early sub-pulse width in slots, 0 turns it off
-   10:7      ``GAP``         Late sub-pulse start minus early start, in slots
-   13:11     ``WIDTH_LATE``  Late sub-pulse width in slots, 0 turns it off
-   21:14     ``ENERGY``      Drop energy for the crosstalk taps, unsigned
-   31:22     (unused)        Stored and read back, not used
-   ========  ==============  ==================================================================
+   ========  ===============  ==================================================================
+   Bits      Field            Meaning
+   ========  ===============  ==================================================================
+   3:0       ``START``        Early sub-pulse start slot
+   6:4       ``WIDTH_EARLY``  Early sub-pulse width in slots, 0 turns it off
+   10:7      ``GAP``          Late sub-pulse start minus early start, in slots
+   13:11     ``WIDTH_LATE``   Late sub-pulse width in slots, 0 turns it off
+   21:14     ``ENERGY``       Drop energy for the crosstalk taps, unsigned
+   31:22     (unused)         Stored and read back, not used
+   ========  ===============  ==================================================================
 
 6.6 Raster
 ----------
