@@ -38,7 +38,7 @@ figure.
    fifth-pass-d    d3cf1d4     sign-off      -4.596    -220.7      -0.732  150       0      502,272 (routed)
    sixth-pass-a    f8eec6f     placement     -1.244    -9.86       -       -         -      -
    sixth-pass-b    f8eec6f     global route  -1.915    -280.8      -       330       -      - (router crash)
-   sixth-pass-b    0a4edd1     global route  -2.49     -           -0.28   330       -      - (detail route unfinished)
+   sixth-pass-b    0a4edd1     global route  -2.49     -           -0.28   330       -      - (detail route stopped)
    sixth-pass-c    2b51b8a     placement     -0.111    -0.11       -       -         -      -
    sixth-pass-c    0a4edd1     global route  -         -           -       19,141    -      - (stopped)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================

@@ -161,10 +161,11 @@ Its detailed route converged far more slowly than fifth-pass-d's, whose global r
    1          13,338        28,717
    2          11,875        26,131
    3          1,232         15,749
+   4          155           14,488
    =========  ============  ============
 
-Its fourth iteration was running when this record was written, and the run could not reach its sign-off in the time
-that was left. sixth-pass-b has no sign-off, so no figure of the open classes has moved. Its global-route database
+The fourth iteration took about 30 minutes and removed only 8% of the markers, so the run was stopped in its fifth
+iteration as not converging. sixth-pass-b has no sign-off, so no figure of the open classes has moved. Its global-route database
 (``5_1_grt.odb``, after repair and antenna repair) is the point to resume from; 186 of its 5,133 antenna diodes sit on
 clock nets, mostly the leaves below the shadow-descriptor gates, which may explain part of the hold that the stage lost
 after antenna repair (not checked).

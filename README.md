@@ -19,7 +19,8 @@ rebuilds that layout.
 
 The flow has changed since release 1.0 (runs/sixth-pass.rst): chains of repair buffers are taken out after the repair
 that follows the clock tree, the repair at global route is on again, and the scan chains are cut to within one flop of
-each other. No sign-off of that flow has finished yet, so every figure below is still fifth-pass-d's.
+each other. The run of that flow (sixth-pass-b) was stopped in detailed routing, which did not converge (14,488
+markers after five iterations, against 155 in fifth-pass-d), so every figure below is still fifth-pass-d's.
 
 ## Targets
 
