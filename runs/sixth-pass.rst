@@ -165,14 +165,14 @@ Its detailed route converged far more slowly than fifth-pass-d's, whose global r
    =========  ============  ============
 
 The fourth iteration took about 30 minutes and removed only 8% of the markers, so the run was stopped in its fifth
-iteration as not converging. The global route's last congestion report (``congestion.rpt``, after repair) put 292 of
-its 501 overflow in the south band below the lower row's first channel, the ``rb_in`` pin field where readback stage 1
-and its port buffers stand and the bus enters the channel with that channel's 118 waypoint pairs; the next largest
-shares were 38 in the lower row between x 910 and 1,593 um (the history SRAM and the inner parts of its channels)
-and 37 in the south band's west end. sixth-pass-b has no sign-off, so no figure of the open classes has moved. Its global-route database
-(``5_1_grt.odb``, after repair and antenna repair) is the point to resume from; 186 of its 5,133 antenna diodes sit on
-clock nets, mostly the leaves below the shadow-descriptor gates, which may explain part of the hold that the stage lost
-after antenna repair (not checked).
+iteration as not converging. The global route's last congestion report (``congestion.rpt``, after repair) put 292 of its
+501 overflow in the south band below the lower row's first channel, the ``rb_in`` pin field where readback stage 1 and
+its port buffers stand and the bus enters the channel with that channel's 118 waypoint pairs; the next largest shares
+were 38 in the lower row between x 910 and 1,593 um (the history SRAM and the inner parts of its channels) and 37 in the
+south band's west end. sixth-pass-b has no sign-off, so no figure of the open classes has moved. Its global-route
+database (``5_1_grt.odb``, after repair and antenna repair) is the point to resume from; 186 of its 5,133 antenna diodes
+sit on clock nets, mostly the leaves below the shadow-descriptor gates, which may explain part of the hold that the
+stage lost after antenna repair (not checked).
 
 What the pass shows
 ===================
