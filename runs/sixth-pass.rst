@@ -171,8 +171,8 @@ its port buffers stand and the bus enters the channel with that channel's 118 wa
 were 38 in the lower row between x 910 and 1,593 um (the history SRAM and the inner parts of its channels) and 37 in the
 south band's west end. sixth-pass-b has no sign-off, so no figure of the open classes has moved. Its global-route
 database (``5_1_grt.odb``, after repair and antenna repair) is the point to resume from; 186 of its 5,133 antenna diodes
-sit on clock nets, mostly the leaves below the shadow-descriptor gates, which may explain part of the hold that the
-stage lost after antenna repair (not checked).
+sit on clock nets (ten of them on one leaf below a shadow-descriptor gate), which may explain part of the hold that
+the stage lost after antenna repair (not checked).
 
 What the pass shows
 ===================
