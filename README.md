@@ -125,5 +125,10 @@ command, which is the project's sign-off.
 | `make ci-place` | The flow through global placement, as CI runs it |
 | `bash .ci/run` | Everything that CI runs |
 
+The flow's switches, given on make's command line, are `STIM_GRT_REPAIR` (repair at global route, 1 by default),
+`STIM_ROUTED_REPAIR` (the routed-layout repair, 0), `STIM_BANDS` (the middle band's units moved out of the north band
+after global placement, 0) and `STIM_LEAF_SPLIT` (finer clock leaves below the gates, 0); runs/sixth-pass.rst gives what
+the last two did.
+
 `make test` is the test command. The own checks of the routed layout are `check-cells-final`, `check-hold-share`,
 `check-utilization`, `check-clock-slew`, `check-scan-shift` and `check-reset-x`, each with a self-test on a planted fault.
