@@ -184,6 +184,10 @@ What the pass shows
   in the channels: the waypoint pairs' channel legs route with up to 0.49 pF where the leg is about 460 um, because the
   channels are full, and moving units across the macro row (sixth-pass-c) or adding repair buffers (sixth-pass-b) fills
   them further. The floorplan's channel budget, not the repair, bounds setup, slew and the detailed route's convergence.
+* The global route's overflow in sixth-pass-b gathers where the readback bus leaves its ``rb_in`` pins and enters the
+  lower row's first channel, which the plan gives to that bus; the waypoint pass sends 118 further crossings through the
+  same channel because it takes the shorter way round. Steering crossings to the second channel and the edge strips by
+  each channel's load, not by distance alone, is the next change that this record supports.
 * The ready path of the row ingress runs through the sequencer's credit logic in the middle band and back within one
   cycle; in every run of the pass it is among the worst after global route. It needs the credit logic beside the ingress
   or a register on the path (an RTL change), not a placement move of the whole sequencer (sixth-pass-a).
