@@ -225,6 +225,15 @@ utl::info FLW 966 "Moved $output_flops SRAM output flops and placed $output_buff
 source $::env(STIM_ROOT)/flow/place_readback.tcl
 
 # -----------------------------------------------------------------------------
+# Scan chains by the final places
+# -----------------------------------------------------------------------------
+
+# Before the ways round the macros, so that no scan link needs one it could do
+# without.
+source $::env(STIM_ROOT)/scripts/scan_insert.tcl
+scan_restitch $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_FILE)
+
+# -----------------------------------------------------------------------------
 # Ways round the macros
 # -----------------------------------------------------------------------------
 

@@ -121,8 +121,22 @@ proc scan_flops { } {
   return $flops
 }
 
+# A direct link keeps two flops side by side in a chain only where they stand
+# within this distance (um) of each other. The readback stages feed each other
+# across the die once they stand at their pins: linked, every pair sent the
+# chain back across both macro rows (112 such links in sixth-pass-b).
+set ::scan_link_reach 100.0
+
+proc scan_near { a b } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$a getLocation] xa ya
+  lassign [$b getLocation] xb yb
+  return [expr { abs($xa - $xb) + abs($ya - $yb) <= $::scan_link_reach * $dbu }]
+}
+
 # Units that must stay together and in order: the stages of a synchronizer
-# (register array 'stages') and flops whose output feeds only the next flop's D.
+# (register array 'stages') and flops whose output feeds only the next flop's D
+# and that stand close to it.
 proc scan_units { flops } {
   set root [dict create]
   set next [dict create]
@@ -167,7 +181,7 @@ proc scan_units { flops } {
         continue
       }
       if { [[$load getMTerm] getName] == "D" && [string match "${::cell_prefix}sdf*" [[$inst getMaster] getName]]
-           && ![dict exists $grouped [$inst getName]] } {
+           && ![dict exists $grouped [$inst getName]] && [scan_near $flop $inst] } {
         dict set next [$flop getName] $inst
         dict set has_previous [$inst getName] 1
       }
@@ -214,11 +228,50 @@ proc scan_units { flops } {
   return $units
 }
 
+# Vertical spans of the macro rows, halos included, merged
+proc scan_macro_spans { } {
+  set block [ord::get_db_block]
+  set halo [expr { 15 * [$block getDbUnitsPerMicron] }]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] == "BLOCK" } {
+      set box [$inst getBBox]
+      lappend spans [list [expr { [$box yMin] - $halo }] [expr { [$box yMax] + $halo }]]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if { [llength $merged] && $low <= [lindex $merged end 1] } {
+      lset merged end 1 [expr { max([lindex $merged end 1], $high) }]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+
+# A flop inside a macro row's span (in a channel or an edge strip) is ordered
+# as if it stood at the row's nearer edge, so that each band's flops follow one
+# another and a chain crosses a macro row only between bands. Strips of the
+# serpentine that ran through the rows sent it across the macros and back.
+proc scan_band_y { y spans } {
+  foreach span $spans {
+    lassign $span low high
+    if { $y > $low && $y < $high } {
+      return [expr { $y - $low < $high - $y ? $low : $high }]
+    }
+  }
+  return $y
+}
+
 # Serpentine order over horizontal strips of the core
 proc scan_serpentine { units strip } {
+  set spans [scan_macro_spans]
   set keyed {}
   foreach unit $units {
     lassign [[lindex $unit 0] getLocation] x y
+    set y [scan_band_y $y $spans]
     set row [expr { int($y / $strip) }]
     set key [expr { $row % 2 == 0 ? $x : -$x }]
     lappend keyed [list $row $key $unit]
@@ -283,7 +336,9 @@ proc scan_balanced_cuts { flat chain_count } {
   return $chains
 }
 
-proc scan_stitch { chain_count chain_file } {
+# Chains by location: units in clock domains, APB clock first, each domain in
+# serpentine order, cut into chain_count chains of balanced length
+proc scan_order { chain_count } {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -336,8 +391,23 @@ proc scan_stitch { chain_count chain_file } {
   if { [llength $chains] != $chain_count } {
     utl::error FLW 916 "Built [llength $chains] chains, not $chain_count."
   }
+  return $chains
+}
 
-  # Connections
+# Connects the chains: each starts on its head net (scan_in's net on the first
+# stitch), ends in scan_out_buffer_N onto scan_out[N], and has a lockup latch
+# where it changes clock. keep_enables leaves SCE on the nets it is on (the
+# scan enable's buffer tree once that is built).
+proc scan_connect { chains chain_file heads keep_enables } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set chain_count [llength $chains]
+  set total 0
+  foreach chain $chains {
+    foreach item $chain {
+      incr total [llength [lindex $item 1]]
+    }
+  }
   set scan_enable [[$block findBTerm scan_en] getNet]
   set lockup [$db findMaster $::lockup_master]
   set buffer [$db findMaster $::scan_buffer_master]
@@ -346,11 +416,7 @@ proc scan_stitch { chain_count chain_file } {
   puts $report "# chain position instance clock kind"
   set lockups 0
   for { set index 0 } { $index < $chain_count } { incr index } {
-    set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    if { $previous_net == "NULL" } {
-      set previous_net [odb::dbNet_create $block "scan_in\[$index\]"]
-      [$block findBTerm "scan_in\[$index\]"] connect $previous_net
-    }
+    set previous_net [lindex $heads $index]
     set previous_root ""
     set previous_clock_net ""
     set position 0
@@ -373,7 +439,7 @@ proc scan_stitch { chain_count chain_file } {
       }
       foreach flop $unit {
         [$flop findITerm SCD] connect $previous_net
-        if { [[$flop findITerm SCE] getNet] != $scan_enable } {
+        if { !$keep_enables && [[$flop findITerm SCE] getNet] != $scan_enable } {
           [$flop findITerm SCE] connect $scan_enable
         }
         set previous_net [[$flop findITerm Q] getNet]
@@ -393,6 +459,16 @@ proc scan_stitch { chain_count chain_file } {
     }
 
     # Chain output through a buffer onto the port net, whose tie cell goes
+    set last [lindex [lindex [lindex $chains $index] end] 1 end]
+    lassign [$last getLocation] x y
+    set out_buffer [$block findInst "scan_out_buffer_$index"]
+    if { $out_buffer != "NULL" } {
+      [$out_buffer findITerm A] connect $previous_net
+      $out_buffer setLocation $x $y
+      $out_buffer setPlacementStatus PLACED
+      utl::info FLW 917 "Chain $index: $position cells."
+      continue
+    }
     set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
     foreach iterm [$out_net getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -412,8 +488,6 @@ proc scan_stitch { chain_count chain_file } {
     set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
     [$out_buffer findITerm A] connect $previous_net
     [$out_buffer findITerm X] connect $out_net
-    set last [lindex [lindex [lindex $chains $index] end] 1 end]
-    lassign [$last getLocation] x y
     $out_buffer setLocation $x $y
     $out_buffer setPlacementStatus PLACED
     utl::info FLW 917 "Chain $index: $position cells."
@@ -422,93 +496,148 @@ proc scan_stitch { chain_count chain_file } {
   utl::info FLW 918 "Stitched $total flops into $chain_count chains with $lockups lockup latches."
 }
 
-# -----------------------------------------------------------------------------
-# Scan enable tree
-# -----------------------------------------------------------------------------
-
-# Groups of at most 'fanout' items ({x y payload}) by median cuts across the
-# longer side
-proc scan_split { items fanout } {
-  if { [llength $items] <= $fanout } {
-    return [list $items]
-  }
-  set xs [lmap item $items { lindex $item 0 }]
-  set ys [lmap item $items { lindex $item 1 }]
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
-  set sorted [lsort -integer -index $axis $items]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [scan_split [lrange $sorted 0 [expr { $half - 1 }]] $fanout] \
-                 [scan_split [lrange $sorted $half end] $fanout]]
-}
-
-# A placed buffer tree for a high-fanout net, built bottom-up by location.
-# Left to repair, such a net becomes one long chain of buffers.
-proc scan_buffer_tree { net fanout } {
+# First stitch, on a rough placement
+proc scan_stitch { chain_count chain_file } {
   set block [ord::get_db_block]
-  set buffer [[ord::get_db] findMaster $::scan_buffer_tree_master]
-  set items {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
+  set heads {}
+  for { set index 0 } { $index < $chain_count } { incr index } {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "scan_in\[$index\]"]
+      [$block findBTerm "scan_in\[$index\]"] connect $net
     }
-    lassign [[$iterm getInst] getLocation] x y
-    lappend items [list $x $y $iterm]
+    lappend heads $net
   }
-  set sinks [llength $items]
-  set level 0
-  set count 0
-  set base [string map {\\ {} [ _ ] _ . _} [$net getName]]
-  while { [llength $items] > $fanout } {
-    incr level
-    set next {}
-    foreach group [scan_split $items $fanout] {
-      set xs [lmap item $group { lindex $item 0 }]
-      set ys [lmap item $group { lindex $item 1 }]
-      set x [expr { int(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2) }]
-      set y [expr { int(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2) }]
-      set name "fanout_${base}_${level}_[incr count]"
-      set inst [odb::dbInst_create $block $buffer $name]
-      set out [odb::dbNet_create $block "${name}_x"]
-      [$inst findITerm X] connect $out
-      foreach item $group {
-        set iterm [lindex $item 2]
-        $iterm disconnect
-        $iterm connect $out
-      }
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      lappend next [list $x $y [$inst findITerm A]]
-    }
-    set items $next
-  }
-  foreach item $items {
-    [lindex $item 2] connect $net
-  }
-  utl::info FLW 919 "Buffer tree of [$net getName]: $sinks sinks, $level levels, $count buffers."
+  scan_connect [scan_order $chain_count] $chain_file $heads 0
 }
 
-# Trees for every signal net above 'limit' loads; clock nets are left to the
-# clock tree.
-proc scan_fanout_trees { limit fanout } {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] <= $limit } {
+# Chains in the order of the flops' places after the last global placement
+# and the moves that follow it. The first stitch follows a rough placement:
+# in sixth-pass-b 459 of its 4,920 links ran from one band to another across a
+# macro row, where the flops' final places needed a few per chain. Each chain
+# keeps its head net (scan_in's net, behind its port buffer by now) and its
+# output buffer; lockup latches are built again, and buffers left driving no
+# scan input are removed.
+proc scan_restitch { chain_count chain_file } {
+  set block [ord::get_db_block]
+  set heads {}
+  set handle [open $chain_file]
+  set firsts [dict create]
+  while { [gets $handle line] >= 0 } {
+    if { [string match "#*" $line] } {
       continue
     }
-    set clock 0
+    lassign $line index position name
+    if { $position == 0 } {
+      dict set firsts $index $name
+    }
+  }
+  close $handle
+  # The chain file gives the names as the timer prints them.
+  set by_name [dict create]
+  foreach flop [scan_flops] {
+    dict set by_name [plain_name $flop] $flop
+  }
+  for { set index 0 } { $index < $chain_count } { incr index } {
+    if { ![dict exists $firsts $index] } {
+      utl::error FLW 987 "Chain $index has no first cell in $chain_file."
+    }
+    set first "NULL"
+    if { [dict exists $by_name [dict get $firsts $index]] } {
+      set first [dict get $by_name [dict get $firsts $index]]
+    }
+    if { $first == "NULL" } {
+      utl::error FLW 987 "First cell [dict get $firsts $index] of chain $index is not in the block."
+    }
+    set net [[$first findITerm SCD] getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 987 "First cell [dict get $firsts $index] of chain $index has no scan input."
+    }
+    lappend heads $net
+  }
+  set spans [scan_macro_spans]
+  set before [scan_band_crossings $spans]
+  foreach inst [$block getInsts] {
+    if { [string match "scan_lockup_*" [$inst getName]] } {
+      set net [[$inst findITerm Q] getNet]
+      odb::dbInst_destroy $inst
+      if { $net != "NULL" } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set candidates {}
+  foreach flop [scan_flops] {
+    set net [[$flop findITerm SCD] getNet]
+    if { $net != "NULL" } {
+      lappend candidates [$net getName]
+    }
+    [$flop findITerm SCD] disconnect
+  }
+  scan_connect [scan_order $chain_count] $chain_file $heads 1
+
+  # Buffers whose only loads were scan inputs, and the buffers before them
+  set removed 0
+  set candidates [lsort -unique $candidates]
+  while { [llength $candidates] } {
+    set net [$block findNet [lindex $candidates 0]]
+    set candidates [lrange $candidates 1 end]
+    if { $net == "NULL" || [llength [$net getBTerms]] } {
+      continue
+    }
+    set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getSigType] == "CLOCK" } {
-        set clock 1
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads || $driver == "" || ![regexp {__buf_\d+$} [[$driver getMaster] getName]] } {
+      continue
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if { $upstream != "NULL" } {
+      lappend candidates [$upstream getName]
+    }
+  }
+  set after [scan_band_crossings $spans]
+  utl::info FLW 988 "Restitched by final places: $before scan links across a macro row before, $after after;\
+    $removed buffers left without loads removed."
+}
+
+# Scan links whose ends lie on two sides of a macro row
+proc scan_band_crossings { spans } {
+  set count 0
+  foreach flop [scan_flops] {
+    set net [[$flop findITerm SCD] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      continue
+    }
+    lassign [$driver getLocation] x0 y0
+    lassign [$flop getLocation] x1 y1
+    set low [expr { min([scan_band_y $y0 $spans], [scan_band_y $y1 $spans]) }]
+    set high [expr { max([scan_band_y $y0 $spans], [scan_band_y $y1 $spans]) }]
+    foreach span $spans {
+      if { $low <= [lindex $span 0] && $high >= [lindex $span 1] } {
+        incr count
         break
       }
     }
-    if { !$clock } {
-      lappend nets $net
-    }
   }
-  foreach net $nets {
-    scan_buffer_tree $net $fanout
-  }
+  return $count
 }
-set ::scan_buffer_tree_master sky130_fd_sc_hd__buf_8
+
