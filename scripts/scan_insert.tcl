@@ -641,3 +641,93 @@ proc scan_band_crossings { spans } {
   return $count
 }
 
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+# Groups of at most 'fanout' items ({x y payload}) by median cuts across the
+# longer side
+proc scan_split { items fanout } {
+  if { [llength $items] <= $fanout } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [scan_split [lrange $sorted 0 [expr { $half - 1 }]] $fanout] \
+                 [scan_split [lrange $sorted $half end] $fanout]]
+}
+
+# A placed buffer tree for a high-fanout net, built bottom-up by location.
+# Left to repair, such a net becomes one long chain of buffers.
+proc scan_buffer_tree { net fanout } {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $::scan_buffer_tree_master]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $x $y $iterm]
+  }
+  set sinks [llength $items]
+  set level 0
+  set count 0
+  set base [string map {\\ {} [ _ ] _ . _} [$net getName]]
+  while { [llength $items] > $fanout } {
+    incr level
+    set next {}
+    foreach group [scan_split $items $fanout] {
+      set xs [lmap item $group { lindex $item 0 }]
+      set ys [lmap item $group { lindex $item 1 }]
+      set x [expr { int(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2) }]
+      set y [expr { int(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2) }]
+      set name "fanout_${base}_${level}_[incr count]"
+      set inst [odb::dbInst_create $block $buffer $name]
+      set out [odb::dbNet_create $block "${name}_x"]
+      [$inst findITerm X] connect $out
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend next [list $x $y [$inst findITerm A]]
+    }
+    set items $next
+  }
+  foreach item $items {
+    [lindex $item 2] connect $net
+  }
+  utl::info FLW 919 "Buffer tree of [$net getName]: $sinks sinks, $level levels, $count buffers."
+}
+
+# Trees for every signal net above 'limit' loads; clock nets are left to the
+# clock tree.
+proc scan_fanout_trees { limit fanout } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] <= $limit } {
+      continue
+    }
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getSigType] == "CLOCK" } {
+        set clock 1
+        break
+      }
+    }
+    if { !$clock } {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    scan_buffer_tree $net $fanout
+  }
+}
+set ::scan_buffer_tree_master sky130_fd_sc_hd__buf_8
