@@ -287,10 +287,10 @@ proc split_sinks { sinks max_size max_span } {
 # far apart. Such flops are split into leaves within 100 um (width plus height),
 # each with a clkbuf_8 at its centre; a gate whose flops already fit stays as it
 # is. At 100 um, an sdlclkp_4 driving nine flops gave them 207 ps of slew at tt
-# (fifth-pass-d), where the limit is 150 ps; STIM_LEAF_SPLIT=1 splits at 40 um
-# and cuts the wide leaves below the larger gates (split_wide_leaves).
+# (fifth-pass-d), where the limit is 150 ps; STIM_LEAF_SPLIT=1 or 2 splits at
+# 40 um and cuts the wide leaves below the larger gates (split_wide_leaves).
 proc stim_leaf_split { } {
-  expr { [info exists ::env(STIM_LEAF_SPLIT)] && $::env(STIM_LEAF_SPLIT) }
+  expr { [info exists ::env(STIM_LEAF_SPLIT)] && $::env(STIM_LEAF_SPLIT) != 0 }
 }
 
 proc split_gated_leaves { gate } {
@@ -337,7 +337,12 @@ set ::clock_gate_leaves 0
 # so that the gated flops gain no level. Only with STIM_LEAF_SPLIT=1: in
 # sixth-pass-c the new buffers loaded the nets that fed the old leaves, 598
 # clock inputs then needed repeaters (96 without the cuts), and the gate taps
-# ended up to 1.05 ns from their targets (0.44 ns).
+# ended up to 1.05 ns from their targets (0.44 ns). With STIM_LEAF_SPLIT=2
+# every part gets a clkbuf_8 driven from the leaf buffer's output instead, one
+# level more for those flops and no load on the nets above: on sixth-pass-c's
+# placement in a scratch build, 176 clock inputs needed repeaters, hold was
+# repaired fully and 72 register clock pins stayed over 150 ps at tt with
+# placement estimates (661 with neither).
 proc split_wide_leaves { gate } {
   if { ![stim_leaf_split] } {
     return 0
@@ -372,8 +377,13 @@ proc split_wide_leaves { gate } {
     if { [llength $parts] == 1 } {
       continue
     }
-    set input [[$buffer findITerm A] getNet]
-    set first 1
+    if { $::env(STIM_LEAF_SPLIT) == 2 } {
+      set input $net
+      set first 0
+    } else {
+      set input [[$buffer findITerm A] getNet]
+      set first 1
+    }
     foreach part $parts {
       set x 0
       set y 0

@@ -136,8 +136,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 export SKIP_CTS_REPAIR_TIMING = 1
 export STIM_SDC_FILE          = $(SDC_FILE)
 export PRE_CTS_TCL            = $(STIM_ROOT)/flow/pre_cts.tcl
-# STIM_LEAF_SPLIT=1 cuts the leaves below the clock gates finer
-# (clock_tree.tcl); off by default, as sixth-pass-b was built.
+# STIM_LEAF_SPLIT=1 cuts the leaves below the clock gates finer beside the
+# leaf buffer, STIM_LEAF_SPLIT=2 hangs the cut parts below it (clock_tree.tcl);
+# off by default, as sixth-pass-b was built.
 STIM_LEAF_SPLIT ?= 0
 export STIM_LEAF_SPLIT
 export POST_CTS_TCL           = $(STIM_ROOT)/flow/post_cts.tcl
