@@ -464,3 +464,114 @@ proc drive_root_trunk { port } {
   utl::info FLW 976 "Root buffer of $port back at its pin from ([expr { $old_x / double($dbu) }]\
     [expr { $old_y / double($dbu) }]), $count trunk repeaters over [format %.0f [expr { $length / $dbu }]] um."
 }
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival, and sign-off holds every
+# register on a port path within 0.5 ns of it at each corner. The tree builder
+# balances its sinks against straight wires, so the leaves beyond a macro row,
+# whose branch goes round the row by a channel, come late: in seventh-pass-a's
+# tree step port registers were clocked up to 0.87 ns after the mean at ss with
+# placement estimates, 76 of readback stage 2 more than 0.5 ns after it. Each
+# leaf of the register tree that holds port registers whose mean arrival lies
+# more than the tolerance from the register mean becomes a branch: its buffer
+# is joined to the tree through a tap of its own, set like a gate's. On
+# seventh-pass-a's placement in a scratch tree step, 18 leaves were so joined
+# and no readback register stayed outside the window; the row ingress's slot
+# tags, behind their gates, are not leaves of the register tree and stay as
+# their gates' taps leave them.
+
+# Clock pins of the registers on paths from or to the data ports, found
+# through the combinational cells between them (the timer's fanin search
+# crashed on this netlist)
+proc port_register_clock_pins { } {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [regexp {^(clk|pclk|scan_en|scan_mode|rst_n|presetn)$} $name] || [string match "scan_*" $name] } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set forward [expr { [$bterm getIoType] == "INPUT" }]
+    set queue [list $net]
+    set seen [dict create [$net getName] 1]
+    while { [llength $queue] } {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master getType] == "BLOCK" } {
+          continue
+        }
+        if { [$master isSequential] } {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if { $forward ? ![$other isOutputSignal] : ![$other isInputSignal] } {
+            continue
+          }
+          set next [$other getNet]
+          if { $next == "NULL" || [dict exists $seen [$next getName]] || [$next getSigType] != "SIGNAL" } {
+            continue
+          }
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
+      }
+    }
+  }
+  set clock_pins {}
+  dict for {name inst} $registers {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm isClocked] } {
+        lappend clock_pins $iterm
+      }
+    }
+  }
+  return $clock_pins
+}
+
+proc port_register_branches { root register_sinks tolerance } {
+  set block [ord::get_db_block]
+  set mean [mean_arrival $register_sinks]
+  set in_tree [dict create]
+  foreach entry [tree_nets $root] {
+    dict set in_tree [[lindex $entry 0] getName] 1
+  }
+  set leaves [dict create]
+  foreach iterm [port_register_clock_pins] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![dict exists $in_tree [$net getName]] } {
+      continue
+    }
+    dict lappend leaves [$net getName] $iterm
+  }
+  set branches {}
+  set count 0
+  dict for {net_name pins} $leaves {
+    set net [$block findNet $net_name]
+    set driver [net_driver $net]
+    if { $driver == "" || ![is_tree_buffer [$driver getInst]]
+         || [regexp {_tap_|_trunk_|_root_buffer} [[$driver getInst] getName]] } {
+      continue
+    }
+    set error [expr { [mean_arrival $pins] - $mean }]
+    if { abs($error) <= $tolerance } {
+      continue
+    }
+    lappend branches [list [[$driver getInst] findITerm A] "port_clock_tap_[incr count]" $register_sinks \
+      [sinks_below $net]]
+  }
+  return $branches
+}

@@ -164,6 +164,23 @@ utl::info FLW 956 "Joined $count SRAM clock pins to the register tree."
 global_connect
 
 # -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Leaves of port registers far from the register mean get a tap of their own
+# (clock_tree.tcl). STIM_PORT_TAPS=0 leaves them as the tree builder made them.
+if { ![info exists ::env(STIM_PORT_TAPS)] || $::env(STIM_PORT_TAPS) } {
+  estimate_parasitics -placement
+  set root [$block findNet clk_root]
+  set port_branches [port_register_branches $root [sinks_below $root] 0.25e-9]
+  utl::info FLW 989 "[llength $port_branches] leaves of port registers more than 0.25 ns from the register mean."
+  if { [llength $port_branches] } {
+    balance_branches $root $port_branches 3
+  }
+  global_connect
+}
+
+# -----------------------------------------------------------------------------
 # Clock repeaters
 # -----------------------------------------------------------------------------
 
@@ -191,9 +208,17 @@ proc repeat_slow_clock_sinks { limit } {
     }
   }
 
-  set count 0
+  # The slow sinks of one net share repeaters, in groups of at most twelve
+  # within 100 um: one repeater for each slow sink put nineteen clkbuf_8 on
+  # one pclk leaf in seventh-pass-a, which then saw 1.01 ns of slew at ss.
+  set by_net [dict create]
   foreach iterm $slow {
-    set net [$iterm getNet]
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  set count 0
+  set sinks 0
+  dict for {net_name iterms} $by_net {
+    set net [$block findNet $net_name]
     set driver ""
     foreach other [$net getITerms] {
       if { [$other isOutputSignal] } {
@@ -204,28 +229,39 @@ proc repeat_slow_clock_sinks { limit } {
       continue
     }
     lassign [$driver getAvgXY] - driver_x driver_y
-    lassign [$iterm getAvgXY] - sink_x sink_y
-    set x [expr { ($driver_x + $sink_x) / 2 }]
-    set y [expr { ($driver_y + $sink_y) / 2 }]
-    foreach box $macros {
-      if { $x > [$box xMin] - $gap && $x < [$box xMax] + $gap
-           && $y > [$box yMin] - $gap && $y < [$box yMax] + $gap } {
-        set y [expr { $sink_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $gap : [$box yMax] + $gap }]
+    foreach group [split_sinks $iterms 12 [expr { 100 * [$block getDbUnitsPerMicron] }]] {
+      set sink_x 0.0
+      set sink_y 0.0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] - x y
+        set sink_x [expr { $sink_x + $x / double([llength $group]) }]
+        set sink_y [expr { $sink_y + $y / double([llength $group]) }]
       }
-    }
+      set x [expr { ($driver_x + $sink_x) / 2 }]
+      set y [expr { ($driver_y + $sink_y) / 2 }]
+      foreach box $macros {
+        if { $x > [$box xMin] - $gap && $x < [$box xMax] + $gap
+             && $y > [$box yMin] - $gap && $y < [$box yMax] + $gap } {
+          set y [expr { $sink_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $gap : [$box yMax] + $gap }]
+        }
+      }
 
-    set name "clock_repeater_[incr count]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set repeated [odb::dbNet_create $block "${name}_net"]
-    $repeated setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $repeated
-    $iterm connect $repeated
-    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
-    $buffer setPlacementStatus PLACED
+      set name "clock_repeater_[incr count]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set repeated [odb::dbNet_create $block "${name}_net"]
+      $repeated setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $repeated
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $repeated
+        incr sinks
+      }
+      $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+      $buffer setPlacementStatus PLACED
+    }
   }
-  utl::info FLW 953 "Repeaters at $count clock sinks slower than $limit ns."
+  utl::info FLW 953 "$count repeaters for $sinks clock sinks slower than $limit ns."
 }
 
 estimate_parasitics -placement

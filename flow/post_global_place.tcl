@@ -157,6 +157,76 @@ set_dont_touch [get_nets sram_drive_*_x]
 utl::info FLW 922 "Placed $buffers buffers at SRAM address and mask pins."
 
 # -----------------------------------------------------------------------------
+# Constant inputs
+# -----------------------------------------------------------------------------
+
+# Synthesis left a buffer behind some tie cells. Repair does not size a net
+# that a constant drives, and in seventh-pass-a one such buffer held the trims'
+# port 1 address bit 0 (a constant 1) for both trim SRAMs' drive buffers, 1.75
+# mm apart: 0.37 pF and 1.68 ns of slew at ss. Each load of such a buffer gets
+# a tie cell of its own beside it, and the buffer goes.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set local_ties 0
+set emptied [dict create]
+foreach tie [$block getInsts] {
+  if { [[$tie getMaster] getName] != "sky130_fd_sc_hd__conb_1" } {
+    continue
+  }
+  foreach level {HI LO} {
+    set tie_net [[$tie findITerm $level] getNet]
+    if { $tie_net == "NULL" } {
+      continue
+    }
+    foreach iterm [$tie_net getITerms] {
+      set buffer [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![regexp {__buf_\d+$} [[$buffer getMaster] getName]] } {
+        continue
+      }
+      set out [[$buffer findITerm X] getNet]
+      if { $out == "NULL" || [llength [$out getBTerms]] } {
+        continue
+      }
+      foreach load [$out getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set name "constant_tie_[incr local_ties]"
+        set local [odb::dbInst_create $block $tie_master $name]
+        set local_net [odb::dbNet_create $block "${name}_x"]
+        [$local findITerm $level] connect $local_net
+        $load disconnect
+        $load connect $local_net
+        lassign [[$load getInst] getLocation] x y
+        $local setLocation $x $y
+        $local setPlacementStatus PLACED
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      dict set emptied [$tie getName] $tie
+    }
+  }
+}
+dict for {name tie} $emptied {
+  set used 0
+  foreach level {HI LO} {
+    set tie_net [[$tie findITerm $level] getNet]
+    if { $tie_net != "NULL" && ([llength [$tie_net getITerms]] > 1 || [llength [$tie_net getBTerms]]) } {
+      set used 1
+    }
+  }
+  if { !$used } {
+    foreach level {HI LO} {
+      set tie_net [[$tie findITerm $level] getNet]
+      if { $tie_net != "NULL" } {
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    odb::dbInst_destroy $tie
+  }
+}
+utl::info FLW 990 "Gave $local_ties loads of buffered constants a tie cell of their own."
+
+# -----------------------------------------------------------------------------
 # SRAM data outputs
 # -----------------------------------------------------------------------------
 

@@ -12,12 +12,19 @@ set_global_routing_layer_adjustment met4 0.10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Slew and capacitance margins
+# The route and the antenna diodes inserted after this repair load the nets
+# further: seventh-pass-a's sign-off found 1,394 pins over the 0.5 ns slew
+# limit at ss, median 0.517 ns and nine in ten within 23% of the limit. Its
+# repair_design here took 201 s, so the margins that once made it crawl
+# through the crowded channels of the fourth pass are affordable again.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
+
 # Setup margin
 # Sign-off extracts the routed wires with the kit's max rules at ss, which gave
 # third-pass-e setup 0.4 ns worse than the estimates at global route, so
-# repair here keeps 0.2 ns in hand. Slew and capacitance margins of 20% made
-# repair_design here visit 400 nets a minute, against 7,700 without, and are
-# left out.
+# repair here keeps 0.2 ns in hand.
 set ::env(SETUP_SLACK_MARGIN) 0.2
 
 # Congestion allowed

@@ -429,7 +429,10 @@ proc scan_connect { chains chain_file heads keep_enables } {
         [$latch findITerm D] connect $previous_net
         [$latch findITerm GATE_N] connect $previous_clock_net
         [$latch findITerm Q] connect $latch_net
-        lassign [[lindex $unit 0] getLocation] x y
+        # Beside the launching flop, on whose clock leaf the latch's gate
+        # hangs: placed at the next flop, it stretched that leaf across the
+        # clock change (575 ps of clock slew at tt in seventh-pass-a).
+        lassign [$previous_flop getLocation] x y
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
         puts $report "$index $position [plain_name $latch] $previous_root lockup"
@@ -448,6 +451,7 @@ proc scan_connect { chains chain_file heads keep_enables } {
           [$flop findITerm Q] connect $previous_net
         }
         set previous_clock_net [[$flop findITerm CLK] getNet]
+        set previous_flop $flop
         set kind flop
         if { [regexp {\.stages\[(\d+)\]_reg$} [plain_name $flop]] } {
           set kind stage
