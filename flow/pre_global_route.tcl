@@ -16,10 +16,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The route and the antenna diodes inserted after this repair load the nets
 # further: seventh-pass-a's sign-off found 1,394 pins over the 0.5 ns slew
 # limit at ss, median 0.517 ns and nine in ten within 23% of the limit. Its
-# repair_design here took 201 s, so the margins that once made it crawl
-# through the crowded channels of the fourth pass are affordable again.
-set ::env(SLEW_MARGIN) 30
-set ::env(CAP_MARGIN) 20
+# repair_design here took 201 s without them. With them it visits about 650
+# nets a minute (seventh-pass-c), against 14,000 without, which adds over an
+# hour to the stage; STIM_GRT_MARGINS=0 leaves them out.
+if { ![info exists ::env(STIM_GRT_MARGINS)] || $::env(STIM_GRT_MARGINS) } {
+  set ::env(SLEW_MARGIN) 30
+  set ::env(CAP_MARGIN) 20
+}
 
 # Setup margin
 # Sign-off extracts the routed wires with the kit's max rules at ss, which gave
