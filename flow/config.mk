@@ -161,9 +161,10 @@ export SKIP_ANTENNA_REPAIR   = 1
 # release 1.0) nothing corrected what the estimates after the tree had
 # missed: 7,154 slew misses and hold -0.73 ns at ss at sign-off.
 STIM_GRT_REPAIR ?= 1
-# STIM_GRT_MARGINS=1, the default, gives that repair_design 30% slew and 20%
-# capacitance margins (pre_global_route.tcl).
-STIM_GRT_MARGINS ?= 1
+# STIM_GRT_MARGINS=1 gives that repair_design 30% slew and 20% capacitance
+# margins (pre_global_route.tcl); off by default, since it stalled there in
+# seventh-pass-c.
+STIM_GRT_MARGINS ?= 0
 export STIM_GRT_MARGINS
 ifeq ($(STIM_GRT_REPAIR),1)
 export SKIP_INCREMENTAL_REPAIR = 0

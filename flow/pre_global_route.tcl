@@ -16,10 +16,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The route and the antenna diodes inserted after this repair load the nets
 # further: seventh-pass-a's sign-off found 1,394 pins over the 0.5 ns slew
 # limit at ss, median 0.517 ns and nine in ten within 23% of the limit. Its
-# repair_design here took 201 s without them. With them it visits about 650
-# nets a minute (seventh-pass-c), against 14,000 without, which adds over an
-# hour to the stage; STIM_GRT_MARGINS=0 leaves them out.
-if { ![info exists ::env(STIM_GRT_MARGINS)] || $::env(STIM_GRT_MARGINS) } {
+# repair_design here took 201 s without them. With them (STIM_GRT_MARGINS=1)
+# it went through 3,000 of its 46,710 nets in three minutes in seventh-pass-c
+# and then made no progress for 24 minutes, so they are off by default.
+if { [info exists ::env(STIM_GRT_MARGINS)] && $::env(STIM_GRT_MARGINS) } {
   set ::env(SLEW_MARGIN) 30
   set ::env(CAP_MARGIN) 20
 }
