@@ -119,15 +119,19 @@ within 50 um in one clustering level and no dummy loads. It also builds the tree
 flops. The smaller gates drive their flops directly, split into leaves with a ``clkbuf_8`` each where they lie more
 than 100 um apart (width plus height). With ``STIM_LEAF_SPLIT=1`` (not the default) the smaller gates split at 40 um, and
 each leaf of the trees below the larger gates is cut into parts of at most 12 flops within 60 um, each further part with
-a ``clkbuf_8`` at its centre on the leaf buffer's input net.
+a ``clkbuf_8`` at its centre on the leaf buffer's input net; with ``STIM_LEAF_SPLIT=2`` every part's ``clkbuf_8`` hangs on
+the leaf buffer's output instead.
 
 Each clock gate then joins the register tree through a tap of its own, a ``clkbuf_8`` or ``clkbuf_4`` placed at the input
 of a tree buffer within 700 um, never on the trunk. The tap point and the tap's drive are chosen in rounds from the measured delay of the gate's
 branch, so that the gate's flops arrive at the mean arrival of the register tree at ss, the point from which the port
 budgets count. Each SRAM clock pin has a ``clkbuf_8`` 17 um from the pin and a tap chosen in the same way against the mean
-of the registers on that SRAM port. Every clock sink that still sees more than 0.45 ns of slew at ss gets a ``clkbuf_8``
-halfway along its wire. No delay cells or buffer chains balance the tree. The constraints are read again once the tree is
-built.
+of the registers on that SRAM port. Each leaf of the register tree that holds registers on port paths, and whose port
+registers arrive on average more than 0.25 ns from the register mean, joins the tree through a tap of its own in the
+same way, so that the port registers stay within the 0.5 ns window that the port budgets assume. The clock sinks that
+still see more than 0.45 ns of slew at ss share ``clkbuf_8`` repeaters, one for each group of at most twelve sinks of a
+net within 100 um, halfway between the net's driver and the group. No delay cells or buffer chains balance the tree. The
+constraints are read again once the tree is built.
 
 4.2 Clock-domain crossings
 --------------------------
@@ -191,7 +195,10 @@ The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at 2
 and every port is held to 40% of the 50 ns period. Full scan uses eight chains of balanced length from ``scan_in[k]`` to
 ``scan_out[k]``. ``scan_en`` switches scan flops to shift and enables every clock gate through its test pin. ``scan_mode``
 bypasses the reset synchronizers. A chain that passes from one clock to the other has a lockup latch, and no chain ends on
-the first stage of a synchronizer. In the RTL ``scan_out`` is tied low until insertion.
+the first stage of a synchronizer. In the RTL ``scan_out`` is tied low until insertion. The flow swaps the flops for
+their scan twins after the floorplan, stitches the chains by location after a first, rough global placement, and cuts and
+connects them again once the last global placement and the readback placement have set the flops' places, so that a
+chain crosses a macro row only between bands; the lockup latch stands beside the flop that launches into it.
 
 5 Operation
 ===========

@@ -141,6 +141,11 @@ export PRE_CTS_TCL            = $(STIM_ROOT)/flow/pre_cts.tcl
 # off by default, as sixth-pass-b was built.
 STIM_LEAF_SPLIT ?= 0
 export STIM_LEAF_SPLIT
+# STIM_PORT_TAPS=1, the default, joins the register-tree leaves of port
+# registers far from the register mean through taps of their own
+# (clock_tree.tcl); 0 leaves them as the tree builder made them.
+STIM_PORT_TAPS ?= 1
+export STIM_PORT_TAPS
 export POST_CTS_TCL           = $(STIM_ROOT)/flow/post_cts.tcl
 
 # -----------------------------------------------------------------------------

@@ -41,14 +41,18 @@ figure.
    sixth-pass-b    0a4edd1     global route  -2.49     -           -0.28   330       -      - (detail route stopped)
    sixth-pass-c    2b51b8a     placement     -0.111    -0.11       -       -         -      -
    sixth-pass-c    0a4edd1     global route  -         -           -       19,141    -      - (stopped)
+   seventh-pass-a  76b602c     sign-off      -0.560    -0.621      +0.122  127       0      498,023 (routed)
+   seventh-pass-b  bdbf16a     global route  -         -           -       866       -      - (stopped)
+   seventh-pass-c  10d0740     global route  -         -           -       0         -      - (stopped in repair)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
-`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_, `sixth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
+`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_, `sixth-pass.rst`_, `seventh-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
 signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs and of fifth-pass-b and -c is at
 placement. fifth-pass-d is the database of release 1.0 (release-1.0.rst). sixth-pass-c's overflow is its congestion report's
 at the 25th iteration, when it was stopped; sixth-pass-b's first global-route row is the setup repair before the crash,
-its second the stage's close after the run was brought forward (worst over the three corners).
+its second the stage's close after the run was brought forward (worst over the three corners). seventh-pass-b's overflow
+is that of its last congestion report before it was stopped.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst
@@ -60,6 +64,7 @@ its second the stage's close after the run was brought forward (worst over the t
 .. _fourth-pass.rst: fourth-pass.rst
 .. _fifth-pass.rst: fifth-pass.rst
 .. _sixth-pass.rst: sixth-pass.rst
+.. _seventh-pass.rst: seventh-pass.rst
 
 runs/signoff.csv holds the main figures of fifth-pass-d, the database of release 1.0. It was written by ``signoff run
 signoff/stim.toml --record`` on that layout at commit 168f388, and the sign-off's record check compares each later run
