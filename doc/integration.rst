@@ -2,7 +2,7 @@
 Ljutomer-STIM integration notes
 =================================
 
-.. |layout| replace:: fifth-pass-d, commit d3cf1d4, the database of release 1.0
+.. |layout| replace:: seventh-pass-d, commit eded66c, the database of release 1.0
 
 1 Block
 =======
@@ -70,14 +70,15 @@ the 5% derates, from which the port budgets count. The table gives them for each
    Corner          ``clk`` min to max      ``pclk`` min to max     ``clk``   ``pclk``
                                                                    mean      mean
    ==============  ======================  ======================  ========  ========
-   ss_100C_1v60    5.609 to 8.204 (2.595)  1.151 to 1.252 (0.101)  6.413     1.238
-   tt_025C_1v80    3.085 to 4.474 (1.390)  0.638 to 0.702 (0.064)  3.511     0.688
-   ff_n40C_1v95    1.987 to 2.854 (0.867)  0.421 to 0.467 (0.046)  2.258     0.455
+   ss_100C_1v60    4.998 to 6.630 (1.632)  1.363 to 1.424 (0.061)  5.938     1.435
+   tt_025C_1v80    2.764 to 3.641 (0.877)  0.754 to 0.796 (0.042)  3.264     0.796
+   ff_n40C_1v95    1.795 to 2.364 (0.569)  0.500 to 0.531 (0.031)  2.114     0.529
    ==============  ======================  ======================  ========  ========
 
 The spread in parentheses covers every register, including those behind the clock gates. At the port registers the sign-off
-measures 1.836 ns at ss, 0.986 ns at tt and 0.611 ns at ff (|layout|), against the specification's 0.5 ns: the north
-band's row-ingress registers arrive 1.8 ns after the mean at ss. This is an open item of the block.
+measures 0.737 ns at ss, 0.397 ns at tt and 0.262 ns at ff (|layout|), against the specification's 0.5 ns: at ss 385 of
+the 1,774 port registers, all in the north band, arrive more than 0.5 ns after the mean, the latest
+``u_row_ingress.buffer_din0[18]_reg`` at 0.737 ns. This is an open item of the block.
 
 3.2 Resets
 ----------
@@ -135,16 +136,17 @@ against the bound of section 4.1, first as the model gives it and then with the 
    ====================  ============  ================  =========  ========  ========
    Group                 Model         With derates      Bound      tt model  ff model
    ====================  ============  ================  =========  ========  ========
-   Row inputs, setup     -1.160        -0.594            -0.397     -0.903    -0.665
-   ``row_tready``        8.290         8.692             12.429     4.486     2.883
-   ``pat_ready``, setup  -0.788        -0.235            1.503      -0.522    -0.331
-   Pattern outputs       9.058         9.499             14.329     4.901     3.141
-   ``rb_in``, setup      -4.530        -4.164            0.203      -2.586    -1.676
-   ``rb_out``            8.712         9.134             13.029     4.680     2.988
+   Row inputs, setup     -0.399        0.141             0.078      -0.444    -0.354
+   ``row_tready``        7.570         7.940             11.954     4.111     2.666
+   ``pat_ready``, setup  -0.831        -0.303            1.978      -0.550    -0.367
+   Pattern outputs       9.406         9.853             13.854     5.103     3.289
+   ``rb_in``, setup      -4.024        -3.671            0.678      -2.327    -1.526
+   ``rb_out``            7.610         7.958             12.554     4.114     2.653
    ====================  ============  ================  =========  ========  ========
 
-Every group meets its bound with the derates. The derates add at most 0.57 ns to a setup arc and 0.45 ns to a
-clock-to-output arc at ss, 0.30 and 0.25 ns at tt, and 0.19 and 0.16 ns at ff. Every cell and wire on a clock-to-output
+Every group but the row inputs meets its bound with the derates; the row inputs' largest setup arc (``row_tvalid``)
+exceeds it by 0.063 ns, the open setup miss of the block's ready path. The derates add at most 0.54 ns to a setup arc
+and 0.47 ns to a clock-to-output arc at ss, 0.29 and 0.26 ns at tt, and 0.19 and 0.16 ns at ff. Every cell and wire on a clock-to-output
 path carries the same 5%, so a late cell derate of 1.05 on the block's arcs restores the block's own figure. No derate on a
 setup arc does, so the chip must keep the listed margin on the inputs, or time them against the budgets of section 4.1.
 
@@ -153,8 +155,8 @@ the block's insertion delay was taken out of the clock-to-output arcs (``rb_out[
 clock it was kept (4.831 ns); that session was not repeated on the release views.
 
 The model lumps each output's port net into the pin capacitance that its last driver sees, so its clock-to-output arcs
-run 5 to 106 ps later at ss than the routed net gives (|layout|). This is pessimistic for setup and optimistic by the same amount for hold at the chip, where the
-largest excess at ff is 49 ps, on ``pat_data[75]``. The driver array's hold margin on the pattern and readback pins must
+run 5 to 107 ps later at ss than the routed net gives (|layout|). This is pessimistic for setup and optimistic by the same amount for hold at the chip, where the
+largest excess at ff is 50 ps, on ``pat_data[27]``. The driver array's hold margin on the pattern and readback pins must
 cover that excess and the 5% early derate.
 
 5 Readback bus
@@ -228,7 +230,7 @@ block's constraints derate them by 10%.
 The LEF abstract carries no antenna data, since ``write_abstract_lef`` writes none. The chip's antenna check must take the
 block's pins as unprotected gates and drivers of unknown area.
 
-The Liberty views hold no power data. The block's power from the sign-off's workload run is 97.5 mW at tt, 54.7 mW of it
+The Liberty views hold no power data. The block's power from the sign-off's workload run is 89.9 mW at tt, 54.7 mW of it
 the SRAMs' estimate (|layout|).
 
 9 Views and their checks
@@ -268,7 +270,7 @@ and ff_n40C_1v95.
   to tt to ff.
 
 The check does not compare the hold arcs, the APB and scan ports, or the SDC files with the chip's reading of them. The
-supply netlist was not run through LVS, and no tool but the check has read the abstract. The sign-off of fifth-pass-d is not passed: its routing, DRC, LVS and
-antennas are clean, but setup at ss, hold, slew, capacitance, the clock-pin slew at tt and the port-register spread miss,
-as the README and runs/release-1.0.rst list, and the release views carry those misses. The view check passed all 60 of
-its items on the release views.
+supply netlist was not run through LVS, and no tool but the check has read the abstract. The sign-off of seventh-pass-d is not passed: its routing, DRC, LVS,
+antennas and hold at every corner are clean, but setup at ss (one endpoint), slew at ss, capacitance, the clock-pin slew
+at tt and the port-register window at ss miss, as the README and runs/release-1.0.rst list, and the release views carry
+those misses. The view check passed all 60 of its items on the release views.

@@ -190,3 +190,62 @@ resized, 141 buffers on 1,051 nets), setup repair started from -0.858 ns on 92 e
 net; the stage closed at -0.69 ns of setup and +0.12 ns of hold over the three corners. Detailed routing took 25
 minutes: 24,914, 10,373, 9,703, 789 and 76 markers after iterations 0 to 4 and none at the end of the first round, and
 three rounds after antenna repair (1,585, 138 and 9 markers at their starts) each ended with none.
+
+Its sign-off gave SIGNOFF FAIL on the record check alone (the figures had moved from release 1.0's record); slack,
+clocks and electrical were open on their pending rows, and every other check passed, hold at every corner and mode
+among them. Own checks: cells, utilization, reset and scan shift passed; hold share failed on the port taps' names,
+which its list of origins lacked, and passes with the list of commit 4ec3065 (2.44%); clock slew failed on 2 pins.
+
+.. table:: seventh-pass-d against seventh-pass-a
+
+   ===============================  =========================================  =========================================
+   Figure                           seventh-pass-a                             seventh-pass-d
+   ===============================  =========================================  =========================================
+   Setup at ss                      -0.560 ns, 2 endpoints                     -0.392 ns, 1 endpoint
+   Hold at ss, tt, ff               +0.449, +0.199, +0.122 ns                  +0.304, +0.120, +0.056 ns
+   Slew over 0.5 ns (ss, tt, ff)    1,394, 57, 5 pins                          1,242, 0, 0 pins
+   Capacitance                      3 pins at ss and tt, 2 at ff               2 pins at every corner
+   Clock-pin slew at tt             575.2 ps, 630 pins                         280.2 ps, 592 pins
+   Port-register window at ss       0.780 ns, 144 registers                    0.737 ns, 385 registers
+   Own clock-slew check at ss       0.949 ns, 54 pins                          0.578 ns, 2 pins
+   pclk latency at ss (Liberty)     3.347 to 4.933 ns                          1.363 to 1.424 ns
+   Hold buffers                     3,125 (3.17%)                              2,387 (2.44%)
+   Wire length                      3,491,811 um                               3,415,454 um
+   Power in the workload run (tt)   91.2 mW                                    89.9 mW
+   ===============================  =========================================  =========================================
+
+The tie cells took the constant address bit off the slew list, the shared repeaters the pclk leaf (the pclk tree's
+latency at ss fell from up to 4.93 ns to 1.42 ns), and the lockup latch beside its launching flop the worst clock pin.
+The port taps brought the readback registers into the window but not the north band's: the window's worst register is
+now ``u_row_ingress.buffer_din0[18]_reg`` (0.737 ns), and more of the ingress's registers lie just outside it (385
+against 144), since the taps moved leaves that were early as well as late while the gated slot tags stayed late. The
+ready path's capture register is clocked 0.09 ns nearer the mean than in seventh-pass-a (0.54 ns before it), and the
+path's slack rose by 0.17 ns.
+
+What the pass shows
+===================
+
+* Most of what sixth-pass-b's layout crowded into the channels and the ``rb_in`` field was scan wiring laid down on a
+  rough placement. Stitching again by the final places took the scan links across a macro row from 440 to 7 or 8, and
+  with them went their diodes, most of the global-route overflow (127 in seventh-pass-a, none in seventh-pass-c and
+  -d), the slow global-route stage (10 to 12 minutes) and the detailed route's divergence. The interpolator's band split no longer costs setup: its paths meet timing without the
+  band moves, which then only crowded the middle band (seventh-pass-b).
+* The remaining setup miss is one path inside the row ingress, the register file and interpolator paths of fifth-pass-d
+  all meet. Placing the ingress's ready logic together (its nets to ``row_tready`` run through five repeaters) or
+  clocking ``row_tready_reg`` at the mean would each close it.
+* The port window and the clock-pin slew at tt now come from the gated registers of the north band and the descriptor
+  bank: their gates' branches are too long for the taps to reach the mean, and their own trees spread wide leaves. Two
+  trials on the gates' trees (leaf parts hung below the leaf buffer, seventh-pass-b; the gates' trees taken down) each
+  made the branches longer still. A tree below each gate built with the register tree's clustering, so that its leaves
+  are small and its depth is known before the taps are set, is the next change of that class.
+* Slew at ss is marginal on most of its 1,242 pins; a slew margin in the repair at global route stalled it
+  (seventh-pass-c), so the next attempt is a scripted repair on the routed database that sizes the drivers of the
+  extracted misses in place (``STIM_ROUTED_REPAIR``), which costs one more detailed route.
+
+Next steps
+==========
+
+1. The row ingress's ready path: keep its logic together in placement, or tap its register's leaf to the mean.
+2. Trees below the gates with the register tree's clustering, built before the taps are set.
+3. The routed-database repair of the slew and capacitance misses, as a stage of its own.
+4. A clean-checkout ``make signoff`` of the release commit.

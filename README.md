@@ -10,17 +10,17 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 The block is **not signed off**. Release 1.0 is the routed database of seventh-pass-d, a full run of commit eded66c in a clean
 clone (runs/seventh-pass.rst, runs/release-1.0.rst). Routing, DRC, LVS, antennas, hold at every corner, IR drop, the
 function checks and the own checks of cells, hold share (with the release commit's list of buffer names),
-utilization, reset and scan shift pass on it. Open are
-setup at ss (-0.392 ns on one endpoint, the row ingress's ready path), 1,242 pins over the 0.5 ns slew
+utilization, reset and scan shift pass on it. Open are setup at ss (-0.392 ns on one endpoint, the row ingress's ready path), 1,242 pins over the 0.5 ns slew
 limit at ss (none at tt or ff), two SRAM output pins over their capacitance limit, the clock-pin slew at tt (280 ps
 against 150 ps), the port-register window at ss (0.737 ns against 0.5 ns) and the own clock-slew check (2 pins at ss).
-@RECORD@
+Its first sign-off gave SIGNOFF FAIL on the record check alone, whose figures were the previous release's; the
+sign-off of the same database at commit 4ec3065 with `--record` gave SIGNOFF OPEN and renewed runs/signoff.csv.
 
 Since the previous release database (fifth-pass-d, setup -4.60 ns on 148 endpoints and hold -0.73 ns), the scan chains
 are cut and connected again once the flops stand at their final places: the first stitch, made on a rough placement,
-had sent 440 scan links across the macro rows, 112 of them from each readback stage 2 flop at the north edge to the
-next stage 1 flop at the south edge, and those links and their antenna diodes filled the channels and the ``rb_in`` pin
-field. With them gone the global-route stage took 10 minutes instead of 105, detailed routing converged, and setup
+had sent 440 scan links across the macro rows (seventh-pass-a), and in sixth-pass-b 112 of them ran from each readback
+stage 2 flop at the north edge to the next stage 1 flop at the south edge; those links and their antenna diodes filled
+the channels and the `rb_in` pin field. With them gone the global-route stage took 10 minutes instead of 105, detailed routing converged, and setup
 closed on all but the row ingress's ready path (runs/seventh-pass.rst).
 
 ## Targets
