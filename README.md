@@ -100,6 +100,8 @@ Open (each a row of signoff/pending):
   fails on the stuck-at-0 mutant of that line. The sign-off command's own proof of the whole block does not finish, so
   the command still counts the mutant as a survivor (29 of 30, which meets the 85% bar).
 - SIGNOFF PASS, and `signoff run --release`, which needs an empty pending list.
+- A clean-checkout `make signoff` of the release commit itself has not run; seventh-pass-d is a clean clone of commit
+  eded66c, whose flow the release commit's defaults repeat (runs/release-1.0.rst).
 
 Flat timing across a hierarchy does not apply: `stim` is a single level, signed off flat.
 
