@@ -80,9 +80,9 @@ Every row of signoff/pending at the release commit, with its figure and cause:
    ===========================  ==========================================  ====================================================
    Item                         seventh-pass-d                              Cause
    ===========================  ==========================================  ====================================================
-   Setup at ss                  -0.392 ns on 1 endpoint                     ``row_tvalid`` to ``row_tready`` inside the row
-                                                                            ingress: one net through five repeaters, and the
-                                                                            register clocked 0.54 ns before the mean
+   Setup at ss                  -0.392 ns on 1 endpoint                     ``row_tvalid`` to ``row_tready``: an ingress gate
+                                                                            in the middle band, so the path crosses the upper
+                                                                            macro row twice; register 0.54 ns early
    Slew                         1,242 pins at ss, none at tt or ff          nets loaded by the route and the antenna diodes
                                                                             after the repair at global route
    Capacitance                  2 pins at every corner                      two history SRAM port 1 outputs whose nets route

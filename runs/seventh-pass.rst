@@ -230,9 +230,13 @@ What the pass shows
   with them went their diodes, most of the global-route overflow (127 in seventh-pass-a, none in seventh-pass-c and
   -d), the slow global-route stage (10 to 12 minutes) and the detailed route's divergence. The interpolator's band split no longer costs setup: its paths meet timing without the
   band moves, which then only crowded the middle band (seventh-pass-b).
-* The remaining setup miss is one path inside the row ingress, the register file and interpolator paths of fifth-pass-d
-  all meet. Placing the ingress's ready logic together (its nets to ``row_tready`` run through five repeaters) or
-  clocking ``row_tready_reg`` at the mean would each close it.
+* The remaining setup miss is one path of the row ingress; the register file and interpolator paths of fifth-pass-d
+  all meet. Read from seventh-pass-d's final database: ``row_tvalid`` (pin at x 674 um on the north edge) reaches
+  ``u_row_ingress._1394_`` at (759, 1,646) um, then ``u_row_ingress._1409_`` at (859, 1,028) um, in the middle band just
+  below the upper macro row, where its other inputs come from, and climbs back through the first channel over five
+  repeaters to ``u_row_ingress._1410_`` at (853, 1,482) um and ``row_tready_reg``. Moving the ingress's cells that
+  global placement leaves outside the north band back into it, as the plan puts the unit, keeps the late input on one
+  side of the row; clocking ``row_tready_reg`` at the mean would add 0.54 ns.
 * The port window and the clock-pin slew at tt now come from the gated registers of the north band and the descriptor
   bank: their gates' branches are too long for the taps to reach the mean, and their own trees spread wide leaves. Two
   trials on the gates' trees (leaf parts hung below the leaf buffer, seventh-pass-b; the gates' trees taken down) each
@@ -245,7 +249,8 @@ What the pass shows
 Next steps
 ==========
 
-1. The row ingress's ready path: keep its logic together in placement, or tap its register's leaf to the mean.
+1. The row ingress's ready path: the ingress's cells outside the north band moved back into it after global placement,
+   and its register's leaf tapped to the mean.
 2. Trees below the gates with the register tree's clustering, built before the taps are set.
 3. The routed-database repair of the slew and capacitance misses, as a stage of its own.
 4. A clean-checkout ``make signoff`` of the release commit.

@@ -83,9 +83,10 @@ Closed:
 
 Open (each a row of signoff/pending):
 
-- Setup at ss: -0.392 ns on one endpoint, `row_tvalid` to `u_row_ingress.row_tready_reg`, inside the row ingress: one
-  of its nets runs through five repeaters (1.17 ns) from the cells beside `row_tvalid` to the rest of the ingress, and
-  the register is clocked 0.54 ns before the mean arrival from which the port budget counts.
+- Setup at ss: -0.392 ns on one endpoint, `row_tvalid` to `u_row_ingress.row_tready_reg`. One gate of the row ingress
+  on that path (`u_row_ingress._1409_`) stands in the middle band just below the upper macro row, where its other
+  inputs come from, so the path crosses that row twice through the first channel (five repeaters, 1.17 ns, on the way
+  back), and the register is clocked 0.54 ns before the mean arrival from which the port budget counts.
 - Slew at ss: 1,242 pins over 0.5 ns (worst 0.774 ns), none at tt or ff: nets that the route and the 5,213 antenna
   diodes loaded after the repair at global route. Margins for that repair (`STIM_GRT_MARGINS=1`) stalled it in
   seventh-pass-c.
