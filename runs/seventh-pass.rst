@@ -246,11 +246,18 @@ What the pass shows
   (seventh-pass-c), so the next attempt is a scripted repair on the routed database that sizes the drivers of the
   extracted misses in place (``STIM_ROUTED_REPAIR``), which costs one more detailed route.
 
+A trial after seventh-pass-d, in a scratch build of its commit from synthesis through detailed placement: the 43 cells
+of the row ingress that global placement left below the north band moved up into its lowest rows after global
+placement. Placement's worst slack was +0.009 ns against seventh-pass-d's +0.022 ns; at placement the ready path's worst
+is ``head_slot`` through the sequencer's row credit logic in the middle band and back (six repeaters each way), which
+the move does not touch, and the route that shows the sign-off's path was not run. The move is not in the flow.
+
 Next steps
 ==========
 
-1. The row ingress's ready path: the ingress's cells outside the north band moved back into it after global placement,
-   and its register's leaf tapped to the mean.
+1. The row ingress's ready path: it depends on the sequencer's row credit logic in the middle band within one cycle,
+   so a register on that path (an RTL change with its bench and equivalence record), or the credit logic placed with
+   the ingress, and its register's leaf tapped to the mean.
 2. Trees below the gates with the register tree's clustering, built before the taps are set.
 3. The routed-database repair of the slew and capacitance misses, as a stage of its own.
 4. A clean-checkout ``make signoff`` of the release commit.
