@@ -249,8 +249,8 @@ What the pass shows
 A trial after seventh-pass-d, in a scratch build of its commit from synthesis through detailed placement: the 43 cells
 of the row ingress that global placement left below the north band moved up into its lowest rows after global
 placement. Placement's worst slack was +0.009 ns against seventh-pass-d's +0.022 ns; at placement the ready path's worst
-is ``head_slot`` through the sequencer's row credit logic in the middle band and back (six repeaters each way), which
-the move does not touch, and the route that shows the sign-off's path was not run. The move is not in the flow.
+is ``head_slot`` through the sequencer's row credit logic in the middle band and back (two repeaters on the way in and
+six on the way out, with placement estimates), which the move does not touch, and the route that shows the sign-off's path was not run. The move is not in the flow.
 
 Next steps
 ==========
