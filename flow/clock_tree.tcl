@@ -129,17 +129,27 @@ proc tree_candidates { root } {
   return $candidates
 }
 
-# Joins a clock input through its own tap, placed beside a buffer of the tree.
+# Joins a clock input, or a group of them, through its own tap, placed beside a
+# buffer of the tree.
 # Each pair of net and tap size is judged by the arrival that it would give,
 # from the delay measured below the tap and the tap's own delay: the drive of
 # the tap is the fine step between two levels of the tree. Only points within
-# reach count, and distance costs 0.5 ns a millimetre, so that no tap drives a
-# long wire. A later call moves the same tap.
+# reach count. A later call moves the same tap, and the delay of its wire to the
+# clock inputs then changes with the distance, by about 0.4 ns a millimetre for
+# a clkbuf_8 at ss; that change is counted in the arrival that a candidate
+# would give (in seventh-pass-d, which counted distance as a cost only, the
+# rounds did not settle and the slot-tag taps ended up to 0.56 ns late).
+# Distance also costs 0.5 ns a millimetre, so that no tap drives a long wire:
+# with 0.1 ns a millimetre and a reach of 1,000 um, in a trial tree step on the
+# seventh pass's placement, the slot-tag taps joined level-2 nets up to 786 um
+# away, where the wire's real delay exceeded the estimate, and ended up 0.43 ns
+# from their targets.
 set ::tap_sizes         { sky130_fd_sc_hd__clkbuf_8 0.0 sky130_fd_sc_hd__clkbuf_4 0.12e-9 }
 set ::tap_reach         700
 set ::tap_distance_cost 0.5e-12
+set ::tap_wire_delay    0.4e-12
 
-proc join_tree { iterm wanted tap_delay candidates name } {
+proc join_tree { iterms wanted tap_delay candidates name } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tap [$block findInst $name]
@@ -147,7 +157,19 @@ proc join_tree { iterm wanted tap_delay candidates name } {
   if { $tap != "NULL" } {
     set offset [dict get $::tap_sizes [[$tap getMaster] getName]]
   }
-  lassign [$iterm getAvgXY] - x y
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set x [expr { $x + $pin_x / double([llength $iterms]) }]
+    set y [expr { $y + $pin_y / double([llength $iterms]) }]
+  }
+  set iterm [lindex $iterms 0]
+  set old_distance 0.0
+  if { $tap != "NULL" } {
+    lassign [$tap getLocation] tap_x tap_y
+    set old_distance [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu) }]
+  }
   set best ""
   set best_score 0
   set best_error 0
@@ -158,7 +180,8 @@ proc join_tree { iterm wanted tap_delay candidates name } {
       continue
     }
     dict for {size extra} $::tap_sizes {
-      set error [expr { abs($time + $tap_delay - $offset + $extra - $wanted) }]
+      set error [expr { abs($time + $tap_delay + ($distance - $old_distance) * $::tap_wire_delay
+                            - $offset + $extra - $wanted) }]
       set score [expr { $error + $distance * $::tap_distance_cost }]
       if { $best == "" || $score < $best_score } {
         set best [list {*}$candidate $size]
@@ -171,6 +194,8 @@ proc join_tree { iterm wanted tap_delay candidates name } {
     utl::error FLW 971 "No tree net within $::tap_reach um of [[$iterm getInst] getName]."
   }
   lassign $best net time net_x net_y size
+  set ::last_join [format "%s at %.3f ns, %.0f um, %s" [$net getName] [expr { $time * 1e9 }] \
+    [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($dbu) }] [string map {sky130_fd_sc_hd__ {}} $size]]
 
   set master [[ord::get_db] findMaster $size]
   if { $tap == "NULL" } {
@@ -178,10 +203,12 @@ proc join_tree { iterm wanted tap_delay candidates name } {
     set tap_net [odb::dbNet_create $block $name]
     $tap_net setSigType CLOCK
     [$tap findITerm X] connect $tap_net
-    if { [$iterm getNet] != "NULL" } {
-      $iterm disconnect
+    foreach iterm $iterms {
+      if { [$iterm getNet] != "NULL" } {
+        $iterm disconnect
+      }
+      $iterm connect $tap_net
     }
-    $iterm connect $tap_net
   } elseif { [[$tap getMaster] getName] != $size } {
     $tap swapMaster $master
   }
@@ -220,7 +247,12 @@ proc balance_branches { root branches rounds } {
         set wanted $target
         set worst [expr { max($worst, abs($below - $target)) }]
       }
-      join_tree $iterm $wanted $tap_delay $candidates $name
+      set error [join_tree $iterm $wanted $tap_delay $candidates $name]
+      if { $tap != "NULL" && $round == $rounds } {
+        utl::info FLW 996 [format "%s: %+.3f ns from its target %.3f ns, branch %.3f ns; joined %s, %.3f ns off." \
+          $name [expr { ($below - $target) * 1e9 }] [expr { $target * 1e9 }] [expr { $tap_delay * 1e9 }] \
+          $::last_join [expr { $error * 1e9 }]]
+      }
     }
     utl::info FLW 970 "Round $round: branches up to [format %.3f [expr { $worst * 1e9 }]] ns from their targets."
   }
@@ -404,6 +436,168 @@ proc split_wide_leaves { gate } {
   return $added
 }
 set ::clock_leaf_splits 0
+
+# -----------------------------------------------------------------------------
+# Flops on branch nets
+# -----------------------------------------------------------------------------
+
+# The tree builder hangs a few flops on the nets that drive its leaf buffers:
+# in the seventh pass's tree step the level-6 net clknet_6_25__leaf_clk_root
+# drove eleven leaf buffers over 220 x 130 um and two pulse-engine flops, which
+# saw 273 ps of slew at tt (the limit is 150 ps) and came one level before
+# their neighbours. Each such flop moves to the leaf of the nearest buffer on
+# its net.
+proc adopt_branch_sinks { root } {
+  set moved 0
+  foreach entry [tree_nets $root] {
+    lassign $entry net driver
+    set buffers {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [is_tree_buffer $inst] } {
+        lappend buffers $inst
+      } elseif { [$master isSequential] && [$iterm isClocked] && [$master getType] != "BLOCK" } {
+        lappend flops $iterm
+      }
+    }
+    if { [llength $buffers] == 0 || [llength $flops] == 0 } {
+      continue
+    }
+    foreach iterm $flops {
+      lassign [$iterm getAvgXY] - x y
+      set nearest ""
+      set nearest_distance 0
+      foreach buffer $buffers {
+        lassign [[$buffer findITerm X] getAvgXY] - buffer_x buffer_y
+        set distance [expr { abs($buffer_x - $x) + abs($buffer_y - $y) }]
+        if { $nearest == "" || $distance < $nearest_distance } {
+          set nearest $buffer
+          set nearest_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm X] getNet]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# -----------------------------------------------------------------------------
+# Trees below the slot-tag and shadow-descriptor gates
+# -----------------------------------------------------------------------------
+
+# The tree builder grows the tree below a gate of 12 to 32 flops as one buffer
+# and two leaves, whatever the flops' spread: the 24 slot tags of a row-ingress
+# gate lie over up to 300 x 180 um and the 22 flops of a shadow-descriptor gate
+# over up to 400 x 260 um, since each register is a bit slice of a wide bus.
+# Leaves of 11 to 14 such flops saw 160 to 260 ps of slew at tt in
+# seventh-pass-d, where the limit is 150 ps, and the two levels put the slot
+# tags 0.54 ns after the register mean already in the tree step (0.57 ns at
+# sign-off). Such a tree is built again here: the flops are cut into parts of
+# at most 8 within 260 um (width plus height), each part gets a clkbuf_8 at
+# its centre, and the gate drives up to four parts directly, one level less
+# than before; a gate with more parts drives them through one clkbuf_8 at
+# their centre, the same depth as before. Larger gates keep the tree builder's
+# tree.
+proc rebuild_gate_tree { gate max_flops } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set buffers {}
+  set sinks {}
+  foreach entry [tree_nets $gclk] {
+    lassign $entry net driver
+    if { [$driver getInst] != $gate } {
+      lappend buffers [$driver getInst]
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [is_tree_buffer $inst] } {
+        continue
+      }
+      if { ![$master isSequential] || ![$iterm isClocked] || [$master getType] == "BLOCK" } {
+        return 0
+      }
+      lappend sinks $iterm
+    }
+  }
+  if { [llength $buffers] == 0 || [llength $sinks] > $max_flops } {
+    return 0
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gclk
+  }
+  set outputs {}
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    if { $output != "NULL" && $output != $gclk } {
+      lappend outputs $output
+    }
+    odb::dbInst_destroy $buffer
+  }
+  foreach output $outputs {
+    odb::dbNet_destroy $output
+  }
+
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set parts [split_sinks $sinks 8 [expr { 260 * $dbu }]]
+  set centres {}
+  foreach part $parts {
+    set x 0.0
+    set y 0.0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] - sink_x sink_y
+      set x [expr { $x + $sink_x / double([llength $part]) }]
+      set y [expr { $y + $sink_y / double([llength $part]) }]
+    }
+    lappend centres [list $x $y]
+  }
+  set drive $gclk
+  if { [llength $parts] > 4 } {
+    set x [expr { [tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 0 }]] / [llength $centres] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 1 }]] / [llength $centres] }]
+    set name "clock_gate_driver_[incr ::clock_gate_drivers]"
+    insert_clock_buffer $gclk $master $name {} $x $y
+    set drive [$block findNet "${name}_net"]
+  }
+  foreach part $parts centre $centres {
+    lassign $centre x y
+    insert_clock_buffer $drive $master "clock_gate_leaf_[incr ::clock_gate_leaves]" $part $x $y
+  }
+  return [llength $parts]
+}
+set ::clock_gate_drivers 0
+
+# Levels of tree buffers between a gate and its flops
+proc gate_depth { gate } {
+  set net [[$gate findITerm GCLK] getNet]
+  set depth 0
+  while { 1 } {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]] } {
+        set next [[[$iterm getInst] findITerm X] getNet]
+        break
+      }
+    }
+    if { $next == "" || $next == "NULL" } {
+      return $depth
+    }
+    set net $next
+    incr depth
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Trunk from the clock pin

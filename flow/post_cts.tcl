@@ -14,6 +14,8 @@ set_propagated_clock [all_clocks]
 
 foreach port {clk pclk} {
   drive_root_trunk $port
+  set adopted [adopt_branch_sinks [$block findNet ${port}_root]]
+  utl::info FLW 997 "$adopted flops on branch nets of the $port tree moved to the nearest leaf."
 }
 
 # The tree builder lays its branches straight across the macros, which the
@@ -31,17 +33,51 @@ global_connect
 # Clock gates
 # -----------------------------------------------------------------------------
 
-# Each gate joins the register tree through a tap of its own. The first round
-# places it about one gated branch ahead of the mean; four more then set it
-# from the measured delay of its branch, once the flops of the smaller gates
-# that lie far apart are split into leaves.
-set gate_branches {}
-set count 0
+# The trees below the gates come first, so that each gate's depth is known
+# before its tap is set: the larger gates' trees are built again as few wide
+# leaves, and the flops of the smaller gates that lie far apart are split into
+# leaves (clock_tree.tcl).
+set rebuilt 0
+set rebuilt_leaves 0
+foreach entry $::clock_gate_pins {
+  set gate [$block findInst [lindex $entry 0]]
+  set leaves [rebuild_gate_tree $gate 32]
+  if { $leaves > 0 } {
+    incr rebuilt
+    incr rebuilt_leaves $leaves
+  } else {
+    split_gated_leaves $gate
+    split_wide_leaves $gate
+  }
+}
+utl::info FLW 974 "Rebuilt the trees of $rebuilt gates with $rebuilt_leaves leaves ($::clock_gate_drivers drivers),\
+  split the flops of the smaller gates into [expr { $::clock_gate_leaves - $rebuilt_leaves }] leaves, and cut the\
+  wide leaves below the larger gates with $::clock_leaf_splits more buffers."
+
+# Gates of the same depth below them that stand together share a tap, at most
+# eight within 200 um (width plus height). In seventh-pass-d each of the 16
+# slot-tag gates had a tap of its own; all of them joined the same tree net,
+# whose 16 new loads slowed it and every leaf below it, so that each round of
+# the balance moved the mean it aimed at, the taps ended up to 0.56 ns late,
+# and the net then needed three repeaters. The first round places each tap
+# about one gated branch ahead of the mean; four more then set it from the
+# measured delay of its branch.
+set groups [dict create]
 foreach entry $::clock_gate_pins {
   lassign $entry gate_name root_name
   set gate [$block findInst $gate_name]
-  dict lappend gate_branches $root_name [list [$gate findITerm CLK] "clock_gate_tap_[incr count]" $gate]
+  dict lappend groups [list $root_name [gate_depth $gate]] [$gate findITerm CLK]
 }
+set gate_branches {}
+set count 0
+dict for {key iterms} $groups {
+  lassign $key root_name depth
+  foreach group [split_sinks $iterms 8 [expr { 200 * $dbu }]] {
+    dict lappend gate_branches $root_name [list $group "clock_gate_tap_[incr count]" \
+      [lmap iterm $group { $iterm getInst }]]
+  }
+}
+utl::info FLW 993 "[llength $::clock_gate_pins] clock gates in $count tap groups."
 
 estimate_parasitics -placement
 set register_sinks {}
@@ -50,29 +86,25 @@ dict for {root_name entries} $gate_branches {
   dict set register_sinks $root_name [sinks_below $root]
   set branches {}
   foreach entry $entries {
-    lassign $entry iterm name gate
-    lappend branches [list $iterm $name [dict get $register_sinks $root_name] {}]
+    lassign $entry iterms name gates
+    lappend branches [list $iterms $name [dict get $register_sinks $root_name] {}]
   }
   balance_branches $root $branches 1
 }
 
-foreach entry $::clock_gate_pins {
-  split_gated_leaves [$block findInst [lindex $entry 0]]
-  split_wide_leaves [$block findInst [lindex $entry 0]]
-}
-utl::info FLW 974 "Split the flops of the smaller gates into $::clock_gate_leaves leaves,\
-  and the wide leaves below the larger gates with $::clock_leaf_splits more buffers."
-
 dict for {root_name entries} $gate_branches {
   set branches {}
   foreach entry $entries {
-    lassign $entry iterm name gate
-    lappend branches [list $iterm $name [dict get $register_sinks $root_name] \
-      [sinks_below [[$gate findITerm GCLK] getNet]]]
+    lassign $entry iterms name gates
+    set gated {}
+    foreach gate $gates {
+      lappend gated {*}[sinks_below [[$gate findITerm GCLK] getNet]]
+    }
+    lappend branches [list $iterms $name [dict get $register_sinks $root_name] $gated]
   }
   balance_branches [$block findNet $root_name] $branches 4
 }
-utl::info FLW 973 "Joined $count clock gates to the register tree."
+utl::info FLW 973 "Joined [llength $::clock_gate_pins] clock gates to the register tree through $count taps."
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins
