@@ -79,3 +79,56 @@ proc stim_middle_band_strays { } {
   utl::info FLW 984 "Moved $total cells of middle-band units from the north band ([join $parts {, }])."
   return $total
 }
+
+# The row ingress belongs in the north band, beside the row stream's pins and
+# the row buffer's write port. Global placement leaves a few dozen of its cells
+# below the upper macro row, where the sequencer's row credit logic stands: in
+# seventh-pass-d the ingress gate u_row_ingress._1409_, on the path from
+# row_tvalid to row_tready_reg, stood in the middle band, so that the path left
+# the north band and came back over five repeaters through the first channel
+# (1.17 ns; -0.392 ns at ss, the only setup miss). Such cells are moved into the
+# lowest rows of the north band at the same x, their order in y kept; the
+# credit logic's signals then cross the row once, as before, and the row
+# stream's inputs not at all. STIM_NORTH_BAND=0 leaves them.
+set ::stim_north_units {u_row_ingress}
+
+proc stim_north_band_strays { } {
+  if { [info exists ::env(STIM_NORTH_BAND)] && $::env(STIM_NORTH_BAND) == 0 } {
+    utl::info FLW 992 "North-band units left where global placement put them (STIM_NORTH_BAND=0)."
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [stim_bands] bands halo
+  set north_low [expr { ([lindex [dict get $bands north] 0] + $halo + 4.08) * $dbu }]
+  set depth [expr { 40.0 * $dbu }]
+
+  set strays {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "CORE" || [$inst isFixed] } {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if { ![regexp {^(u_[a-z_]+)[.]} $name -> unit] || $unit ni $::stim_north_units } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { $y < $north_low } {
+      lappend strays [list $inst $x $y]
+    }
+  }
+  if { [llength $strays] == 0 } {
+    utl::info FLW 992 "No cells of north-band units below the north band."
+    return 0
+  }
+  set ys [lmap stray $strays { lindex $stray 2 }]
+  set low [tcl::mathfunc::min {*}$ys]
+  set span [expr { max(1.0, $north_low - $low) }]
+  foreach stray $strays {
+    lassign $stray inst x y
+    $inst setLocation $x [expr { int($north_low + ($y - $low) / $span * $depth) }]
+  }
+  utl::info FLW 992 "Moved [llength $strays] cells of north-band units ([join $::stim_north_units {, }]) into the\
+    north band."
+  return [llength $strays]
+}

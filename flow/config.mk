@@ -104,6 +104,10 @@ export POST_DETAIL_PLACE_TCL         = $(STIM_ROOT)/flow/post_detail_place.tcl
 # whose channels the moved units' crossings filled, so it is off by default.
 STIM_BANDS ?= 0
 export STIM_BANDS
+# STIM_NORTH_BAND=1, the default, moves the row ingress's cells that global
+# placement leaves below the north band into its lowest rows (bands.tcl).
+STIM_NORTH_BAND ?= 1
+export STIM_NORTH_BAND
 
 export SCAN_CHAINS      = 8
 export SCAN_CHAIN_FILE  = $(WORK_HOME)/scan/chains.txt
@@ -137,9 +141,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export STIM_SDC_FILE          = $(SDC_FILE)
 export PRE_CTS_TCL            = $(STIM_ROOT)/flow/pre_cts.tcl
 # STIM_LEAF_SPLIT=1 cuts the leaves below the clock gates finer beside the
-# leaf buffer, STIM_LEAF_SPLIT=2 hangs the cut parts below it (clock_tree.tcl);
-# off by default, as sixth-pass-b was built.
-STIM_LEAF_SPLIT ?= 0
+# leaf buffer, STIM_LEAF_SPLIT=2 hangs the cut parts below it (clock_tree.tcl).
+# With the trees of the slot-tag and shadow gates built again (clock_tree.tcl),
+# 2 is the default: it then cuts only the leaves of the two large
+# descriptor-bank gates and the flops of the small gates (at 40 um), which left
+# 18 register clock pins over 150 ps at tt in a trial tree step on the seventh
+# pass's placement, against 607 in seventh-pass-d's tree step.
+STIM_LEAF_SPLIT ?= 2
 export STIM_LEAF_SPLIT
 # STIM_PORT_TAPS=1, the default, joins the register-tree leaves of port
 # registers far from the register mean through taps of their own
@@ -178,11 +186,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 endif
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The routed-layout repair (eco.tcl) runs only with STIM_ROUTED_REPAIR=1. On
-# third-pass-e's routed database it kept routing, DRC and LVS clean but left
-# setup 0.12 ns worse and four antenna nets (third-pass-g against -f), and it
-# costs two detailed routes.
-STIM_ROUTED_REPAIR ?= 0
+# The routed-layout repair (eco.tcl) runs with STIM_ROUTED_REPAIR=1, the
+# default. On third-pass-e's routed database its single round of sizing kept
+# routing, DRC and LVS clean but left setup 0.12 ns worse and four antenna nets
+# (third-pass-g against -f). On seventh-pass-d's routed database, with its
+# extraction, the sizing rounds, net splits and the reroute of the SRAM outputs
+# took the slew and capacitance misses from 1,372 pins to 518 and the worst
+# setup slack from -0.23 to -0.16 ns in the func mode at ss, and left one
+# antenna pin after one round of diodes. It costs two or three detailed routes.
+STIM_ROUTED_REPAIR ?= 1
 ifeq ($(STIM_ROUTED_REPAIR),1)
 export PRE_FILLCELL_TCL = $(STIM_ROOT)/flow/eco.tcl
 endif

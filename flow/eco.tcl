@@ -147,12 +147,106 @@ proc stim_upsize { inst } {
   return 1
 }
 
-set drivers [stim_violating_drivers]
+# A larger driver has larger inputs, which can put the net before it over the
+# limit: on seventh-pass-d's routed database one round sized up 117 of 164
+# drivers and took the misses from 1,372 pins to 596, many of them new on the
+# nets that feed the sized cells. The timer sees those at once, since only the
+# pin capacitances changed, so the rounds repeat here until no driver can grow.
 set resized 0
-foreach name $drivers {
-  incr resized [stim_upsize [[ord::get_db_block] findInst $name]]
+set unsized {}
+for { set round 1 } { $round <= 6 } { incr round } {
+  set drivers [stim_violating_drivers]
+  set grown 0
+  set unsized {}
+  foreach name $drivers {
+    if { [stim_upsize [[ord::get_db_block] findInst $name]] } {
+      incr grown
+    } else {
+      lappend unsized $name
+    }
+  }
+  incr resized $grown
+  utl::info FLW 961 "Round $round: sized up $grown of [llength $drivers] drivers of slew and capacitance misses."
+  if { $grown == 0 } {
+    break
+  }
 }
-utl::info FLW 961 "Sized up $resized of [llength $drivers] drivers of slew and capacitance misses."
+utl::info FLW 961 "Sized up $resized drivers in all; [llength $unsized] drivers of misses left at their size."
+
+# A driver already at drive 8 keeps its miss: on seventh-pass-d's routed
+# database 51 such drivers were left, most of them repair buffers on long nets
+# that the route and the antenna diodes loaded. Each of their nets gets a buf_8
+# at the centre of the loads beyond the median distance from the driver, which
+# takes those loads over.
+set buffer_master [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
+set split 0
+foreach name $unsized {
+  set inst [[ord::get_db_block] findInst $name]
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if { ![$output isOutputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] } {
+      continue
+    }
+    lassign [$output getAvgXY] - driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { $iterm == $output } {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $iterm [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $x $y]
+    }
+    if { [llength $loads] < 2 } {
+      continue
+    }
+    set loads [lsort -real -index 1 $loads]
+    set far [lrange $loads [expr { [llength $loads] / 2 }] end]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach load $far {
+      lassign $load iterm - load_x load_y
+      set x [expr { $x + $load_x / double([llength $far]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+      set y [expr { $y + $load_y / double([llength $far]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    incr split
+    insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list $x $y] -buffer_name "eco_split_$split" -net_name "eco_split_${split}_net"
+  }
+}
+utl::info FLW 995 "Split $split nets of drivers at drive 8 with a buf_8 before their far loads."
+
+# A macro output over its capacitance limit drives a flop or buffer a few
+# microns away, but its route wandered (u_history dout1[12]: 157.8 fF to a flop
+# 23 um from the pin in seventh-pass-d). Such nets lose their wires and are
+# routed again.
+proc stim_violating_macro_nets { } {
+  with_output_to_variable report { report_check_types -max_capacitance -violators }
+  set nets {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name] } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $pin == "" } {
+      set pin [get_pins -quiet $name]
+    }
+    if { $pin == "" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] getType] == "BLOCK" && [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      dict set nets [[$iterm getNet] getName] 1
+    }
+  }
+  return [dict keys $nets]
+}
+set macro_nets [stim_violating_macro_nets]
+utl::info FLW 994 "[llength $macro_nets] macro output nets over their capacitance limit to route again: [join $macro_nets {, }]."
 
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
@@ -184,7 +278,7 @@ set after [stim_signatures]
 set changed 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] } {
+  if { [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] && $name ni $macro_nets } {
     continue
   }
   if { [$net getWire] != "NULL" } {
@@ -201,8 +295,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze 
 detailed_route {*}$route_args
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
 
-# Antennas on the rerouted nets
-if { [repair_antennas -ratio_margin 30 -allow_congestion] } {
+# Antennas on the rerouted nets. On seventh-pass-d's routed database one round
+# of diodes left one pin over the ratio, so up to three rounds run.
+for { set round 1 } { $round <= 3 } { incr round } {
+  if { ![repair_antennas -ratio_margin 30 -allow_congestion] } {
+    break
+  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log

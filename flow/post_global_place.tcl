@@ -3,10 +3,11 @@
 # SRAM flops and drivers beside their pins
 # =============================================================================
 
-# Middle-band units first, so that the moves below and the ways round the
+# Middle-band and north-band units first, so that the moves below and the ways round the
 # macros see them where they will stand.
 source $::env(STIM_ROOT)/flow/bands.tcl
 stim_middle_band_strays
+stim_north_band_strays
 
 # Hooks run inside a procedure, and beside_pin reads these two.
 set ::block [ord::get_db_block]
