@@ -3,16 +3,16 @@ stim,bench_drop_cycles,256
 stim,bench_first_beat_cycles,8
 stim,bench_print_end_ns,610100
 stim,bench_print_start_ns,498598
-stim,cell_area_um2,493334
+stim,cell_area_um2,497626
 stim,core_area_um2,4.14197e+06
 stim,die_area_um2,4.18755e+06
-stim,excepted_endpoints,1380
+stim,excepted_endpoints,1394
 stim,exceptions,20
-stim,hold_slack_ns,0.056445
+stim,hold_slack_ns,0.072737
 stim,max_delays_ns,12.8
 stim,period_ns,12.8
-stim,power_mw,89.894
-stim,setup_slack_ns,-0.391928
+stim,power_mw,89.4506
+stim,setup_slack_ns,-0.03654
 stim,synth_cells,34487
-stim,timed_endpoints,21831
-stim,wire_length_um,3.41545e+06
+stim,timed_endpoints,21838
+stim,wire_length_um,3.4594e+06
