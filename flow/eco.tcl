@@ -151,7 +151,8 @@ proc stim_upsize { inst } {
 # limit: on seventh-pass-d's routed database one round sized up 117 of 164
 # drivers and took the misses from 1,372 pins to 596, many of them new on the
 # nets that feed the sized cells. The timer sees those at once, since only the
-# pin capacitances changed, so the rounds repeat here until no driver can grow.
+# pin capacitances changed, so the rounds repeat here, at most six, until no
+# driver can grow. In eighth-pass-a the sixth round still sized four drivers.
 set resized 0
 set unsized {}
 for { set round 1 } { $round <= 6 } { incr round } {
