@@ -16,8 +16,8 @@ SIGNOFF_FLAGS=--record`` (every stage from synthesis to the final database and G
 signoff/stim.toml --record`` and the own checks) and then ``make views NUM_CORES=7`` (runs/eighth-pass.rst). The
 sign-off's ``--record`` renewed runs/signoff.csv in the clone; commit a5b06ff carries that file and the pending rows
 from this run, and the clone was brought forward to it for a second sign-off of the same database (section
-*Sign-off*). Commits after 93405cf change only documents, runs/signoff.csv and signoff/pending, none of which the flow
-reads.
+*Sign-off*). Commits after 93405cf change only documents, runs/signoff.csv, signoff/pending and one comment of
+flow/eco.tcl; the flow reads none of the first three, and the comment changes nothing that it runs.
 
 Sign-off
 ========
