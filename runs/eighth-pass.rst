@@ -212,6 +212,19 @@ What is left:
   ``clknet_3_7_0_clk_root``, which drives four level-5 buffers, the gate tap ``clock_gate_tap_15`` and two antenna
   diodes.
 
+Trials after the run
+====================
+
+Two trials of the routed-layout repair on a copy of eighth-pass-a's routed database (``do-5_3_fillcell`` at six and
+eight threads). Each driver was sized by the next stronger size instead of the strongest, in up to twelve rounds:
+the rounds converged after five (141, 10, 3, 1 and 0 drivers, 155 in all, 76 left at their size), 46 nets were split.
+With setup repair by sizing and pin swaps added before the hold repair, its own extraction then read 545 pins over the
+slew or capacitance limit (597 after eighth-pass-a's repair, 1,540 before it) but -2.49 ns of setup at ss in the func
+mode (TNS -23.3 ns): ``u_encoder_interpolator._3920_``, an ``xor2_1``, drove its sized load ``_3921_`` at 2.28 ns of slew.
+Without the setup repair the repair's own timing still read -2.48 ns with the flow's constraints, its worst slew
+2.32 ns at ``_3921_/B`` on the same net. Neither is in the
+flow; the cause, a load grown by steps while its driver kept its size, was not read further.
+
 What the pass shows
 ===================
 
@@ -228,8 +241,9 @@ What the pass shows
 Next steps
 ==========
 
-1. Sizing in the routed-layout repair by the smallest step that meets the slew, with more rounds, and setup repair of
-   the two endpoints left (the catch scheduler's remainder, the interpolator's product) in the same stage.
+1. Sizing in the routed-layout repair that sizes a net's driver before its loads, so that no load outgrows its driver
+   (both trials above failed on that), and setup repair of the two endpoints left (the catch scheduler's remainder,
+   the interpolator's product) in the same stage.
 2. The west end of the north band's register tree, whose leaves come 0.5 to 0.6 ns after the mean: taps for those
    leaves after the repeaters, as the last trial tree step did (268 registers outside the window there against 316).
 3. The level-3 net ``clknet_3_7_0_clk_root``, loaded by a gate tap (0.527 ns at ss): a repeater limit below 0.45 ns on
