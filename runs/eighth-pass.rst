@@ -216,14 +216,14 @@ Trials after the run
 ====================
 
 Two trials of the routed-layout repair on a copy of eighth-pass-a's routed database (``do-5_3_fillcell`` at six and
-eight threads). Each driver was sized by the next stronger size instead of the strongest, in up to twelve rounds:
-the rounds converged after five (141, 10, 3, 1 and 0 drivers, 155 in all, 76 left at their size), 46 nets were split.
-With setup repair by sizing and pin swaps added before the hold repair, its own extraction then read 545 pins over the
-slew or capacitance limit (597 after eighth-pass-a's repair, 1,540 before it) but -2.49 ns of setup at ss in the func
-mode (TNS -23.3 ns): ``u_encoder_interpolator._3920_``, an ``xor2_1``, drove its sized load ``_3921_`` at 2.28 ns of slew.
-Without the setup repair the repair's own timing still read -2.48 ns with the flow's constraints, its worst slew
-2.32 ns at ``_3921_/B`` on the same net. Neither is in the
-flow; the cause, a load grown by steps while its driver kept its size, was not read further.
+eight threads). Each driver was sized by the next stronger size instead of the strongest, in up to twelve rounds: the
+rounds converged after five (141, 10, 3, 1 and 0 drivers, 155 in all, 76 left at their size), 46 nets were split. With
+setup repair by sizing and pin swaps added before the hold repair, its own extraction then read 545 pins over the slew
+or capacitance limit (597 after eighth-pass-a's repair, 1,540 before it) but -2.49 ns of setup at ss in the func mode
+(TNS -23.3 ns): ``u_encoder_interpolator._3920_``, an ``xor2_1``, drove its sized load ``_3921_`` at 2.28 ns of slew.
+Without the setup repair the repair's own timing still read -2.48 ns with the flow's constraints, its worst slew 2.32
+ns at ``_3921_/B`` on the same net. Neither is in the flow; the cause, a load grown by steps while its driver kept its
+size, was not read further.
 
 What the pass shows
 ===================
