@@ -143,7 +143,13 @@ proc tree_candidates { root } {
 # with 0.1 ns a millimetre and a reach of 1,000 um, in a trial tree step on the
 # seventh pass's placement, the slot-tag taps joined level-2 nets up to 786 um
 # away, where the wire's real delay exceeded the estimate, and ended up 0.43 ns
-# from their targets.
+# from their targets. A net on the far side of a macro from the clock inputs is
+# no candidate while any other lies within reach: the tap's wire would route
+# round the macro behind two waypoint buffers that come after the balance. In
+# eighth-pass-a four port-register taps of the north band's west end joined
+# level-5 nets below the upper macro row, 463 to 534 um away; the waypoints and
+# a repeater added after the balance put those leaves' registers up to 0.64 ns
+# after the register mean at sign-off, where the window is 0.5 ns.
 set ::tap_sizes         { sky130_fd_sc_hd__clkbuf_8 0.0 sky130_fd_sc_hd__clkbuf_4 0.12e-9 }
 set ::tap_reach         700
 set ::tap_distance_cost 0.5e-12
@@ -169,6 +175,21 @@ proc join_tree { iterms wanted tap_delay candidates name } {
   if { $tap != "NULL" } {
     lassign [$tap getLocation] tap_x tap_y
     set old_distance [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu) }]
+  }
+  if { ![info exists ::tap_macro_boxes] } {
+    set ::tap_macro_boxes [stim_macro_boxes]
+  }
+  set gap [expr { 22 * $dbu }]
+  set open {}
+  foreach candidate $candidates {
+    lassign $candidate net time net_x net_y
+    set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($dbu) }]
+    if { $distance <= $::tap_reach && ![llength [stim_way_round $::tap_macro_boxes $net_x $net_y $x $y $gap]] } {
+      lappend open $candidate
+    }
+  }
+  if { [llength $open] } {
+    set candidates $open
   }
   set best ""
   set best_score 0
@@ -446,8 +467,17 @@ set ::clock_leaf_splits 0
 # drove eleven leaf buffers over 220 x 130 um and two pulse-engine flops, which
 # saw 273 ps of slew at tt (the limit is 150 ps) and came one level before
 # their neighbours. Each such flop moves to the leaf of the nearest buffer on
-# its net.
+# its net. A flop farther than 150 um from every buffer on its net gets a leaf
+# of its own instead, a clkbuf_8 halfway between it and the nearest buffer, with
+# the other far flops of that net within 100 um: in eighth-pass-a
+# u_descriptor_bank.waveform_csb1_reg joined a leaf 650 um away, whose seven
+# flops then saw up to 253 ps of slew at tt, where the limit is 150 ps.
+set ::adopt_reach 150
+set ::branch_leaves 0
 proc adopt_branch_sinks { root } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   set moved 0
   foreach entry [tree_nets $root] {
     lassign $entry net driver
@@ -468,24 +498,52 @@ proc adopt_branch_sinks { root } {
     if { [llength $buffers] == 0 || [llength $flops] == 0 } {
       continue
     }
+    set far {}
     foreach iterm $flops {
-      lassign [$iterm getAvgXY] - x y
-      set nearest ""
-      set nearest_distance 0
-      foreach buffer $buffers {
-        lassign [[$buffer findITerm X] getAvgXY] - buffer_x buffer_y
-        set distance [expr { abs($buffer_x - $x) + abs($buffer_y - $y) }]
-        if { $nearest == "" || $distance < $nearest_distance } {
-          set nearest $buffer
-          set nearest_distance $distance
-        }
+      lassign [nearest_buffer $iterm $buffers] nearest nearest_distance
+      if { $nearest_distance > $::adopt_reach * $dbu } {
+        lappend far $iterm
+        continue
       }
       $iterm disconnect
       $iterm connect [[$nearest findITerm X] getNet]
       incr moved
     }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    foreach group [split_sinks $far 8 [expr { 100 * $dbu }]] {
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] - sink_x sink_y
+        set x [expr { $x + $sink_x / double([llength $group]) }]
+        set y [expr { $y + $sink_y / double([llength $group]) }]
+      }
+      set nearest [lindex [nearest_buffer [lindex $group 0] $buffers] 0]
+      lassign [[$nearest findITerm A] getAvgXY] - buffer_x buffer_y
+      insert_clock_buffer $net $leaf_master "clock_branch_leaf_[incr ::branch_leaves]" $group \
+        [expr { ($x + $buffer_x) / 2 }] [expr { ($y + $buffer_y) / 2 }]
+      incr moved [llength $group]
+    }
   }
   return $moved
+}
+
+# The buffer of a list nearest to a pin, with its distance
+proc nearest_buffer { iterm buffers } {
+  lassign [$iterm getAvgXY] - x y
+  set nearest ""
+  set nearest_distance 0
+  foreach buffer $buffers {
+    lassign [[$buffer findITerm X] getAvgXY] - buffer_x buffer_y
+    set distance [expr { abs($buffer_x - $x) + abs($buffer_y - $y) }]
+    if { $nearest == "" || $distance < $nearest_distance } {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  return [list $nearest $nearest_distance]
 }
 
 # -----------------------------------------------------------------------------

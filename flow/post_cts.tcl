@@ -218,8 +218,22 @@ if { ![info exists ::env(STIM_PORT_TAPS)] || $::env(STIM_PORT_TAPS) } {
 
 # A sink at the far end of a long tree wire can still see more slew than the
 # limit at ss. Each clock sink slower than 0.45 ns gets a clkbuf_8 halfway
-# along its wire, kept out of the macros.
-proc repeat_slow_clock_sinks { limit } {
+# along its wire, kept out of the macros. On a tree net that drives a tap the
+# bar is 0.40 ns: such a net carries the tap's wire of up to 700 um besides the
+# tree builder's own loads, and in eighth-pass-a the level-3 net
+# clknet_3_7_0_clk_root, which drives clock_gate_tap_15, gave its loads
+# 0.527 ns of slew at ss once routed, where the SDC's limit is 0.5 ns and the
+# placement estimate had been under 0.45 ns.
+proc net_drives_tap { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match "*_tap_*" [[$iterm getInst] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc repeat_slow_clock_sinks { limit tap_limit } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   set macros {}
@@ -235,8 +249,13 @@ proc repeat_slow_clock_sinks { limit } {
     if { ![sta::is_clock $pin] || [get_property $pin direction] ne "input" } {
       continue
     }
-    if { [get_property $pin slew_max] > $limit } {
-      lappend slow [sta::sta_to_db_pin $pin]
+    set slew [get_property $pin slew_max]
+    if { $slew <= $tap_limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $slew > $limit || ([$iterm getNet] != "NULL" && [net_drives_tap [$iterm getNet]]) } {
+      lappend slow $iterm
     }
   }
 
@@ -293,11 +312,12 @@ proc repeat_slow_clock_sinks { limit } {
       $buffer setPlacementStatus PLACED
     }
   }
-  utl::info FLW 953 "$count repeaters for $sinks clock sinks slower than $limit ns."
+  utl::info FLW 953 "$count repeaters for $sinks clock sinks slower than $limit ns, or $tap_limit ns on nets that\
+    drive a tap."
 }
 
 estimate_parasitics -placement
-repeat_slow_clock_sinks 0.45
+repeat_slow_clock_sinks 0.45 0.40
 
 # The taps, SRAM clock buffers and repeaters above are laid straight as well:
 # in fifth-pass-b, 21 nets of the finished tree were blocked by a macro, where
