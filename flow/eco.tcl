@@ -10,6 +10,7 @@
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(STIM_ROOT)/flow/macro_detours.tcl
 
 # -----------------------------------------------------------------------------
 # Extraction
@@ -64,8 +65,10 @@ proc stim_signatures { } {
 
 set before [stim_signatures]
 set masters {}
+set locations {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # -----------------------------------------------------------------------------
@@ -116,17 +119,94 @@ proc stim_violating_drivers { } {
   return [dict keys $drivers]
 }
 
-# The strongest approved cell of the same function, up to drive 8
+# Free room in the rows. A resized cell with no room beside it is legalized
+# wherever the next free sites are, and its nets then route far: on
+# eighth-pass-a's routed database, in a trial of this stage,
+# u_encoder_interpolator._3921_ moved 47 um in the dense north band from
+# xnor2_1 to xnor2_2, and the net from its xor2_1 driver came back with 69.5 fF
+# and 2.44 ns of slew at ss (1.0 fF before). A cell is therefore sized up only
+# to a size that fits between its neighbours in its row, shifted within that
+# gap where it must be, unless it drives a net over 200 um long (below). Each
+# row segment's cells are kept as x intervals.
+proc stim_row_map { } {
+  set block [ord::get_db_block]
+  set ::stim_segments [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set end [expr { $x + [$row getSiteCount] * [$row getSpacing] }]
+    dict lappend ::stim_segments $y [list $x $end [$row getSpacing]]
+  }
+  set ::stim_row_cells [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] getType] == "BLOCK" } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend ::stim_row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+}
+
+# The x at which the instance fits at the given width in its row, or "" where
+# its neighbours leave no room
+proc stim_fit { inst width } {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if { ![dict exists $::stim_segments $y] } {
+    return ""
+  }
+  set left ""
+  foreach segment [dict get $::stim_segments $y] {
+    lassign $segment start end site
+    if { $x0 >= $start && $x1 <= $end } {
+      set left $start
+      set right $end
+      set origin $start
+      break
+    }
+  }
+  if { $left == "" } {
+    return ""
+  }
+  set name [$inst getName]
+  foreach cell [dict get $::stim_row_cells $y] {
+    lassign $cell a b other
+    if { $other eq $name } {
+      continue
+    }
+    if { $b <= $x0 } {
+      set left [expr { max($left, $b) }]
+    } elseif { $a >= $x1 } {
+      set right [expr { min($right, $a) }]
+    } else {
+      return ""
+    }
+  }
+  if { $right - $left < $width } {
+    return ""
+  }
+  set x [expr { min($x0, $right - $width) }]
+  set x [expr { $origin + (($x - $origin) / $site) * $site }]
+  if { $x < $left } {
+    set x [expr { $x + $site }]
+  }
+  if { $x + $width > $right } {
+    return ""
+  }
+  return $x
+}
+
+# The strongest approved cell of the same function, up to drive 8, that fits
 proc stim_upsize { inst } {
   set master [$inst getMaster]
   if { [$master getType] == "BLOCK" || ![regexp {^(sky130_fd_sc_hd__\w+?)_([0-9]+)$} [$master getName] - base drive] } {
     return 0
   }
-  set best ""
-  set best_drive $drive
+  set sizes {}
   foreach cell [get_lib_cells -quiet ${base}_*] {
     set name [get_name $cell]
-    if { ![regexp "^${base}_(\[0-9\]+)\$" $name - size] || $size <= $best_drive || $size > 8 } {
+    if { ![regexp "^${base}_(\[0-9\]+)\$" $name - size] || $size <= $drive || $size > 8 } {
       continue
     }
     set banned 0
@@ -136,26 +216,76 @@ proc stim_upsize { inst } {
       }
     }
     if { !$banned } {
-      set best $name
-      set best_drive $size
+      lappend sizes [list $size $name]
     }
   }
-  if { $best == "" } {
-    return 0
+  foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+    set bigger [[ord::get_db] findMaster [lindex $entry 1]]
+    set x [stim_fit $inst [$bigger getWidth]]
+    if { $x == "" } {
+      incr ::stim_no_room
+      continue
+    }
+    set y [[$inst getBBox] yMin]
+    set orient [$inst getOrient]
+    $inst swapMaster $bigger
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    set cells [dict get $::stim_row_cells $y]
+    set index [lsearch -exact -index 2 $cells [$inst getName]]
+    dict set ::stim_row_cells $y [lreplace $cells $index $index [list [$box xMin] [$box xMax] [$inst getName]]]
+    return 1
   }
-  $inst swapMaster [[ord::get_db] findMaster $best]
-  return 1
+  # A driver of a long net may move: its wire is long already. On
+  # eighth-pass-a's routed database, in the trial that sized only in place, 23
+  # buf_4 repeaters of the readback crossing, each driving 460 um in the
+  # crowded channel with about 20 antenna diodes, found no room and stayed
+  # over the limit, 480 of the 688 pins left.
+  if { $::stim_allow_moves && [llength $sizes]
+       && [stim_output_span $inst] > 200 * [[ord::get_db_block] getDbUnitsPerMicron] } {
+    $inst swapMaster [[ord::get_db] findMaster [lindex [lsort -integer -decreasing -index 0 $sizes] 0 1]]
+    incr ::stim_moved_sizes
+    return 1
+  }
+  return 0
 }
+
+# Half the perimeter of the box round an instance's output pins and their loads
+proc stim_output_span { inst } {
+  set span 0
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if { ![$output isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr { max($span, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]
+  }
+  return $span
+}
+set ::stim_no_room 0
+set ::stim_moved_sizes 0
+set ::stim_allow_moves 1
+stim_row_map
 
 # A larger driver has larger inputs, which can put the net before it over the
 # limit: on seventh-pass-d's routed database one round sized up 117 of 164
 # drivers and took the misses from 1,372 pins to 596, many of them new on the
 # nets that feed the sized cells. The timer sees those at once, since only the
-# pin capacitances changed, so the rounds repeat here, at most six, until no
-# driver can grow. In eighth-pass-a the sixth round still sized four drivers.
+# pin capacitances changed, so the rounds repeat here, at most ten, until no
+# driver can grow. In eighth-pass-a the sixth and then last round still sized
+# four drivers.
 set resized 0
 set unsized {}
-for { set round 1 } { $round <= 6 } { incr round } {
+for { set round 1 } { $round <= 10 } { incr round } {
   set drivers [stim_violating_drivers]
   set grown 0
   set unsized {}
@@ -176,11 +306,22 @@ utl::info FLW 961 "Sized up $resized drivers in all; [llength $unsized] drivers 
 
 # A driver already at drive 8 keeps its miss: on seventh-pass-d's routed
 # database 51 such drivers were left, most of them repair buffers on long nets
-# that the route and the antenna diodes loaded. Each of their nets gets a buf_8
-# at the centre of the loads beyond the median distance from the driver, which
-# takes those loads over.
+# that the route and the antenna diodes loaded. Such a net gets a buf_8 that
+# takes its far loads over. On eighth-pass-a's routed database most of those
+# left were buffers that the repair at global route had put at the two faces of
+# an SRAM, whose net then routed round the macro (net5355: a buf_8 at
+# (2,035, 1,473) um driving a buf_8 457 um below it through 0.315 pF, 1.10 ns
+# of slew at ss). Antenna diodes are not loads here, since they stand beside
+# the pins they protect. A net whose far loads a macro blocks from the driver
+# gets two buf_8 at the mouths of the channel or edge strip on the shorter way
+# round (macro_detours.tcl), so that each of its three wires runs where it
+# routes; any other net gets one buf_8 halfway between the driver and its far
+# loads if one load is far, or at the far loads' centre if several are.
 set buffer_master [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set macro_boxes [stim_macro_boxes]
 set split 0
+set ways 0
 foreach name $unsized {
   set inst [[ord::get_db_block] findInst $name]
   if { [[$inst getMaster] getType] == "BLOCK" } {
@@ -194,13 +335,13 @@ foreach name $unsized {
     lassign [$output getAvgXY] - driver_x driver_y
     set loads {}
     foreach iterm [$net getITerms] {
-      if { $iterm == $output } {
+      if { $iterm == $output || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2" } {
         continue
       }
-      lassign [$iterm getAvgXY] - x y
+      lassign [stim_pin_point $iterm] x y
       lappend loads [list $iterm [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $x $y]
     }
-    if { [llength $loads] < 2 } {
+    if { [llength $loads] == 0 } {
       continue
     }
     set loads [lsort -real -index 1 $loads]
@@ -210,16 +351,37 @@ foreach name $unsized {
     set pins {}
     foreach load $far {
       lassign $load iterm - load_x load_y
-      set x [expr { $x + $load_x / double([llength $far]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
-      set y [expr { $y + $load_y / double([llength $far]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+      set x [expr { $x + $load_x / double([llength $far]) }]
+      set y [expr { $y + $load_y / double([llength $far]) }]
       lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set way [stim_way_round $macro_boxes $driver_x $driver_y $x $y [expr { 22 * $dbu }]]
+    if { [llength $way] } {
+      lassign $way - - p1 p2
+      incr ways
+      set index 0
+      foreach point [list $p2 $p1] {
+        lassign $point at_x at_y
+        set buffer_name "eco_way_${ways}_[incr index]"
+        insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] -load_pins $pins \
+          -location [list [expr { $at_x / double($dbu) }] [expr { $at_y / double($dbu) }]] \
+          -buffer_name $buffer_name -net_name "${buffer_name}_net"
+        set pins [get_pins "$buffer_name/A"]
+      }
+      continue
+    }
+    if { [llength $far] == 1 } {
+      set x [expr { ($x + $driver_x) / 2 }]
+      set y [expr { ($y + $driver_y) / 2 }]
     }
     incr split
     insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list $x $y] -buffer_name "eco_split_$split" -net_name "eco_split_${split}_net"
+      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+      -buffer_name "eco_split_$split" -net_name "eco_split_${split}_net"
   }
 }
-utl::info FLW 995 "Split $split nets of drivers at drive 8 with a buf_8 before their far loads."
+utl::info FLW 995 "Split $split nets of drivers at drive 8 with a buf_8 before their far loads, and gave $ways nets\
+  that a macro blocked two buf_8 round it."
 
 # A macro output over its capacitance limit drives a flop or buffer a few
 # microns away, but its route wandered (u_history dout1[12]: 157.8 fF to a flop
@@ -249,6 +411,21 @@ proc stim_violating_macro_nets { } {
 set macro_nets [stim_violating_macro_nets]
 utl::info FLW 994 "[llength $macro_nets] macro output nets over their capacitance limit to route again: [join $macro_nets {, }]."
 
+# Setup against the extracted wires. The flow's constraints leave scan_en and
+# scan_mode free, so that one netlist is repaired for both modes, and time the
+# test controls' own paths with a budget that no sign-off mode uses (both hold
+# them by case analysis): in a trial on eighth-pass-a's routed database the
+# repair spent its effort on u_register_file.trim_low_capture[10]_reg/SCE and
+# stopped at -0.21 ns. Setup is therefore repaired with both controls held at 0,
+# as in operation; shift, whose periods are 50 ns, had 1.7 ns to spare there.
+# The margin is 0.1 ns: in a trial with 0.02 ns the repaired endpoint,
+# u_catch_scheduler.remainder[14]_reg, read +0.08 ns here and -0.03 ns once its
+# changed nets were routed and extracted.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+report_worst_slack -max
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
 # Only new and resized cells move.
@@ -265,6 +442,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# Resized cells that legalization still moved, for the log
+set moved 0
+set farthest 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [dict get $locations $name] old_x old_y
+  set distance [expr { (abs($x - $old_x) + abs($y - $old_y)) / double($dbu) }]
+  if { $distance > 0 } {
+    incr moved
+    set farthest [expr { max($farthest, $distance) }]
+  }
+}
+utl::info FLW 998 "$::stim_no_room larger sizes had no room; $::stim_moved_sizes drivers of long nets were sized up\
+  without it; $moved resized cells moved in legalization, the farthest [format %.1f $farthest] um."
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -303,6 +499,43 @@ for { set round 1 } { $round <= 3 } { incr round } {
     break
   }
   detailed_route {*}$route_args
+}
+
+# The diodes load the nets that they protect: in a trial of this stage on
+# eighth-pass-a's routed database, readback_repeater_3_76_x, a buf_4's
+# 460 um wire across the readback channel, met the limit before it and left
+# it at 0.58 ns of slew at ss with 19 diodes, 8 more than before. The timer
+# sees the diodes' pins at once, so the drivers of misses are sized up once
+# more where a larger size fits in place, and only their nets are routed again.
+set ::stim_allow_moves 0
+stim_row_map
+set before_late [stim_signatures]
+global_route -start_incremental
+set late 0
+foreach name [stim_violating_drivers] {
+  incr late [stim_upsize [[ord::get_db_block] findInst $name]]
+}
+set rerouted 0
+if { $late } {
+  set after_late [stim_signatures]
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if { [dict exists $before_late $name] && [dict get $before_late $name] eq [dict get $after_late $name] } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -allow_congestion
+utl::info FLW 999 "Sized up $late drivers of misses after the antenna repair in place; $rerouted nets to route again."
+if { $late } {
+  detailed_route {*}$route_args
+  if { [repair_antennas -ratio_margin 30 -allow_congestion] } {
+    detailed_route {*}$route_args
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
