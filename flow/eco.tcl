@@ -501,42 +501,90 @@ for { set round 1 } { $round <= 3 } { incr round } {
   detailed_route {*}$route_args
 }
 
-# The diodes load the nets that they protect: in a trial of this stage on
-# eighth-pass-a's routed database, readback_repeater_3_76_x, a buf_4's
-# 460 um wire across the readback channel, met the limit before it and left
-# it at 0.58 ns of slew at ss with 19 diodes, 8 more than before. The timer
-# sees the diodes' pins at once, so the drivers of misses are sized up once
-# more where a larger size fits in place, and only their nets are routed again.
+# -----------------------------------------------------------------------------
+# Second round, against the first round's own extraction
+# -----------------------------------------------------------------------------
+
+# The first round times its repairs with the wires extracted before it, and the
+# nets that it changed come back longer: on eighth-pass-a's routed database the
+# setup repair there read +0.10 ns on u_catch_scheduler.remainder[14]_reg, and
+# the extraction after it -0.03 ns. The diodes of its antenna repair load the
+# nets that they protect as well (readback_repeater_3_76_x, a buf_4's 460 um
+# wire across the readback channel, met the limit before the round and left
+# it at 0.58 ns of slew at ss with 19 diodes, 8 more than before). So the
+# repaired layout is extracted again, setup is repaired once more by sizing
+# alone (buffering moves need the global route's trees, which a routed net
+# changed in the first round no longer matches: RSZ-0074 in a trial), the
+# drivers of slew misses are sized up where a larger size fits in place, hold
+# is repaired, and only the changed nets are routed again. In a trial of this
+# round on the first round's result the functional setup at ss went from
+# -0.03 to +0.12 ns.
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_first.odb
+stim_eco_timing $::env(RESULTS_DIR)/5_2_eco_first.odb first 1 $flow_sdc
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_first_$corner.spef
+}
+set before [stim_signatures]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffering -skip_buffer_removal
+report_worst_slack -max
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 set ::stim_allow_moves 0
 stim_row_map
-set before_late [stim_signatures]
-global_route -start_incremental
 set late 0
 foreach name [stim_violating_drivers] {
   incr late [stim_upsize [[ord::get_db_block] findInst $name]]
 }
-set rerouted 0
-if { $late } {
-  set after_late [stim_signatures]
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if { [dict exists $before_late $name] && [dict get $before_late $name] eq [dict get $after_late $name] } {
-      continue
-    }
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 962 "Placement violations [check_placement -verbose]."
+global_connect
+
+set after [stim_signatures]
+set changed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
 global_route -end_incremental -allow_congestion
-utl::info FLW 999 "Sized up $late drivers of misses after the antenna repair in place; $rerouted nets to route again."
-if { $late } {
+utl::info FLW 999 "Second round: sized up $late drivers of slew and capacitance misses in place,\
+  [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters]}] cells added, $changed nets to route again."
+if { $changed } {
   detailed_route {*}$route_args
-  if { [repair_antennas -ratio_margin 30 -allow_congestion] } {
+  for { set round 1 } { $round <= 3 } { incr round } {
+    if { ![repair_antennas -ratio_margin 30 -allow_congestion] } {
+      break
+    }
     detailed_route {*}$route_args
   }
 }
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 
