@@ -200,6 +200,9 @@ capacitance row, and the sign-off of the same database at that commit with ``--r
 signoff/stim.toml -j 7 --out build/signoff/stim-rec --record`` in the clone) ended with ``SIGNOFF OPEN stim (not signed
 off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record``: slack and clocks passed
 at every corner and mode, and only the slew and capacitance rows stayed open. Its 17 figures renewed runs/signoff.csv.
+A third sign-off of the same database at commit e21aa7e, which carries that file (``--out build/signoff/stim-final``),
+gave ``SIGNOFF OPEN stim (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels,
+faults``, the record check passing on all 19 figures.
 
 The layout picture of ninth-pass-b (``make images-final``) is in runs/ninth-pass/. The placement stages did not change
 in this pass: ninth-pass-a's ``3_place.odb`` is byte for byte eighth-pass-a's, whose global route

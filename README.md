@@ -16,7 +16,9 @@ over their 27.56 fF capacitance limit (worst 116.6 fF), and the own clock-slew c
 Its sign-off at commit b1abbe5 gave SIGNOFF FAIL on the three pending rows that nothing failed under any more (setup,
 clock-pin slew, port window), on capacitance, which had no pending row, and on the record check. The sign-off of the
 same database at commit 4532bea, with those rows removed and the capacitance row added, run with `--record`, gave
-SIGNOFF OPEN (28 passed; open: electrical), and its figures are now runs/signoff.csv.
+SIGNOFF OPEN (28 passed; open: electrical), and its figures are now runs/signoff.csv; the sign-off of the same
+database at commit e21aa7e, which carries that file, gave SIGNOFF OPEN with 29 passed, the record check among them
+(open: electrical).
 
 Release 1.0 (runs/release-1.0.rst) is still the hand-off set of eighth-pass-a, commit 93405cf; no views were written
 from ninth-pass-b.
