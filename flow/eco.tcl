@@ -317,69 +317,75 @@ utl::info FLW 961 "Sized up $resized drivers in all; [llength $unsized] drivers 
 # round (macro_detours.tcl), so that each of its three wires runs where it
 # routes; any other net gets one buf_8 halfway between the driver and its far
 # loads if one load is far, or at the far loads' centre if several are.
-set buffer_master [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set macro_boxes [stim_macro_boxes]
-set split 0
-set ways 0
-foreach name $unsized {
-  set inst [[ord::get_db_block] findInst $name]
-  if { [[$inst getMaster] getType] == "BLOCK" } {
-    continue
-  }
-  foreach output [$inst getITerms] {
-    set net [$output getNet]
-    if { ![$output isOutputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] } {
+proc stim_split_far_loads { names } {
+  set buffer_master [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set macro_boxes [stim_macro_boxes]
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if { [[$inst getMaster] getType] == "BLOCK" } {
       continue
     }
-    lassign [$output getAvgXY] - driver_x driver_y
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { $iterm == $output || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2" } {
+    foreach output [$inst getITerms] {
+      set net [$output getNet]
+      if { ![$output isOutputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] } {
         continue
       }
-      lassign [stim_pin_point $iterm] x y
-      lappend loads [list $iterm [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $x $y]
-    }
-    if { [llength $loads] == 0 } {
-      continue
-    }
-    set loads [lsort -real -index 1 $loads]
-    set far [lrange $loads [expr { [llength $loads] / 2 }] end]
-    set x 0.0
-    set y 0.0
-    set pins {}
-    foreach load $far {
-      lassign $load iterm - load_x load_y
-      set x [expr { $x + $load_x / double([llength $far]) }]
-      set y [expr { $y + $load_y / double([llength $far]) }]
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    set way [stim_way_round $macro_boxes $driver_x $driver_y $x $y [expr { 22 * $dbu }]]
-    if { [llength $way] } {
-      lassign $way - - p1 p2
-      incr ways
-      set index 0
-      foreach point [list $p2 $p1] {
-        lassign $point at_x at_y
-        set buffer_name "eco_way_${ways}_[incr index]"
-        insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] -load_pins $pins \
-          -location [list [expr { $at_x / double($dbu) }] [expr { $at_y / double($dbu) }]] \
-          -buffer_name $buffer_name -net_name "${buffer_name}_net"
-        set pins [get_pins "$buffer_name/A"]
+      lassign [$output getAvgXY] - driver_x driver_y
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { $iterm == $output || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2" } {
+          continue
+        }
+        lassign [stim_pin_point $iterm] x y
+        lappend loads [list $iterm [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $x $y]
       }
-      continue
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      set loads [lsort -real -index 1 $loads]
+      set far [lrange $loads [expr { [llength $loads] / 2 }] end]
+      set x 0.0
+      set y 0.0
+      set pins {}
+      foreach load $far {
+        lassign $load iterm - load_x load_y
+        set x [expr { $x + $load_x / double([llength $far]) }]
+        set y [expr { $y + $load_y / double([llength $far]) }]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set way [stim_way_round $macro_boxes $driver_x $driver_y $x $y [expr { 22 * $dbu }]]
+      if { [llength $way] } {
+        lassign $way - - p1 p2
+        incr ::stim_ways
+        set index 0
+        foreach point [list $p2 $p1] {
+          lassign $point at_x at_y
+          set buffer_name "eco_way_${::stim_ways}_[incr index]"
+          insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [expr { $at_x / double($dbu) }] [expr { $at_y / double($dbu) }]] \
+            -buffer_name $buffer_name -net_name "${buffer_name}_net"
+          set pins [get_pins "$buffer_name/A"]
+        }
+        continue
+      }
+      if { [llength $far] == 1 } {
+        set x [expr { ($x + $driver_x) / 2 }]
+        set y [expr { ($y + $driver_y) / 2 }]
+      }
+      incr ::stim_splits
+      insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+        -buffer_name "eco_split_$::stim_splits" -net_name "eco_split_${::stim_splits}_net"
     }
-    if { [llength $far] == 1 } {
-      set x [expr { ($x + $driver_x) / 2 }]
-      set y [expr { ($y + $driver_y) / 2 }]
-    }
-    incr split
-    insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
-      -buffer_name "eco_split_$split" -net_name "eco_split_${split}_net"
   }
 }
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set ::stim_splits 0
+set ::stim_ways 0
+stim_split_far_loads $unsized
+set split $::stim_splits
+set ways $::stim_ways
 utl::info FLW 995 "Split $split nets of drivers at drive 8 with a buf_8 before their far loads, and gave $ways nets\
   that a macro blocked two buf_8 round it."
 
@@ -584,6 +590,12 @@ if { $changed } {
     detailed_route {*}$route_args
   }
 }
+
+# -----------------------------------------------------------------------------
+# Third round, against the second round's extraction
+# -----------------------------------------------------------------------------
+
+source $::env(STIM_ROOT)/flow/eco_third.tcl
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
