@@ -362,6 +362,24 @@ foreach inst [$block getInsts] {
   dict set sized_masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design
+# repair_design judges the wires of the buffers that it inserts without
+# parasitics: in a trial of this round on ninth-pass-b it put two buf_1 on the
+# 370 x 300 um nets of two buf_8 repeaters, which came back routed with 2.6 ns
+# of slew at ss. A buffer that it inserts on a net wider than 100 um (width
+# plus height) is made a buf_8.
+set strong_buffers 0
+foreach inst [$block getInsts] {
+  if { [dict exists $sized_masters [$inst getName]]
+       || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [stim_output_span $inst] > 100 * $dbu } {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    incr strong_buffers
+  }
+}
+utl::info FLW 982 "$strong_buffers buffers that repair_design inserted on nets over 100 um made buf_8."
+
 set kept 0
 set lowered 0
 set undone 0
