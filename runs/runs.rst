@@ -48,17 +48,19 @@ figure.
    eighth-pass-a   93405cf     sign-off      -0.037    -0.038      +0.073  0         0      497,626 (routed)
    ninth-pass-a    dc682b8     sign-off      +0.097    0.000       +0.062  48        0      498,350 (routed)
    ninth-pass-b    b1abbe5     sign-off      +0.117    0.000       +0.062  48        0      498,419 (routed)
+   tenth-pass-tb   b3df067     repair trial  +0.12     0.000       +0.05   -         0      - (trial b of the third round)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
-`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_, `sixth-pass.rst`_, `seventh-pass.rst`_, `eighth-pass.rst`_, `ninth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
+`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_, `sixth-pass.rst`_, `seventh-pass.rst`_, `eighth-pass.rst`_, `ninth-pass.rst`_, `tenth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
 signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs and of fifth-pass-b and -c is at
 placement. fifth-pass-d and then seventh-pass-d were the database of release 1.0 until eighth-pass-a, a clean clone of the release
 commit, took their place (release-1.0.rst). sixth-pass-c's overflow is its congestion report's
 at the 25th iteration, when it was stopped; sixth-pass-b's first global-route row is the setup repair before the crash,
 its second the stage's close after the run was brought forward (worst over the three corners). seventh-pass-b's overflow
 is that of its last congestion report before it was stopped. ninth-pass-a ran its routed-layout repair at commit dc682b8 on the routing of commit 69fb8bf, and ninth-pass-b that of
-b1abbe5 on a copy of ninth-pass-a's routed database; their overflow is the global-route stage's final report, which
+b1abbe5 on a copy of ninth-pass-a's routed database; tenth-pass-tb is the third repair round alone on a copy of
+ninth-pass-b's repaired database, with the round's own extraction (hold is the worst over the corners); their overflow is the global-route stage's final report, which
 detailed routing cleared.
 
 .. _synth-reach.rst: synth-reach.rst
@@ -74,6 +76,7 @@ detailed routing cleared.
 .. _seventh-pass.rst: seventh-pass.rst
 .. _eighth-pass.rst: eighth-pass.rst
 .. _ninth-pass.rst: ninth-pass.rst
+.. _tenth-pass.rst: tenth-pass.rst
 
 runs/signoff.csv holds the main figures of ninth-pass-b. It was written by ``signoff run signoff/stim.toml --record``
 on that run's database at commit 4532bea, and the sign-off's record check compares each later run with it; the records
