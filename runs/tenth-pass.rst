@@ -86,7 +86,8 @@ sign-off did) and the five SRAM capacitance misses.
      - see below
    * - c
      - b with repair_design's wide-net buffers made buf_8 (def0e66)
-     - started at 14:40; not finished when this record was written
+     - the same moves, splits and sizes as b; 3 inserted buffers made buf_8; 247 nets rerouted, two rounds of
+       diodes (8, then 1, then 0 antenna nets); see below
 
 Trial b moved six SRAM output loads to their pins, gave ``clock_gate_driver_5`` one twin (3 of its 6 leaves), split 18
 nets of drive-8 drivers and took 4 round a macro; repair_design resized 36 cells, of which 24 stayed at their size (19
@@ -100,18 +101,23 @@ after shifting neighbours) and 12 went back for want of room, and inserted 12 bu
    * - Check (repair's own extraction, ss)
      - ninth-pass-b
      - trial b
+     - trial c
    * - Setup, func / shift
+     - +0.12 / +1.53 ns
      - +0.12 / +1.53 ns
      - +0.12 / +1.53 ns
    * - Slew pins over 0.5 ns
      - 195
      - 86
+     - 80
    * - Capacitance misses
      - 5 SRAM outputs, worst 116.6 fF
      - no SRAM output; 2 buf_1 that repair_design inserted (``load_slew9172`` and ``load_slew9174``, 0.14 and
        0.15 pF against 0.08)
+     - none
    * - ``clock_gate_leaf_24`` to ``_29`` inputs
      - 0.506 ns (sign-off's extraction)
+     - none over 0.5 ns
      - none over 0.5 ns
 
 The worst slew pins of trial b are those two buf_1 outputs (2.66 ns), each on a 370 x 300 um net of a former buf_8
@@ -132,7 +138,9 @@ What is still open
 ==================
 
 - The sign-off of a third-round database: none has run.
-- Slew: in trial b, 86 pins by the repair's own extraction, 12 drivers without room, the input-port nets of the
-  readback stage, and whatever trial c leaves of repair_design's wide-net buffers.
-- Capacitance and the own clock-slew check: cleared in trial b's own extraction, not yet read by the sign-off.
+- Slew: in trial c, 80 pins by the repair's own extraction; the worst is ``u_encoder_interpolator._4082_`` (1.33 ns),
+  one of the 12 drivers without room, then the readback stage's ``stage_1[1]_reg`` (0.79 ns) and the input-port
+  nets of the readback stage with their hold buffers 65 um from the pins.
+- Capacitance and the own clock-slew check: cleared in trials b and c by the repair's own extraction (hold +0.05 ns
+  over the corners with the flow's constraints), not yet read by the sign-off.
 - ``u_catch_scheduler.remainder[14]_reg``, about 2 mm from its logic behind 20 repair buffers (setup +0.12 ns).

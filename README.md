@@ -23,9 +23,9 @@ database at commit e21aa7e, which carries that file, gave SIGNOFF OPEN with 29 p
 The flow now has a third round of the routed-layout repair (`flow/eco_third.tcl`, commits b3df067 and def0e66): it
 moves each SRAM output's first load to the pin, gives a clock buffer over the slew limit a twin for its far loads, and
 runs `repair_design` against the extracted wires, keeping only the sizes that fit in their rows. In a scratch trial on
-ninth-pass-b's repaired database it took the slew pins at ss from 195 to 86 and the SRAM capacitance misses from five
-to none, by the repair's own extraction, with setup unchanged (+0.12 ns); two buffers that `repair_design` inserted
-were new capacitance misses, which def0e66 addresses (runs/tenth-pass.rst). No sign-off has been run on a third-round
+ninth-pass-b's repaired database, at commit def0e66 (trial c), it took the slew pins at ss from 195 to 80 and the SRAM
+capacitance misses from five to none, and left no clock-network pin of the slow gate tree over 0.5 ns, by the repair's
+own extraction, with setup unchanged (+0.12 ns) (runs/tenth-pass.rst). No sign-off has been run on a third-round
 database, so none of the targets below comes from it; a clean-clone release run of the current flow (tenth-pass-a) had
 not finished when this README was written.
 
