@@ -49,6 +49,7 @@ figure.
    ninth-pass-a    dc682b8     sign-off      +0.097    0.000       +0.062  48        0      498,350 (routed)
    ninth-pass-b    b1abbe5     sign-off      +0.117    0.000       +0.062  48        0      498,419 (routed)
    tenth-pass-tb   b3df067     repair trial  +0.12     0.000       +0.05   -         0      - (trial b of the third round)
+   tenth-pass-tc   def0e66     repair trial  +0.12     0.000       +0.05   -         0      - (trial c of the third round)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
@@ -59,7 +60,7 @@ commit, took their place (release-1.0.rst). sixth-pass-c's overflow is its conge
 at the 25th iteration, when it was stopped; sixth-pass-b's first global-route row is the setup repair before the crash,
 its second the stage's close after the run was brought forward (worst over the three corners). seventh-pass-b's overflow
 is that of its last congestion report before it was stopped. ninth-pass-a ran its routed-layout repair at commit dc682b8 on the routing of commit 69fb8bf, and ninth-pass-b that of
-b1abbe5 on a copy of ninth-pass-a's routed database; tenth-pass-tb is the third repair round alone on a copy of
+b1abbe5 on a copy of ninth-pass-a's routed database; tenth-pass-tb and -tc are the third repair round alone on a copy of
 ninth-pass-b's repaired database, with the round's own extraction (hold is the worst over the corners); their overflow is the global-route stage's final report, which
 detailed routing cleared.
 
