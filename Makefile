@@ -141,7 +141,36 @@ grt: cts
 	$(ORFS) grt
 	grep -A10 'Final congestion report' $(LOGS)/5_1_grt.log | tail -11
 
+# The routed-layout repair runs with STIM_ROUTED_REPAIR=1, the default. On
+# third-pass-e's routed database its single round of sizing kept routing, DRC
+# and LVS clean but left setup 0.12 ns worse and four antenna nets (third-pass-g
+# against -f). On seventh-pass-d's routed database, with its extraction, the
+# sizing rounds, net splits and the reroute of the SRAM outputs took the slew
+# and capacitance misses from 1,372 pins to 518 and the worst setup slack from
+# -0.23 to -0.16 ns in the func mode at ss, and left one antenna pin after one
+# round of diodes. Its first and second rounds (eco.tcl) and its third round
+# (eco_third.tcl) run in sessions of their own, each writing its database, and
+# then the filler cells (fill.tcl); a stage runs again when its input database
+# is newer than its result. The flow's own route target then only copies the
+# result to 5_route.odb.
+STIM_ROUTED_REPAIR ?= 1
+FILL_INPUT = $(if $(filter 1,$(STIM_ROUTED_REPAIR)),5_2_eco.odb,5_2_route.odb)
+
+$(RESULTS)/5_2_eco_second.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null
+	test -f $@
+
+$(RESULTS)/5_2_eco.odb: $(RESULTS)/5_2_eco_second.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_third.tcl RUN_LOG_NAME_STEM=5_2_eco_third > /dev/null
+	test -f $@
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/$(FILL_INPUT)
+	STIM_FILL_INPUT=$(FILL_INPUT) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fill.tcl \
+	  RUN_LOG_NAME_STEM=5_3_fillcell > /dev/null
+
 route: grt
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) route
 
 finish: route

@@ -186,18 +186,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 endif
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The routed-layout repair (eco.tcl) runs with STIM_ROUTED_REPAIR=1, the
-# default. On third-pass-e's routed database its single round of sizing kept
-# routing, DRC and LVS clean but left setup 0.12 ns worse and four antenna nets
-# (third-pass-g against -f). On seventh-pass-d's routed database, with its
-# extraction, the sizing rounds, net splits and the reroute of the SRAM outputs
-# took the slew and capacitance misses from 1,372 pins to 518 and the worst
-# setup slack from -0.23 to -0.16 ns in the func mode at ss, and left one
-# antenna pin after one round of diodes. It costs two or three detailed routes.
-STIM_ROUTED_REPAIR ?= 1
-ifeq ($(STIM_ROUTED_REPAIR),1)
-export PRE_FILLCELL_TCL = $(STIM_ROOT)/flow/eco.tcl
-endif
+# The routed-layout repair and the filler cells run as stages of their own
+# (make route); the flow's filler step only stops a run that bypasses them.
+export PRE_FILLCELL_TCL = $(STIM_ROOT)/flow/fill_guard.tcl
 
 # -----------------------------------------------------------------------------
 # Final database

@@ -3,11 +3,10 @@
 # Third round of the routed-layout repair, against the second round's extraction
 # =============================================================================
 
-# Sourced by eco.tcl once the second round is routed; uses its procedures
-# (stim_eco_timing, stim_signatures, stim_row_map, stim_fit,
-# stim_violating_drivers, stim_split_far_loads) and its route_args and
-# flow_sdc. What the second round left on ninth-pass-b, by sign-off's
-# extraction at ss:
+# A stage of its own (make route), in a session of its own, on the second
+# round's result (eco.tcl says why); it writes 5_2_eco.odb, which the filler
+# cells stage (fill.tcl) takes. What the second round left on ninth-pass-b, by
+# sign-off's extraction at ss:
 # - five SRAM port 1 outputs over their 27.56 fF limit. Four drive a buffer
 #   that the repair at global route put 80 to 100 um along the macro's north
 #   face; the fifth, u_trim_high.u_macro/dout1[1], lies under a met4 strap of
@@ -22,7 +21,25 @@
 #   tree over 260 x 190 um, 0.506 ns at their inputs against the clock-slew
 #   limit of 0.5 ns.
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco_second.odb
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_eco_second.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(STIM_ROOT)/flow/eco_procs.tcl
+set flow_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+set route_args [stim_route_args]
+# The names of the round's split and way buffers follow on from the first
+# round's, whose count the database keeps in their names.
+set ::stim_splits 0
+set ::stim_ways 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^eco_split_([0-9]+)$} [$inst getName] - n] } {
+    set ::stim_splits [expr { max($::stim_splits, $n) }]
+  } elseif { [regexp {^eco_way_([0-9]+)_[0-9]+$} [$inst getName] - n] } {
+    set ::stim_ways [expr { max($::stim_ways, $n) }]
+  }
+}
+
 stim_eco_timing $::env(RESULTS_DIR)/5_2_eco_second.odb second 1 $flow_sdc
 foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_second_$corner.spef
@@ -500,4 +517,12 @@ if { $changed } {
     }
     detailed_route {*}$route_args
   }
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+
+stim_eco_timing $::env(RESULTS_DIR)/5_2_eco.odb after 1 $flow_sdc
+foreach mode {func shift} {
+  stim_eco_timing $::env(RESULTS_DIR)/5_2_eco.odb after 0 $::env(STIM_ROOT)/constraints/stim_$mode.sdc
 }
