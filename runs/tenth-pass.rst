@@ -130,17 +130,90 @@ The release run
 
 tenth-pass-a is a clean clone of commit 773be48 run with ``make signoff NUM_CORES=7`` from an empty build. Its routed
 database matched ninth-pass-a's (above). Its repair stage had started with commit 773be48's ``eco.tcl`` (two rounds)
-when the third round was committed; the stage was stopped 42 minutes in, the clone was brought forward to b3df067 and
-then def0e66, and ``make signoff`` was started again at 14:14, so that the repair stage runs all three rounds. It had
-not finished when this record was written, and nothing in the README comes from it.
+when the third round was committed; the stage was stopped 42 minutes in, the clone was brought forward to commit
+0f95554, and ``make signoff`` was started again, so that the repair stage ran all three rounds in one session.
+
+**The abort.** The first and second rounds ran as before (the same log lines as ninth-pass-b's), and the third round
+moved the six SRAM output loads and gave ``clock_gate_driver_5`` its twin, as in its trials; at its first inserted
+buffer the session stopped::
+
+  [ERROR DRT-0073] No access point for ANTENNA_68/DIODE (sky130_fd_sc_hd__diode_2).
+  terminate called after throwing an instance of 'std::runtime_error'
+  [ERROR DRT-0073] No access point for ANTENNA_70/DIODE (sky130_fd_sc_hd__diode_2).
+  Command terminated by signal 6
+
+Once a session has run ``detailed_route``, the router keeps its pin access up to date through later changes. The
+third round had moved two antenna diodes with their SRAM output's buffer to the point just outside the macro face,
+which is off the rows until legalization, and the next change made the router look for their access points there.
+The trials had run the round in a fresh session on a saved database, where this cannot happen.
+
+**The fix** (commit f9d0355). The routed-layout repair became stages of their own in ``make route``, each in its own
+session with its own database: the first and second rounds (``flow/eco.tcl``, writing ``5_2_eco_second.odb``), the
+third round (``flow/eco_third.tcl``) and the filler cells (``flow/fill.tcl``, writing ``5_3_fillcell.odb``); the
+flow's own filler step now stops with an error if anything bypasses them. The procedures moved unchanged to
+``flow/eco_procs.tcl``. The third round's split and way buffers number on from the first round's (in trial c, whose
+counters started at zero, the four ways reused the first round's names, and each got one buffer instead of two).
+
+**The restart.** The clone was brought forward to f9d0355 and ``make signoff NUM_CORES=7`` started again. The
+second round's ``5_2_eco_second.odb``, which the aborted session had written at the start of the third round with the
+same code as f9d0355's ``eco.tcl``, was newer than the routed database, so make kept it and ran the third round, the
+fillers, the final stages, the sign-off and the own checks. The third round did what trial c did (6 SRAM loads moved,
+1 twin, 18 splits and 4 ways, 24 sizes kept and 12 undone, 50 cells added, 247 nets rerouted, 0 DRC markers, 0
+antenna nets after two rounds of diodes).
+
+**Sign-off.** SIGNOFF FAIL (29 passed; failed: electrical). Every class but slew passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ninth-pass-b
+     - tenth-pass-a
+   * - Setup func, ss / tt / ff
+     - +0.117 / +3.047 / +4.161 ns
+     - +0.117 / +3.044 / +4.160 ns
+   * - Setup shift, ss
+     - +1.538 ns
+     - +1.534 ns
+   * - Hold, ss / tt / ff
+     - +0.375 / +0.128 / +0.062 ns
+     - +0.369 / +0.133 / +0.065 ns
+   * - Slew over 0.5 ns, ss / tt / ff (both modes)
+     - 195 / 6 / 0
+     - 80 / 2 / 0; worst ``eco_split_849100/A`` 1.329 ns at ss
+   * - Capacitance misses
+     - 5 SRAM outputs, worst 116.6 fF
+     - none
+   * - Own clock-slew check (0.5 ns)
+     - 7 pins at ss, worst 0.506 ns
+     - none; worst 0.465 ns at ss (``clkbuf_leaf_321_clk_root/A``), 0.303 ns at tt, 0.232 ns at ff
+   * - Port-register window (sign-off's port-skew figure)
+     - 0.435 ns
+     - 0.433 ns
+   * - Routing, DRC, LVS, antennas
+     - clean
+     - clean (0 router violations, 0 DRC)
+   * - Hold buffers (check-hold-share)
+     - 2.36%
+     - 2,338 buffers, 2.37% of 499,055 um2
+   * - Power (workload run, tt)
+     - 89.8 mW
+     - 89.8 mW
+
+The electrical check failed on slew and on the pending capacitance row, under which nothing failed any more; that row
+and the clock-slew row are removed in the commit of this record, and the slew row carries tenth-pass-a's figures. All
+own checks passed: cells (196), hold share, utilization (51.94% final), clock slew (12), scan shift (8 chains of 617
+and 618 flops), reset, the self-tests and both proofs. The layout picture is ``tenth-pass/layout.png``.
+
+The 80 slew pins at ss, by net: ``rb_in[66]`` and ``rb_in[51]`` (15 pins; input ports whose hold buffers stand 65 um
+from the pins, ``rb_in[66]``'s route 676 um long inside a 19 x 21 um box of loads with 12 diodes), five buf_8
+repair buffers whose loads stand 300 to 600 um away (17 pins; ``load_slew2362``, 865 um of route), small drivers of
+the dense north band whose larger sizes had no room (about 35 pins; ``u_encoder_interpolator._4082_``, an a211oi_1
+driving a split buf_8 43 um away), and the readback stage's ``stage_1[1]_reg`` and ``stage_1[0]_reg`` (0.79 ns).
 
 What is still open
 ==================
 
-- The sign-off of a third-round database: none has run.
-- Slew: in trial c, 80 pins by the repair's own extraction; the worst is ``u_encoder_interpolator._4082_`` (1.33 ns),
-  one of the 12 drivers without room, then the readback stage's ``stage_1[1]_reg`` (0.79 ns) and the input-port
-  nets of the readback stage with their hold buffers 65 um from the pins.
-- Capacitance and the own clock-slew check: cleared in trials b and c by the repair's own extraction (hold +0.05 ns
-  over the corners with the flow's constraints), not yet read by the sign-off.
-- ``u_catch_scheduler.remainder[14]_reg``, about 2 mm from its logic behind 20 repair buffers (setup +0.12 ns).
+- Slew: 80 pins at ss and 2 at tt in tenth-pass-a's sign-off (above).
+- ``u_catch_scheduler.remainder[14]_reg``, about 2 mm from its logic behind 20 repair buffers (setup +0.117 ns).
+- SIGNOFF PASS.
