@@ -3,9 +3,9 @@
 # Procedures of the routed-layout repair
 # =============================================================================
 
-# Sourced by the repair's stages, eco.tcl (first and second rounds) and
-# eco_third.tcl (third round), each of which runs in an OpenROAD session of its
-# own.
+# Sourced by the repair's stages, eco.tcl (first and second rounds),
+# eco_third.tcl and eco_fourth.tcl, each of which runs in an OpenROAD session
+# of its own.
 
 source $::env(STIM_ROOT)/flow/macro_detours.tcl
 

@@ -4,8 +4,8 @@
 # =============================================================================
 
 # A stage of its own (make route), in a session of its own, on the second
-# round's result (eco.tcl says why); it writes 5_2_eco.odb, which the filler
-# cells stage (fill.tcl) takes. What the second round left on ninth-pass-b, by
+# round's result (eco.tcl says why); it writes 5_2_eco_third.odb, which the
+# fourth round (eco_fourth.tcl) takes. What the second round left on ninth-pass-b, by
 # sign-off's extraction at ss:
 # - five SRAM port 1 outputs over their 27.56 fF limit. Four drive a buffer
 #   that the repair at global route put 80 to 100 um along the macro's north
@@ -519,10 +519,4 @@ if { $changed } {
   }
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
-
-stim_eco_timing $::env(RESULTS_DIR)/5_2_eco.odb after 1 $flow_sdc
-foreach mode {func shift} {
-  stim_eco_timing $::env(RESULTS_DIR)/5_2_eco.odb after 0 $::env(STIM_ROOT)/constraints/stim_$mode.sdc
-}
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_third.odb
