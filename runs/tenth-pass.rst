@@ -1,12 +1,13 @@
-==========================================================================
-tenth-pass: a third repair round, against the second round's extraction
-==========================================================================
+=================================================================================
+tenth-pass: third and fourth repair rounds, each against the last one's extraction
+=================================================================================
 
 ninth-pass-b left three open classes at sign-off: 195 pins over the 0.5 ns slew limit at ss, five SRAM port 1 outputs
 over their 27.56 fF capacitance limit, and the own clock-slew check (7 pins at ss, worst 0.506 ns). This pass read each
 miss in ninth-pass-b's databases, wrote a third round of the routed-layout repair (``flow/eco_third.tcl``, sourced by
-``flow/eco.tcl`` after the second round) and tried it on ninth-pass-b's repaired database in a scratch build. No
-sign-off was run on a third-round database in this pass.
+``flow/eco.tcl`` after the second round) and tried it on ninth-pass-b's repaired database in a scratch build. The
+release run tenth-pass-a signed off a third-round database; the repair's rounds became stages of their own on the
+way, and a fourth round followed from what tenth-pass-a left.
 
 What ninth-pass-b's database shows
 ==================================
@@ -210,6 +211,55 @@ from the pins, ``rb_in[66]``'s route 676 um long inside a 19 x 21 um box of load
 repair buffers whose loads stand 300 to 600 um away (17 pins; ``load_slew2362``, 865 um of route), small drivers of
 the dense north band whose larger sizes had no room (about 35 pins; ``u_encoder_interpolator._4082_``, an a211oi_1
 driving a split buf_8 43 um away), and the readback stage's ``stage_1[1]_reg`` and ``stage_1[0]_reg`` (0.79 ns).
+
+The fourth round
+================
+
+``flow/eco_fourth.tcl`` (commit 76dd11a), a stage of its own after the third round, extracts the third round's
+database and takes each net with a pin over its slew or capacitance limit (limits under 0.1 ns, the SRAM address and
+mask pins, left out):
+
+1. an input port whose single load is a buffer: the buffer moves to the pin, and its diodes with it;
+2. a driver at drive 8: a buf_8 halfway to the centre of its loads over 150 um away takes them over;
+3. any smaller driver: its farthest buffer load, if more than 10 um away, moves beside it.
+
+Then hold repair, legalization with the unchanged cells locked, and a reroute of the changed nets with up to three
+rounds of antenna repair, as in the third round.
+
+**Trial d** ran the fourth round's stage in a scratch build on a copy of tenth-pass-a's third-round database, seven
+threads, with the committed scripts. It moved the two port loads (``hold8537`` with 12 diodes, ``hold8586`` with 1),
+added 5 repeaters, moved 14 split buffers towards their small drivers and left 3 nets; hold repair added nothing; 38
+nets were rerouted to 0 DRC markers and 0 antenna nets. By its own extraction at ss, read with the functional
+constraints by a scratch session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - before (tenth-pass-a's third round)
+     - trial d
+   * - Slew pins over 0.5 ns (limit above 0.1 ns)
+     - 80
+     - 30
+   * - Worst slew
+     - ``eco_split_849100/A`` 1.33 ns
+     - ``eco_split_849100/A`` 1.32 ns
+   * - Setup func, ss
+     - +0.12 ns
+     - +0.05 ns
+   * - Capacitance misses
+     - none
+     - none
+
+The port nets and the drive-8 nets left the list. The small drivers' split buffers mostly did not: legalization put
+``eco_split_849100`` back on the site that it had left (787.98, 1,661.92 um), 43 um from its a211oi_1 driver, since
+the dense north band has no free site nearer, and ``hold8537`` landed 43 um north of its pin for the same reason along
+the south edge. Of the 30 pins left, 15 are on such nets (``_4082_``, ``u_row_ingress._1389_`` at 0.74 ns,
+``_3962_``, ``_3933_``, ``_3921_``), and the rest are diodes and buffers within 0.02 ns of the limit. The setup loss
+was not traced in this pass.
+
+The release run of the fourth round, tenth-pass-b, restarts tenth-pass-a's clone at commit 76dd11a from its
+third-round database (renamed ``5_2_eco_third.odb``, the name that the third round's stage now writes).
 
 What is still open
 ==================

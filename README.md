@@ -5,71 +5,61 @@ printhead. Every drop period it turns a row bitmap, each nozzle's drop history, 
 into 256 pattern beats of eight nozzles by 16 heater slots, and it fires catch drops wherever no row prints. It is one
 hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subset with six SRAM macros.
 
-![Routed block](runs/ninth-pass/layout.png)
+![Routed block](runs/tenth-pass/layout.png)
 
-The block is **not signed off**. The best build is ninth-pass-b: `make signoff` of commit b1abbe5 in a clean clone,
-which ran the routed-layout repair, the final stages and the sign-off on a copy of the routed database of
-ninth-pass-a, a clean-clone run whose earlier stages read no file that b1abbe5 changed (runs/ninth-pass.rst). Setup and hold at every corner and mode, the clock-pin slew at tt, the port-register window,
-routing, DRC, LVS, antennas, IR drop, the function checks and the own checks of cells, hold share, utilization, reset
-and scan shift pass on it. Open are 195 pins over the 0.5 ns slew limit at ss and 6 at tt, five SRAM port 1 outputs
-over their 27.56 fF capacitance limit (worst 116.6 fF), and the own clock-slew check (7 pins at ss, worst 0.506 ns).
-Its sign-off at commit b1abbe5 gave SIGNOFF FAIL on the three pending rows that nothing failed under any more (setup,
-clock-pin slew, port window), on capacitance, which had no pending row, and on the record check. The sign-off of the
-same database at commit 4532bea, with those rows removed and the capacitance row added, run with `--record`, gave
-SIGNOFF OPEN (28 passed; open: electrical), and its figures are now runs/signoff.csv; the sign-off of the same
-database at commit e21aa7e, which carries that file, gave SIGNOFF OPEN with 29 passed, the record check among them
-(open: electrical).
+The block is **not signed off**. The best build is tenth-pass-a, a clean clone run with `make signoff NUM_CORES=7`:
+its stages through detailed routing ran at commit 773be48, its first and second routed-layout repair rounds at 0f95554
+and the third round, the fillers, the final stages, the sign-off and the own checks at f9d0355; no file that those
+stages read changed between those commits except the repair's own scripts (runs/tenth-pass.rst). Its sign-off gave
+SIGNOFF FAIL with one failing check, electrical: 80 pins over the 0.5 ns slew limit at ss and 2 at tt in both modes,
+and the pending capacitance row, under which nothing failed any more, so that row is now removed. Setup and hold at
+every corner and mode, capacitance, the clock-pin slew at tt, the port-register window, routing, DRC, LVS, antennas,
+IR drop, the function checks and every own check, the clock-slew check among them, pass on it.
 
-The flow now has a third round of the routed-layout repair (`flow/eco_third.tcl`, commits b3df067 and def0e66): it
-moves each SRAM output's first load to the pin, gives a clock buffer over the slew limit a twin for its far loads, and
-runs `repair_design` against the extracted wires, keeping only the sizes that fit in their rows. In a scratch trial on
-ninth-pass-b's repaired database, at commit def0e66 (trial c), it took the slew pins at ss from 195 to 80 and the SRAM
-capacitance misses from five to none, and left no clock-network pin of the slow gate tree over 0.5 ns, by the repair's
-own extraction, with setup unchanged (+0.12 ns) (runs/tenth-pass.rst). No sign-off has been run on a third-round
-database, so none of the targets below comes from it; a clean-clone release run of the current flow (tenth-pass-a) had
-not finished when this README was written.
+The routed-layout repair runs as stages of its own in `make route`, each in its own OpenROAD session with its own
+database: the first and second rounds (`flow/eco.tcl`), the third round (`flow/eco_third.tcl`: SRAM output loads to
+their pins, a twin for a slow clock buffer, `repair_design` against the extracted wires with only the sizes that fit),
+the fourth round (`flow/eco_fourth.tcl`, commit 76dd11a) and the fillers (`flow/fill.tcl`). The fourth round moves an
+input port's buffer load to its pin, gives drive-8 repair buffers a repeater halfway to far loads and moves split
+buffers beside their small drivers; in a scratch trial on tenth-pass-a's third-round database (trial d) it took the
+slew pins at ss from 80 to 30 by its own extraction, with the functional setup at ss from +0.12 to +0.05 ns. No
+sign-off of a fourth-round database is recorded yet, so none of the targets below comes from it.
 
 Release 1.0 (runs/release-1.0.rst) is still the hand-off set of eighth-pass-a, commit 93405cf; no views were written
-from ninth-pass-b.
-
-Since eighth-pass-a (setup -0.037 ns, 467 slew pins at ss, 7 clock pins over 150 ps at tt, the port window 0.631 ns,
-no capacitance miss), no clock tap joins a tree net across a macro, a flop far from every buffer of its branch net gets
-a leaf of its own, and the routed-layout repair sizes cells only where they fit, takes blocked nets round the macros,
-repairs setup with the test controls held as both sign-off modes hold them, and runs a second round against its own
-extraction (runs/ninth-pass.rst).
+from ninth-pass-b or tenth-pass-a.
 
 ## Targets
 
-Each figure names the run that produced it, recorded in [runs/](runs/). ninth-pass-b is the build of commit b1abbe5
-described above; eighth-pass-a (commit 93405cf) is the build of release 1.0.
+Each figure names the run that produced it, recorded in [runs/](runs/). tenth-pass-a is the build described above;
+eighth-pass-a (commit 93405cf) is the build of release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss_100C_1v60 | setup WNS +0.117 ns in func at ss; +3.047 ns at tt, +4.161 ns at ff; +1.538 ns in shift at ss [eighth-pass-a -0.037 ns on 2] | ninth-pass-b |
-| Hold | met at every corner and mode | +0.375 ns at ss, +0.128 ns at tt, +0.062 ns at ff [+0.073 ns at ff] | ninth-pass-b |
-| Drop start to first beat | at most 9 cycles | 8 cycles | ninth-pass-b (bench) |
-| First to last beat of a period | at most 264 cycles | 256 cycles | ninth-pass-b (bench) |
-| Cells | about 34,000 (bar 68,000) | 34,487 in the synthesized netlist | ninth-pass-b |
-| Cells outside the approved list | 0 | 0 | ninth-pass-b (check-cells-final) |
-| Hold buffers | under 8% of cell area | 2,323 buffers, 2.36% of 498,419 um2 [2.22%] | ninth-pass-b (check-hold-share) |
-| Outline | at most 4,190,000 um2, about 1.5:1 | 2,503.32 x 1,672.8 um (1.50:1), 4,187,554 um2 | ninth-pass-b |
-| Scan | 8 balanced chains | 8 chains of 617 and 618 flops, 4,942 flops, each shifted intact | ninth-pass-b (check-scan-shift) |
-| Static IR drop | 3% per rail | 1.17 mV (0.07%) on VSS, 0.95 mV on VDD, passes | ninth-pass-b |
-| Power | reported | 89.8 mW in the workload run at tt [89.5 mW] | ninth-pass-b |
-| DRC / LVS | clean | clean | ninth-pass-b |
-| Antennas | none | none | ninth-pass-b |
-| Routing | no violations | none | ninth-pass-b |
-| Slew | 0.5 ns (SDC) | 195 pins over at ss, 6 at tt, none at ff [467, 17, 0] | ninth-pass-b |
-| Capacitance | Liberty and SDC | 5 SRAM output pins over at ss and tt, 3 at ff; worst 116.6 fF against 27.56 fF [none] | ninth-pass-b |
-| Clock-pin slew | 150 ps at tt | 129.5 ps, none of 4,943 register clock pins over [253.3 ps, 7] | ninth-pass-b |
-| Port-register window | 0.5 ns | 0.435 ns at ss, 0.216 ns at tt, 0.137 ns at ff [0.631 ns at ss] | ninth-pass-b |
-| Own clock-slew check | 0.5 ns (SDC) on the clock network | 7 pins over at ss, worst 0.506 ns [8 pins, 0.527 ns] | ninth-pass-b (check-clock-slew) |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | ninth-pass-b |
-| Mutants | 85% of all, 70% in control | 29 of 30, all 20 control mutants | ninth-pass-b |
+| Clock | 12.8 ns at ss_100C_1v60 | setup WNS +0.117 ns in func at ss; +3.044 ns at tt, +4.160 ns at ff; +1.534 ns in shift at ss [eighth-pass-a -0.037 ns on 2] | tenth-pass-a |
+| Hold | met at every corner and mode | +0.369 ns at ss, +0.133 ns at tt, +0.065 ns at ff [+0.073 ns at ff] | tenth-pass-a |
+| Drop start to first beat | at most 9 cycles | 8 cycles | tenth-pass-a (bench) |
+| First to last beat of a period | at most 264 cycles | 256 cycles | tenth-pass-a (bench) |
+| Cells | about 34,000 (bar 68,000) | 34,487 in the synthesized netlist | tenth-pass-a |
+| Cells outside the approved list | 0 | 0 | tenth-pass-a (check-cells-final) |
+| Hold buffers | under 8% of cell area | 2,338 buffers, 2.37% of 499,055 um2 [2.22%] | tenth-pass-a (check-hold-share) |
+| Outline | at most 4,190,000 um2, about 1.5:1 | 2,503.32 x 1,672.8 um (1.50:1), 4,187,554 um2 | tenth-pass-a |
+| Scan | 8 balanced chains | 8 chains of 617 and 618 flops, 4,942 flops, each shifted intact | tenth-pass-a (check-scan-shift) |
+| Static IR drop | 3% per rail | 1.18 mV (0.07%) on VSS, 0.95 mV on VDD, passes | tenth-pass-a |
+| Power | reported | 89.8 mW in the workload run at tt [89.5 mW] | tenth-pass-a |
+| DRC / LVS | clean | clean | tenth-pass-a |
+| Antennas | none | none | tenth-pass-a |
+| Routing | no violations | none | tenth-pass-a |
+| Slew | 0.5 ns (SDC) | 80 pins over at ss, 2 at tt, none at ff [467, 17, 0] | tenth-pass-a |
+| Capacitance | Liberty and SDC | none over [none] | tenth-pass-a |
+| Clock-pin slew | 150 ps at tt | 129.5 ps, none of 4,943 register clock pins over [253.3 ps, 7] | tenth-pass-a |
+| Port-register window | 0.5 ns | 0.433 ns at ss, 0.215 ns at tt, 0.136 ns at ff, none of 1,774 port registers over [0.631 ns at ss] | tenth-pass-a |
+| Own clock-slew check | 0.5 ns (SDC) on the clock network | none over; worst 0.465 ns at ss, 0.303 ns at tt, 0.232 ns at ff [8 pins, 0.527 ns] | tenth-pass-a (check-clock-slew) |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | tenth-pass-a |
+| Mutants | 85% of all, 70% in control | 29 of 30, all 20 control mutants | tenth-pass-a |
 
-Figures in brackets are eighth-pass-a's. The port-register window figures are the farthest of 1,767 port registers from
-the mean arrival of the core clock's registers, read from the sign-off's timing tables; the sign-off's port-skew check,
-on its own count of 1,774 registers, passed at every corner.
+Figures in brackets are eighth-pass-a's. The port-register window is the sign-off's port-skew figure: the latest
+arrival among the core clock's port registers from the mean of all its registers. The README's earlier window figures
+(up to ninth-pass-b) were read from the sign-off's timing tables on a count of 1,767 registers.
 
 ## Status
 
@@ -89,25 +79,23 @@ Closed:
 - The flow from synthesis to GDS: floorplan, grid, scan insertion, stitching and restitching by place, placement with
   buffers that take the nets round the macros, clock trees whose trunk and branches go round them too, with taps for the
   gates, the SRAM clock pins and the port registers' leaves, kept on their own side of the macros, and trees of small
-  leaves below the larger gates, repair at global route, antenna repair, routing, a two-round repair stage on the routed
-  layout, fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
-- In ninth-pass-b: setup and hold at every corner and mode, the clock-pin slew at tt, the port-register window, routing,
-  DRC, LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level bench runs, constraints,
-  exceptions, power, the goals, coverage and mutants pass, and so do the own checks of cells, hold share (2.36%),
-  utilization, reset and scan shift (8 chains of 617 and 618 flops, each shifted intact).
+  leaves below the larger gates, repair at global route, antenna repair, routing, a routed-layout repair in three
+  stages of four rounds, fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
+- In tenth-pass-a: setup and hold at every corner and mode, capacitance, the clock-pin slew at tt, the port-register
+  window, routing, DRC, LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level bench runs,
+  constraints, exceptions, power, the goals, coverage, mutants and the record pass, and so do the own checks of cells,
+  hold share (2.37%), utilization, clock slew (worst 0.465 ns at ss), reset and scan shift (8 chains of 617 and 618
+  flops, each shifted intact).
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
   (runs/cell-list.rst, `make cells-report`), for release 1.0.
 
 Open (each a row of signoff/pending):
 
-- Slew: 195 pins over 0.5 ns at ss and 6 at tt, none at ff; worst `eco_split_849100/A` at 1.281 ns, a split buffer of
-  the routed-layout repair 45 um from its driver, an a211oi_1 in the dense north band that had no room to grow. The
-  other misses are mostly drivers in that band, the readback crossing's repeaters with their antenna diodes, and split
-  buffers placed far from their loads.
-- Capacitance: five SRAM port 1 outputs, worst `u_trim_high.u_macro/dout1[1]` at 116.6 fF against 27.56 fF, whose net
-  to a buf_2 44 um from the pin routed far; the routed-layout repair routed it again without gain.
-- The own clock-slew check: 7 pins at ss, worst 0.506 ns at `clock_gate_leaf_24/A`, on a gate's tree whose driver feeds
-  six leaf buffers over 260 x 190 um.
+- Slew: 80 pins over 0.5 ns at ss and 2 at tt, none at ff; worst `eco_split_849100/A` at 1.329 ns, a split buffer of
+  the routed-layout repair 43 um from its driver, an a211oi_1 in the dense north band that had no room to grow. The
+  others are small drivers in that band, drive-8 repair buffers whose loads stand 300 to 600 um away, two readback
+  input ports whose hold buffers stand 65 um from their pins, and two readback stage-1 registers. The fourth repair
+  round is aimed at the first three kinds; its trial is above, its sign-off is not yet recorded.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent: `make formal-offset` proves this without a bound (abc pdr), and
   fails on the stuck-at-0 mutant of that line. The sign-off command's own proof of the whole block does not finish, so
