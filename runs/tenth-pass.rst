@@ -256,7 +256,10 @@ The port nets and the drive-8 nets left the list. The small drivers' split buffe
 the dense north band has no free site nearer, and ``hold8537`` landed 43 um north of its pin for the same reason along
 the south edge. Of the 30 pins left, 15 are on such nets (``_4082_``, ``u_row_ingress._1389_`` at 0.74 ns,
 ``_3962_``, ``_3933_``, ``_3921_``), and the rest are diodes and buffers within 0.02 ns of the limit. The setup loss
-was not traced in this pass.
+is a repeater on a critical path: the worst functional path at ss now runs from
+``u_conflict_resolver.s3_class_last[12]_reg`` to ``gen_lane[3].u_pulse_engine.pair_last[16]_reg`` through
+``wire1789``, a buf_8 whose 600 um net got ``eco_repeater_1`` (0.43 ns of the path); the round places repeaters by
+distance alone and reads no slack.
 
 The release run of the fourth round, tenth-pass-b, restarts tenth-pass-a's clone at commit 76dd11a from its
 third-round database (renamed ``5_2_eco_third.odb``, the name that the third round's stage now writes).
