@@ -258,7 +258,7 @@ the south edge. Of the 30 pins left, 15 are on such nets (``_4082_``, ``u_row_in
 ``_3962_``, ``_3933_``, ``_3921_``), and the rest are diodes and buffers within 0.02 ns of the limit. The setup loss
 is a repeater on a critical path: the worst functional path at ss now runs from
 ``u_conflict_resolver.s3_class_last[12]_reg`` to ``gen_lane[3].u_pulse_engine.pair_last[16]_reg`` through
-``wire1789``, a buf_8 whose 600 um net got ``eco_repeater_1`` (0.43 ns of the path); the round places repeaters by
+``wire1789``, a buf_8 whose 600 um net got ``eco_repeater_19190`` (0.43 ns of the path); the round places repeaters by
 distance alone and reads no slack.
 
 The release run of the fourth round, tenth-pass-b, restarts tenth-pass-a's clone at commit 76dd11a from its
