@@ -261,6 +261,17 @@ is a repeater on a critical path: the worst functional path at ss now runs from
 ``wire1789``, a buf_8 whose 600 um net got ``eco_repeater_19190`` (0.43 ns of the path); the round places repeaters by
 distance alone and reads no slack.
 
+**Trial e** tried to make the room that trial d lacked: the small driver's farthest buffer load went in beside the
+driver (right, then left, then in the rows above and below) with up to eight movable neighbours on each side shifted
+along the row by as little as they needed, the third round's neighbour shift for a cell that comes from elsewhere. It
+ran on the same third-round database with seven threads. It placed 9 of the 14 buffers that way, but the shifted
+neighbours' nets were rerouted too (97 nets against 38), and by its own extraction at ss the result was worse than
+trial d's: 74 slew pins, the worst ``load_slew9167`` (a clkbuf_1 that the rule had taken for the farthest buffer load
+of ``u_encoder_interpolator._0942_``, 13 um from its driver) at 2.11 ns on the net that it drives, which the move
+lengthened; ``wire1789``'s rerouted net came back at 0.240 pF against 0.194, and the functional setup at ss went to
+-0.04 ns. ``eco_split_849100`` came to 0.67 ns. Trial e's change was not committed. A rule that moves a load must weigh
+the net that the load drives as well, and a buffer 13 um from its driver is not the cause of that driver's slew.
+
 The release run of the fourth round, tenth-pass-b, restarts tenth-pass-a's clone at commit 76dd11a from its
 third-round database (renamed ``5_2_eco_third.odb``, the name that the third round's stage now writes).
 
