@@ -51,6 +51,8 @@ figure.
    tenth-pass-tb   b3df067     repair trial  +0.12     0.000       +0.05   -         0      - (trial b of the third round)
    tenth-pass-tc   def0e66     repair trial  +0.12     0.000       +0.05   -         0      - (trial c of the third round)
    tenth-pass-a    f9d0355     sign-off      +0.117    0.000       +0.065  48        0      499,055 (routed)
+   tenth-pass-td   76dd11a     repair trial  +0.05     0.000       +0.05   -         0      - (trial d of the fourth round)
+   tenth-pass-te   (working)   repair trial  -0.04     -0.04       +0.05   -         0      - (trial e, not kept)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
@@ -63,7 +65,8 @@ its second the stage's close after the run was brought forward (worst over the t
 is that of its last congestion report before it was stopped. ninth-pass-a ran its routed-layout repair at commit dc682b8 on the routing of commit 69fb8bf, and ninth-pass-b that of
 b1abbe5 on a copy of ninth-pass-a's routed database; tenth-pass-tb and -tc are the third repair round alone on a copy of
 ninth-pass-b's repaired database, with the round's own extraction (hold is the worst over the corners); their overflow is the global-route stage's final report, which
-detailed routing cleared. tenth-pass-a is a clean clone whose stages through detailed routing ran at commit 773be48,
+detailed routing cleared. tenth-pass-td and -te are the fourth round alone on a copy of tenth-pass-a's third-round
+database, read the same way. tenth-pass-a is a clean clone whose stages through detailed routing ran at commit 773be48,
 its first and second repair rounds at 0f95554 (the same code as f9d0355's) and the rest at f9d0355.
 
 .. _synth-reach.rst: synth-reach.rst
