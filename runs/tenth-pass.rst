@@ -272,12 +272,82 @@ lengthened; ``wire1789``'s rerouted net came back at 0.240 pF against 0.194, and
 -0.04 ns. ``eco_split_849100`` came to 0.67 ns. Trial e's change was not committed. A rule that moves a load must weigh
 the net that the load drives as well, and a buffer 13 um from its driver is not the cause of that driver's slew.
 
-The release run of the fourth round, tenth-pass-b, restarts tenth-pass-a's clone at commit 76dd11a from its
-third-round database (renamed ``5_2_eco_third.odb``, the name that the third round's stage now writes).
+The release run of the fourth round
+===================================
+
+tenth-pass-b restarted tenth-pass-a's clone at commit 76dd11a (then brought to 9ea6887, which changes only records)
+from its third-round database, renamed ``5_2_eco_third.odb``, the name that the third round's stage now writes; make
+ran the fourth round, the fillers, the final stages, the sign-off and the own checks (``make signoff NUM_CORES=7``).
+Its ``5_2_eco.odb`` is byte-identical to trial d's (MD5 ``38d492d1...``): the round repeats exactly at a fixed thread
+count. The round did what trial d did.
+
+**Sign-off.** SIGNOFF OPEN (29 passed; open: electrical, on the pending slew row alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tenth-pass-a
+     - tenth-pass-b
+   * - Setup func, ss / tt / ff
+     - +0.117 / +3.044 / +4.160 ns
+     - +0.050 / +3.044 / +4.160 ns
+   * - Setup shift, ss
+     - +1.534 ns
+     - +1.534 ns
+   * - Hold, ss / tt / ff
+     - +0.369 / +0.133 / +0.065 ns
+     - +0.368 / +0.132 / +0.064 ns
+   * - Slew over 0.5 ns, ss / tt / ff (both modes)
+     - 80 / 2 / 0
+     - 30 / 2 / 0; worst ``eco_split_849100/A`` 1.321 ns at ss, 0.750 ns at tt
+   * - Capacitance misses
+     - none
+     - none
+   * - Own clock-slew check (0.5 ns)
+     - none; worst 0.465 ns at ss
+     - none; worst 0.469 ns at ss, 0.305 ns at tt, 0.233 ns at ff
+   * - Port-register window (sign-off's port-skew figure)
+     - 0.433 ns
+     - 0.433 / 0.215 / 0.136 ns at ss / tt / ff
+   * - Routing, DRC, LVS, antennas
+     - clean
+     - clean
+   * - Hold buffers (check-hold-share)
+     - 2,338, 2.37%
+     - 2,338, 2.37% of 499,137 um2
+   * - Power (workload run, tt)
+     - 89.8 mW
+     - 89.8 mW
+
+The 30 pins at ss: 15 lie on six nets of small drivers (the five of trial d and
+``gen_lane[1].u_pulse_engine._2622_``, an o311ai_1, at 0.61 ns), whose split buffers stand 30 to 50 um away, except
+``u_row_ingress._1389_``'s, 5 um away, whose net runs on to ``u_drop_sequencer._0563_``, and ``_2622_``'s, in the row
+above it: an o311ai_1 at 0.61 ns with the buf_8 3 um away, so that its load is mostly the buf_8's input, and a
+split buffer for so weak a driver would better be a smaller one (not tried). 15 are within 0.02 ns of the limit: the diodes
+``ANTENNA_2066`` to ``_2069`` at 0.507 to 0.516 ns, ``ANTENNA_2011``, ``_2855``, ``_1913``, ``_1914``, ``_2487``,
+``eco_split_529067/A``, ``wire4473/A``, ``eco_repeater_29191/A`` and the ``u_encoder_interpolator._3956_`` net at
+0.5006 ns. The two pins at tt are ``eco_split_849100/A`` and its driver's output.
+
+The own hold-share check failed at first: ``eco_repeater_19190`` to ``_59194``, the fourth round's repeaters, were
+buffers of no known origin to it. The fourth round's and the third round's buffer names were added to its table of
+flow-script buffers (commit 4629029), and ``make check-hold-share`` on the same database then passed (2,338 hold
+buffers, 2.37%). Every other own check passed in the run: cells (196), utilization (51.94% final), clock slew (12),
+scan shift, reset, the self-tests and both proofs.
+
+``make images-final`` after the run merged the GDS again (the flow's merge target ran once more), so the build's GDS
+no longer has the hash that the sign-off recorded; the sign-off read the GDS that the run had merged before it. The
+layout picture ``tenth-pass/layout.png`` is tenth-pass-b's; tenth-pass-a's is in the tree at commit f372ff0.
 
 What is still open
 ==================
 
-- Slew: 80 pins at ss and 2 at tt in tenth-pass-a's sign-off (above).
-- ``u_catch_scheduler.remainder[14]_reg``, about 2 mm from its logic behind 20 repair buffers (setup +0.117 ns).
-- SIGNOFF PASS.
+- Slew: 30 pins at ss and 2 at tt in tenth-pass-b's sign-off, the worst on small drivers of the dense north band
+  whose buffers found no free site near them (trials d and e). Four rounds of the routed-layout repair have now been
+  tried on this class (runs/ninth-pass.rst for the first two, this record for the third and fourth); what remains is
+  local density, which the repair cannot make room in. The next step lies before routing: room in the north band at
+  placement (padding or a lower density target there), so that the repair's sizes and buffers fit beside their drivers.
+- ``u_catch_scheduler.remainder[14]_reg``, about 2 mm from its logic behind 20 repair buffers.
+- The functional setup margin at ss is +0.050 ns after the fourth round's repeater on ``wire1789``'s net.
+- SIGNOFF PASS; a clean-checkout ``make signoff`` of one commit through every stage (tenth-pass-a and -b ran their
+  stages at several commits whose flow scripts for those stages were the same).

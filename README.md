@@ -7,55 +7,56 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 
 ![Routed block](runs/tenth-pass/layout.png)
 
-The block is **not signed off**. The best build is tenth-pass-a, a clean clone run with `make signoff NUM_CORES=7`:
-its stages through detailed routing ran at commit 773be48, its first and second routed-layout repair rounds at 0f95554
-and the third round, the fillers, the final stages, the sign-off and the own checks at f9d0355; no file that those
-stages read changed between those commits except the repair's own scripts (runs/tenth-pass.rst). Its sign-off gave
-SIGNOFF FAIL with one failing check, electrical: 80 pins over the 0.5 ns slew limit at ss and 2 at tt in both modes,
-and the pending capacitance row, under which nothing failed any more, so that row is now removed. Setup and hold at
-every corner and mode, capacitance, the clock-pin slew at tt, the port-register window, routing, DRC, LVS, antennas,
-IR drop, the function checks and every own check, the clock-slew check among them, pass on it.
+The block is **not signed off**. The best build is tenth-pass-b, a clean clone run with `make signoff NUM_CORES=7`:
+its stages through detailed routing ran at commit 773be48, its first and second routed-layout repair rounds at
+0f95554, its third round at f9d0355, and its fourth round, the fillers, the final stages, the sign-off and the own
+checks at 76dd11a; between those commits only the repair's own scripts changed, and they were rearranged into
+stages without changing what each round does to the database (runs/tenth-pass.rst). Its sign-off gave **SIGNOFF OPEN** with 29 checks passed
+and one open, electrical, on its pending slew row alone: 30 pins over the 0.5 ns slew limit at ss and 2 at tt in both
+modes. Setup and hold at every corner and mode, capacitance, the clock-pin slew at tt, the port-register window,
+routing, DRC, LVS, antennas, IR drop, the function checks and every own check pass on it (the hold-share check after
+its table learned the fourth round's buffer names, commit 4629029, rerun on the same database). The sign-off of the
+third-round database, tenth-pass-a, had 80 slew pins at ss.
 
-The routed-layout repair runs as stages of its own in `make route`, each in its own OpenROAD session with its own
+The routed-layout repair runs as stages of their own in `make route`, each in its own OpenROAD session with its own
 database: the first and second rounds (`flow/eco.tcl`), the third round (`flow/eco_third.tcl`: SRAM output loads to
 their pins, a twin for a slow clock buffer, `repair_design` against the extracted wires with only the sizes that fit),
-the fourth round (`flow/eco_fourth.tcl`, commit 76dd11a) and the fillers (`flow/fill.tcl`). The fourth round moves an
-input port's buffer load to its pin, gives drive-8 repair buffers a repeater halfway to far loads and moves split
-buffers beside their small drivers; in a scratch trial on tenth-pass-a's third-round database (trial d) it took the
-slew pins at ss from 80 to 30 by its own extraction, with the functional setup at ss from +0.12 to +0.05 ns. No
-sign-off of a fourth-round database is recorded yet, so none of the targets below comes from it.
+the fourth round (`flow/eco_fourth.tcl`: an input port's buffer load to its pin, a repeater halfway for drive-8
+buffers with far loads, split buffers moved towards their small drivers) and the fillers (`flow/fill.tcl`). What the
+four rounds leave is local density: the small drivers of the dense north band have no free site beside them for a
+larger size or their buffers.
 
 Release 1.0 (runs/release-1.0.rst) is still the hand-off set of eighth-pass-a, commit 93405cf; no views were written
-from ninth-pass-b or tenth-pass-a.
+from ninth-pass-b or the tenth-pass builds.
 
 ## Targets
 
-Each figure names the run that produced it, recorded in [runs/](runs/). tenth-pass-a is the build described above;
+Each figure names the run that produced it, recorded in [runs/](runs/). tenth-pass-b is the build described above;
 eighth-pass-a (commit 93405cf) is the build of release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss_100C_1v60 | setup WNS +0.117 ns in func at ss; +3.044 ns at tt, +4.160 ns at ff; +1.534 ns in shift at ss [eighth-pass-a -0.037 ns on 2] | tenth-pass-a |
-| Hold | met at every corner and mode | +0.369 ns at ss, +0.133 ns at tt, +0.065 ns at ff [+0.073 ns at ff] | tenth-pass-a |
-| Drop start to first beat | at most 9 cycles | 8 cycles | tenth-pass-a (bench) |
-| First to last beat of a period | at most 264 cycles | 256 cycles | tenth-pass-a (bench) |
-| Cells | about 34,000 (bar 68,000) | 34,487 in the synthesized netlist | tenth-pass-a |
-| Cells outside the approved list | 0 | 0 | tenth-pass-a (check-cells-final) |
-| Hold buffers | under 8% of cell area | 2,338 buffers, 2.37% of 499,055 um2 [2.22%] | tenth-pass-a (check-hold-share) |
-| Outline | at most 4,190,000 um2, about 1.5:1 | 2,503.32 x 1,672.8 um (1.50:1), 4,187,554 um2 | tenth-pass-a |
-| Scan | 8 balanced chains | 8 chains of 617 and 618 flops, 4,942 flops, each shifted intact | tenth-pass-a (check-scan-shift) |
-| Static IR drop | 3% per rail | 1.18 mV (0.07%) on VSS, 0.95 mV on VDD, passes | tenth-pass-a |
-| Power | reported | 89.8 mW in the workload run at tt [89.5 mW] | tenth-pass-a |
-| DRC / LVS | clean | clean | tenth-pass-a |
-| Antennas | none | none | tenth-pass-a |
-| Routing | no violations | none | tenth-pass-a |
-| Slew | 0.5 ns (SDC) | 80 pins over at ss, 2 at tt, none at ff [467, 17, 0] | tenth-pass-a |
-| Capacitance | Liberty and SDC | none over [none] | tenth-pass-a |
-| Clock-pin slew | 150 ps at tt | 129.5 ps, none of 4,943 register clock pins over [253.3 ps, 7] | tenth-pass-a |
-| Port-register window | 0.5 ns | 0.433 ns at ss, 0.215 ns at tt, 0.136 ns at ff, none of 1,774 port registers over [0.631 ns at ss] | tenth-pass-a |
-| Own clock-slew check | 0.5 ns (SDC) on the clock network | none over; worst 0.465 ns at ss, 0.303 ns at tt, 0.232 ns at ff [8 pins, 0.527 ns] | tenth-pass-a (check-clock-slew) |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | tenth-pass-a |
-| Mutants | 85% of all, 70% in control | 29 of 30, all 20 control mutants | tenth-pass-a |
+| Clock | 12.8 ns at ss_100C_1v60 | setup WNS +0.050 ns in func at ss; +3.044 ns at tt, +4.160 ns at ff; +1.534 ns in shift at ss [eighth-pass-a -0.037 ns on 2] | tenth-pass-b |
+| Hold | met at every corner and mode | +0.368 ns at ss, +0.132 ns at tt, +0.064 ns at ff [+0.073 ns at ff] | tenth-pass-b |
+| Drop start to first beat | at most 9 cycles | 8 cycles | tenth-pass-b (bench) |
+| First to last beat of a period | at most 264 cycles | 256 cycles | tenth-pass-b (bench) |
+| Cells | about 34,000 (bar 68,000) | 34,487 in the synthesized netlist | tenth-pass-b |
+| Cells outside the approved list | 0 | 0 | tenth-pass-b (check-cells-final) |
+| Hold buffers | under 8% of cell area | 2,338 buffers, 2.37% of 499,137 um2 [2.22%] | tenth-pass-b (check-hold-share, rerun at 4629029) |
+| Outline | at most 4,190,000 um2, about 1.5:1 | 2,503.32 x 1,672.8 um (1.50:1), 4,187,554 um2 | tenth-pass-b |
+| Scan | 8 balanced chains | 8 chains of 617 and 618 flops, 4,942 flops, each shifted intact | tenth-pass-b (check-scan-shift) |
+| Static IR drop | 3% per rail | 1.18 mV (0.07%) on VSS, 0.95 mV on VDD, passes | tenth-pass-b |
+| Power | reported | 89.8 mW in the workload run at tt [89.5 mW] | tenth-pass-b |
+| DRC / LVS | clean | clean | tenth-pass-b |
+| Antennas | none | none | tenth-pass-b |
+| Routing | no violations | none | tenth-pass-b |
+| Slew | 0.5 ns (SDC) | 30 pins over at ss, 2 at tt, none at ff; worst 1.321 ns [467, 17, 0] | tenth-pass-b |
+| Capacitance | Liberty and SDC | none over [none] | tenth-pass-b |
+| Clock-pin slew | 150 ps at tt | 129.5 ps, none of 4,943 register clock pins over [253.3 ps, 7] | tenth-pass-b |
+| Port-register window | 0.5 ns | 0.433 ns at ss, 0.215 ns at tt, 0.136 ns at ff, none of 1,774 port registers over [0.631 ns at ss] | tenth-pass-b |
+| Own clock-slew check | 0.5 ns (SDC) on the clock network | none over; worst 0.469 ns at ss, 0.305 ns at tt, 0.233 ns at ff [8 pins, 0.527 ns] | tenth-pass-b (check-clock-slew) |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | tenth-pass-b |
+| Mutants | 85% of all, 70% in control | 29 of 30, all 20 control mutants | tenth-pass-b |
 
 Figures in brackets are eighth-pass-a's. The port-register window is the sign-off's port-skew figure: the latest
 arrival among the core clock's port registers from the mean of all its registers. The README's earlier window figures
@@ -81,21 +82,22 @@ Closed:
   gates, the SRAM clock pins and the port registers' leaves, kept on their own side of the macros, and trees of small
   leaves below the larger gates, repair at global route, antenna repair, routing, a routed-layout repair in three
   stages of four rounds, fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
-- In tenth-pass-a: setup and hold at every corner and mode, capacitance, the clock-pin slew at tt, the port-register
+- In tenth-pass-b: setup and hold at every corner and mode, capacitance, the clock-pin slew at tt, the port-register
   window, routing, DRC, LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level bench runs,
   constraints, exceptions, power, the goals, coverage, mutants and the record pass, and so do the own checks of cells,
-  hold share (2.37%), utilization, clock slew (worst 0.465 ns at ss), reset and scan shift (8 chains of 617 and 618
+  hold share (2.37%), utilization, clock slew (worst 0.469 ns at ss), reset and scan shift (8 chains of 617 and 618
   flops, each shifted intact).
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
   (runs/cell-list.rst, `make cells-report`), for release 1.0.
 
 Open (each a row of signoff/pending):
 
-- Slew: 80 pins over 0.5 ns at ss and 2 at tt, none at ff; worst `eco_split_849100/A` at 1.329 ns, a split buffer of
-  the routed-layout repair 43 um from its driver, an a211oi_1 in the dense north band that had no room to grow. The
-  others are small drivers in that band, drive-8 repair buffers whose loads stand 300 to 600 um away, two readback
-  input ports whose hold buffers stand 65 um from their pins, and two readback stage-1 registers. The fourth repair
-  round is aimed at the first three kinds; its trial is above, its sign-off is not yet recorded.
+- Slew: 30 pins over 0.5 ns at ss and 2 at tt, none at ff; worst `eco_split_849100/A` at 1.321 ns, a split buffer of
+  the routed-layout repair 43 um from its driver, an a211oi_1 in the dense north band with no free site nearer. Half
+  the pins lie on six such small-driver nets, the rest within 0.02 ns of the limit. Four repair rounds have been tried
+  on this class (runs/ninth-pass.rst, runs/tenth-pass.rst, with trial e of the fourth round, which shifted neighbours
+  to make room and came out worse); the next step is room in the north band at placement.
+- The functional setup margin at ss is +0.050 ns, after the fourth round's repeater on a path into the pulse engines.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent: `make formal-offset` proves this without a bound (abc pdr), and
   fails on the stuck-at-0 mutant of that line. The sign-off command's own proof of the whole block does not finish, so
