@@ -54,6 +54,8 @@ figure.
    tenth-pass-td   76dd11a     repair trial  +0.05     0.000       +0.05   -         0      - (trial d of the fourth round)
    tenth-pass-te   (working)   repair trial  -0.04     -0.04       +0.05   -         0      - (trial e, not kept)
    tenth-pass-b    76dd11a     sign-off      +0.050    0.000       +0.064  48        0      499,137 (routed)
+   tenth-pass-tf   (working)   repair trial  +0.05     0.000       +0.05   -         0      - (trial f, buf_2 at small drivers)
+   tenth-pass-c    c459413     repair        -         -           -       48        -      - (running; databases match -b)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
@@ -69,7 +71,8 @@ ninth-pass-b's repaired database, with the round's own extraction (hold is the w
 detailed routing cleared. tenth-pass-td and -te are the fourth round alone on a copy of tenth-pass-a's third-round
 database, read the same way. tenth-pass-a is a clean clone whose stages through detailed routing ran at commit 773be48,
 its first and second repair rounds at 0f95554 (the same code as f9d0355's) and the rest at f9d0355; tenth-pass-b is
-the same clone with the fourth round, the final stages and the sign-off at 76dd11a.
+the same clone with the fourth round, the final stages and the sign-off at 76dd11a. tenth-pass-c is a clean clone of
+c459413 with every stage at that commit; its row gives what had run when the table was written.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst

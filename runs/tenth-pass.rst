@@ -339,6 +339,27 @@ scan shift, reset, the self-tests and both proofs.
 no longer has the hash that the sign-off recorded; the sign-off read the GDS that the run had merged before it. The
 layout picture ``tenth-pass/layout.png`` is tenth-pass-b's; tenth-pass-a's is in the tree at commit f372ff0.
 
+Trial f and the reproduction run
+================================
+
+**Trial f** (after tenth-pass-b, not committed) replaced the fourth round's third rule: every smaller driver over a
+limit got a new buf_2 at its output, placed at the driver for legalization to settle, that took all its loads over.
+It ran on the same third-round database with four threads. It inserted 17 buf_2 (22 cells added with the repeaters),
+rerouted 50 nets to 0 DRC markers and 0 antenna nets, and by its own extraction at ss read 11 slew pins against trial
+d's 30, with the functional setup at ss unchanged (+0.05 ns), shift +1.53 ns and hold +0.05 ns. Its worst pin,
+``eco_driver_14``'s output at 0.92 ns, is a buf_2 that the rule put after ``gen_lane[0].u_pulse_engine.pair_last[10]_reg``,
+an sdfxtp_4 driving a 362 um net: a buf_2 weakens such a driver. The other 10 pins are the diodes and loads within
+0.03 ns of the limit that tenth-pass-b has too. A rule that adds the buf_2 only where the driver is weaker than the
+buffer and the net spans less than about 100 um, and a repeater elsewhere, is the next change to try; no sign-off of
+it has run.
+
+**Reproduction.** tenth-pass-c is a clean clone of commit c459413, whose flow scripts are those of tenth-pass-b's
+stages, run with ``make signoff NUM_CORES=7`` from an empty build, every stage at that one commit. Its ``3_place.odb``,
+``5_2_route.odb``, ``5_2_eco_second.odb`` (written by the first and second rounds' own stage) and
+``5_2_eco_third.odb`` are byte-identical to those of tenth-pass-a and -b (MD5 ``527d5b2f...``, ``f56991a7...``,
+``4d2e7ec1...``, ``1364ff89...``). It was still in the fourth round when this record was written; its sign-off is not
+recorded here.
+
 What is still open
 ==================
 
