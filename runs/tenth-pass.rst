@@ -347,7 +347,7 @@ limit got a new buf_2 at its output, placed at the driver for legalization to se
 It ran on the same third-round database with four threads. It inserted 17 buf_2 (22 cells added with the repeaters),
 rerouted 50 nets to 0 DRC markers and 0 antenna nets, and by its own extraction at ss read 11 slew pins against trial
 d's 30, with the functional setup at ss unchanged (+0.05 ns), shift +1.53 ns and hold +0.05 ns. Its worst pin,
-``eco_driver_14``'s output at 0.92 ns, is a buf_2 that the rule put after ``gen_lane[0].u_pulse_engine.pair_last[10]_reg``,
+``eco_driver_149207``'s output at 0.92 ns, is a buf_2 that the rule put after ``gen_lane[0].u_pulse_engine.pair_last[10]_reg``,
 an sdfxtp_4 driving a 362 um net: a buf_2 weakens such a driver. The other 10 pins are the diodes and loads within
 0.03 ns of the limit that tenth-pass-b has too. A rule that adds the buf_2 only where the driver is weaker than the
 buffer and the net spans less than about 100 um, and a repeater elsewhere, is the next change to try; no sign-off of

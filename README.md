@@ -16,7 +16,9 @@ and one open, electrical, on its pending slew row alone: 30 pins over the 0.5 ns
 modes. Setup and hold at every corner and mode, capacitance, the clock-pin slew at tt, the port-register window,
 routing, DRC, LVS, antennas, IR drop, the function checks and every own check pass on it (the hold-share check after
 its table learned the fourth round's buffer names, commit 4629029, rerun on the same database). The sign-off of the
-third-round database, tenth-pass-a, had 80 slew pins at ss.
+third-round database, tenth-pass-a, had 80 slew pins at ss. A clean clone of commit c459413 with every stage at that
+one commit (tenth-pass-c) reproduced tenth-pass-b's databases byte for byte through the third round; its sign-off was
+still to come when this README was written.
 
 The routed-layout repair runs as stages of their own in `make route`, each in its own OpenROAD session with its own
 database: the first and second rounds (`flow/eco.tcl`), the third round (`flow/eco_third.tcl`: SRAM output loads to
@@ -96,7 +98,9 @@ Open (each a row of signoff/pending):
   the routed-layout repair 43 um from its driver, an a211oi_1 in the dense north band with no free site nearer. Half
   the pins lie on six such small-driver nets, the rest within 0.02 ns of the limit. Four repair rounds have been tried
   on this class (runs/ninth-pass.rst, runs/tenth-pass.rst, with trial e of the fourth round, which shifted neighbours
-  to make room and came out worse); the next step is room in the north band at placement.
+  to make room and came out worse). A scratch trial after the sign-off (trial f, not committed) that put a buf_2 at
+  each small driver's output read 11 pins by its own extraction; its one bad case, a buf_2 after a strong driver of a
+  362 um net, shows the rule to try next. Room in the north band at placement is the step before routing.
 - The functional setup margin at ss is +0.050 ns, after the fourth round's repeater on a path into the pulse engines.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent: `make formal-offset` proves this without a bound (abc pdr), and
