@@ -55,7 +55,7 @@ figure.
    tenth-pass-te   (working)   repair trial  -0.04     -0.04       +0.05   -         0      - (trial e, not kept)
    tenth-pass-b    76dd11a     sign-off      +0.050    0.000       +0.064  48        0      499,137 (routed)
    tenth-pass-tf   (working)   repair trial  +0.05     0.000       +0.05   -         0      - (trial f, buf_2 at small drivers)
-   tenth-pass-c    c459413     repair        -         -           -       48        -      - (running; databases match -b)
+   tenth-pass-c    c459413     repair        -         -           -       48        -      - (running; repaired db matches -b)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,

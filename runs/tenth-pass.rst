@@ -357,8 +357,9 @@ it has run.
 stages, run with ``make signoff NUM_CORES=7`` from an empty build, every stage at that one commit. Its ``3_place.odb``,
 ``5_2_route.odb``, ``5_2_eco_second.odb`` (written by the first and second rounds' own stage) and
 ``5_2_eco_third.odb`` are byte-identical to those of tenth-pass-a and -b (MD5 ``527d5b2f...``, ``f56991a7...``,
-``4d2e7ec1...``, ``1364ff89...``). It was still in the fourth round when this record was written; its sign-off is not
-recorded here.
+``4d2e7ec1...``, ``1364ff89...``), and so is its fourth round's ``5_2_eco.odb``, the repaired database that
+tenth-pass-b signed off (``38d492d1...``). Its fillers, final stages and sign-off were still running when this record
+was written; they are not recorded here.
 
 What is still open
 ==================

@@ -17,8 +17,8 @@ modes. Setup and hold at every corner and mode, capacitance, the clock-pin slew 
 routing, DRC, LVS, antennas, IR drop, the function checks and every own check pass on it (the hold-share check after
 its table learned the fourth round's buffer names, commit 4629029, rerun on the same database). The sign-off of the
 third-round database, tenth-pass-a, had 80 slew pins at ss. A clean clone of commit c459413 with every stage at that
-one commit (tenth-pass-c) reproduced tenth-pass-b's databases byte for byte through the third round; its sign-off was
-still to come when this README was written.
+one commit (tenth-pass-c) reproduced tenth-pass-b's databases byte for byte through the fourth round, the repaired database
+that tenth-pass-b signed off among them; its sign-off was still to come when this README was written.
 
 The routed-layout repair runs as stages of their own in `make route`, each in its own OpenROAD session with its own
 database: the first and second rounds (`flow/eco.tcl`), the third round (`flow/eco_third.tcl`: SRAM output loads to
