@@ -28,7 +28,7 @@ INSERTED_ORIGINS = [
     ('hold',        HOLD_BUFFER),
     ('clock tree',  re.compile(r'^(clkbuf_|clkload|delaybuf_|clone_clk|clk_root_buffer|pclk_root_buffer|clock_repeater_|clock_leaf_buffer_|clock_branch_delay_|sram_clock_tap_|sram_clock_buffer_|clock_gate_tap_|port_clock_tap_|clock_leaf_split_|clock_gate_leaf_|clock_gate_driver_|clock_branch_leaf_|clock_way_\d+$|p?clk_trunk_\d+$)')),
     ('resizer',     re.compile(r'^(wire|load_slew|max_cap|max_length|rebuffer|split|input|output|clone|fanout)\d+$')),
-    ('flow script', re.compile(r'^(sram_drive_|fanout_\w+_\d+_\d+$|scan_out_buffer_|scan_lockup_|macro_way_\d+$|readback_repeater_\d+_\d+$|readback_scan_\d+$|sram_output_\d+$|eco_split_\d+$|eco_way_\d+_\d+$|eco_repeater_\d+$|eco_sram_out_\d+$)')),
+    ('flow script', re.compile(r'^(sram_drive_|fanout_\w+_\d+_\d+$|scan_out_buffer_|scan_lockup_|macro_way_\d+$|readback_repeater_\d+_\d+$|readback_scan_\d+$|sram_output_\d+$|eco_split_\d+$|eco_way_\d+_\d+$|eco_repeater_\d+$|eco_driver_\d+$|eco_sram_out_\d+$)')),
 ]
 
 CATEGORIES = ['flops', 'clock gates', 'clock buffers', 'hold buffers', 'repair buffers', 'drive buffers',
