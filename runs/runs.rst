@@ -55,7 +55,12 @@ figure.
    tenth-pass-te   (working)   repair trial  -0.04     -0.04       +0.05   -         0      - (trial e, not kept)
    tenth-pass-b    76dd11a     sign-off      +0.050    0.000       +0.064  48        0      499,137 (routed)
    tenth-pass-tf   (working)   repair trial  +0.05     0.000       +0.05   -         0      - (trial f, buf_2 at small drivers)
-   tenth-pass-c    c459413     repair        -         -           -       48        -      - (running; repaired db matches -b)
+   tenth-pass-c    c459413     repair        -         -           -       48        -      - (stopped; repaired db matches -b)
+   tenth-pass-tg   (working)   repair trial  +0.12     0.000       +0.05   -         0      - (trial g, 5 slew pins)
+   tenth-pass-th   (working)   repair trial  +0.12     0.000       +0.05   -         0      - (trial h, 19 slew pins)
+   tenth-pass-ti   dd3c1d0     repair trial  +0.12     0.000       +0.05   -         0      - (trial i, no slew pin)
+   tenth-pass-d    dd3c1d0     sign-off      -         -           -       48        -      - (running)
+   tenth-pass-e    dd3c1d0     sign-off      -         -           -       48        -      - (running; trial i's db)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,

@@ -1,6 +1,6 @@
-=================================================================================
+==================================================================================
 tenth-pass: third and fourth repair rounds, each against the last one's extraction
-=================================================================================
+==================================================================================
 
 ninth-pass-b left three open classes at sign-off: 195 pins over the 0.5 ns slew limit at ss, five SRAM port 1 outputs
 over their 27.56 fF capacitance limit, and the own clock-slew check (7 pins at ss, worst 0.506 ns). This pass read each
@@ -358,8 +358,93 @@ stages, run with ``make signoff NUM_CORES=7`` from an empty build, every stage a
 ``5_2_route.odb``, ``5_2_eco_second.odb`` (written by the first and second rounds' own stage) and
 ``5_2_eco_third.odb`` are byte-identical to those of tenth-pass-a and -b (MD5 ``527d5b2f...``, ``f56991a7...``,
 ``4d2e7ec1...``, ``1364ff89...``), and so is its fourth round's ``5_2_eco.odb``, the repaired database that
-tenth-pass-b signed off (``38d492d1...``). Its fillers, final stages and sign-off were still running when this record
-was written; they are not recorded here.
+tenth-pass-b signed off (``38d492d1...``). Its run was stopped when the machine's session ended, in the closing timing
+reports of the fourth round's stage, after the repaired database had been written and compared (make then deleted
+it); its fillers, final stages and sign-off did not run.
+
+The fourth round rewritten: trials g to i
+=========================================
+
+Trials g, h and i ran the fourth round's stage in the scratch build of trials d to f, on the same copy of
+tenth-pass-a's third-round database (which tenth-pass-c reproduced byte for byte), seven threads each. Figures are the
+round's own extraction at ss read with the functional constraints by a scratch session with the ss library, as for
+trials d to f; setup and hold are the round's own reports.
+
+**Trial g** kept the port rule and replaced the other two. A driver at drive 4 or more with loads over 150 um away
+gets a buf_8 halfway to them, which takes them over together with the antenna diodes that stand over 150 um from the
+driver; any other driver under drive 8 gets a new buffer at its output (a buf_4 where a load stands over 100 um away,
+else a buf_2) that takes every load and diode of the net. It inserted 16 output buffers and 6 repeaters, moved the two
+port loads and left no net; 50 nets were rerouted to 0 DRC markers and 0 antenna nets. It read 5 slew pins, all within
+0.005 ns of the limit, with the functional setup at ss at +0.12 ns (trial d +0.05): ``wire1789``'s net no longer runs
+to the diode ``ANTENNA_2011``, 600 um west of its driver, since the diode went with the far load to the repeater's net.
+The 5 pins lay on two nets whose antenna diodes stood far outside the box of their other pins, left behind where an
+earlier route had run: ``eco_repeater_29199``'s net (its loads at x 1,245 to 1,262 um, its diodes ``ANTENNA_2068``
+and ``_2069`` at x 947 to 955 um, 830 um of route for a 162 um box) and ``macro_way_688_x`` (``ANTENNA_1913`` and
+``_1914`` 100 um east of its farthest load).
+
+**Trial h** added to trial g: a diode that stands over 10 um outside the box of its net's other pins moves beside the
+net's nearest gate pin, on every net that the round changes and on every net within 2% under the slew limit. It moved
+22 diodes and rerouted 54 nets. The two nets of trial g came under the limit, but ``readback_repeater_3_7_x``, a
+473 um readback net with 17 diodes, went from 0.49 to 0.54 ns: four of its diodes moved to its one gate, antenna
+repair added six more along the wire, and its 19 pins went over. A net with many diodes is a long wire that needs them
+along its length.
+
+**Trial i** is trial h with the near-limit nets' diodes moved only on nets with at most four diodes. It moved 9 diodes
+and rerouted 51 nets (0 DRC markers, 0 antenna nets after one round of 4 diodes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (own extraction, ss)
+     - third round
+     - trial d (tenth-pass-b)
+     - trial g
+     - trial h
+     - trial i
+   * - Slew pins over 0.5 ns (limit above 0.1 ns)
+     - 80
+     - 30
+     - 5
+     - 19
+     - 0; worst 0.4999 ns
+   * - Setup func / shift
+     - -
+     - +0.05 / +1.53
+     - +0.12 / +1.53
+     - +0.12 / +1.54
+     - +0.12 / +1.54 ns
+   * - Hold (flow constraints, all corners)
+     - -
+     - +0.05
+     - +0.05
+     - +0.05
+     - +0.05 ns
+   * - Cells added / nets rerouted
+     - -
+     - 5 / 38
+     - 22 / 50
+     - 22 / 54
+     - 22 / 51
+
+Trial i's script is ``flow/eco_fourth.tcl`` as committed with this record, and its output buffers, ``eco_driver_N``, joined the hold-share check's table of flow-script buffers. Since no pin is over the
+limit by the round's own extraction, which gave the same 30 pins as the sign-off in tenth-pass-b, the pending slew row
+is removed in the same commit. The worst pins are within 0.1 ps of the limit (``gen_lane[4].u_pulse_engine._2425_/Y``
+at 0.4999 ns), nets that earlier rounds left at the limit; a sign-off extraction that differs by that much would fail
+them.
+
+**Release run tenth-pass-d** is a clean clone of commit ba41fec run with ``make signoff NUM_CORES=7`` from an empty
+build. It was brought to commit dd3c1d0, which changes only the fourth round's script, the hold-share check's table and
+the pending list, while its third round ran and before its fourth round began, so every stage ran with the files of
+dd3c1d0. Its figures are to be recorded when it has finished.
+
+**tenth-pass-e** signs off trial i's repaired database ahead of it: tenth-pass-b's clone and build, brought to commit
+dd3c1d0, with trial i's ``5_2_eco.odb`` put in place of tenth-pass-b's (its earlier databases are those of trial i's
+input), then ``make signoff NUM_CORES=7``, which ran the fillers, the final stages, the sign-off and the own checks.
+
+Trial h's session stopped with ``invalid command name "977"`` after its last command: its script had been edited
+(comments only) while it ran, and OpenROAD reads a script as it goes. Which of its later commands were read from the
+edited file is not known, so trial h's figures stand as a reading of what it left, not as a clean run; trial i ran
+from a copy of the script that nothing edited.
 
 What is still open
 ==================

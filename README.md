@@ -18,15 +18,21 @@ routing, DRC, LVS, antennas, IR drop, the function checks and every own check pa
 its table learned the fourth round's buffer names, commit 4629029, rerun on the same database). The sign-off of the
 third-round database, tenth-pass-a, had 80 slew pins at ss. A clean clone of commit c459413 with every stage at that
 one commit (tenth-pass-c) reproduced tenth-pass-b's databases byte for byte through the fourth round, the repaired database
-that tenth-pass-b signed off among them; its sign-off was still to come when this README was written.
+that tenth-pass-b signed off among them; it was stopped before its fillers, and has no sign-off.
+
+The fourth round has since been rewritten (commit dd3c1d0; runs/tenth-pass.rst, trials g to i). Its trial read no
+slew pin over the limit by the repair's own extraction and +0.12 ns of functional setup at ss. Two sign-offs of it were
+running when this README was written: tenth-pass-d, a clean clone whose every stage ran with the files of dd3c1d0, and
+tenth-pass-e, trial i's repaired database signed off in tenth-pass-b's build. Until they are recorded, the figures
+below are tenth-pass-b's.
 
 The routed-layout repair runs as stages of their own in `make route`, each in its own OpenROAD session with its own
 database: the first and second rounds (`flow/eco.tcl`), the third round (`flow/eco_third.tcl`: SRAM output loads to
 their pins, a twin for a slow clock buffer, `repair_design` against the extracted wires with only the sizes that fit),
-the fourth round (`flow/eco_fourth.tcl`: an input port's buffer load to its pin, a repeater halfway for drive-8
-buffers with far loads, split buffers moved towards their small drivers) and the fillers (`flow/fill.tcl`). What the
-four rounds leave is local density: the small drivers of the dense north band have no free site beside them for a
-larger size or their buffers.
+the fourth round (`flow/eco_fourth.tcl`: an input port's buffer load to its pin, a repeater halfway for strong
+drivers' far loads, a small buffer at each weaker driver's output, and stray antenna diodes moved back beside their
+gates) and the fillers (`flow/fill.tcl`). tenth-pass-b signed off the fourth round's first version, which moved split
+buffers towards their small drivers; in the dense north band they found no free site there.
 
 Release 1.0 (runs/release-1.0.rst) is still the hand-off set of eighth-pass-a, commit 93405cf; no views were written
 from ninth-pass-b or the tenth-pass builds.
@@ -92,15 +98,17 @@ Closed:
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
   (runs/cell-list.rst, `make cells-report`), for release 1.0.
 
-Open (each a row of signoff/pending):
+Open:
 
-- Slew: 30 pins over 0.5 ns at ss and 2 at tt, none at ff; worst `eco_split_849100/A` at 1.321 ns, a split buffer of
-  the routed-layout repair 43 um from its driver, an a211oi_1 in the dense north band with no free site nearer. Half
-  the pins lie on six such small-driver nets, the rest within 0.02 ns of the limit. Four repair rounds have been tried
-  on this class (runs/ninth-pass.rst, runs/tenth-pass.rst, with trial e of the fourth round, which shifted neighbours
-  to make room and came out worse). A scratch trial after the sign-off (trial f, not committed) that put a buf_2 at
-  each small driver's output read 11 pins by its own extraction; its one bad case, a buf_2 after a strong driver of a
-  362 um net, shows the rule to try next. Room in the north band at placement is the step before routing.
+- Slew: 30 pins over 0.5 ns at ss and 2 at tt, none at ff, in tenth-pass-b; worst `eco_split_849100/A` at 1.321 ns,
+  a split buffer of the routed-layout repair 43 um from its driver, an a211oi_1 in the dense north band with no free
+  site nearer. The fourth round was rewritten after it (runs/tenth-pass.rst, trials g to i): a driver under drive 8
+  gets a new buffer at its output that takes its loads and diodes, a driver at drive 4 or more gets a repeater halfway
+  to its loads over 150 um away, and antenna diodes left outside their net's box by earlier routes move beside a gate
+  of the net. Its trial i, on the same third-round database, read no pin over the limit by the repair's own
+  extraction at ss (worst 0.4999 ns) with the functional setup at ss +0.12 ns. The pending slew row is removed in the
+  commit of that round on this reading; the sign-off of a clean clone of that commit (tenth-pass-d) had not finished
+  when this README was written, so slew stays open here until it has.
 - The functional setup margin at ss is +0.050 ns, after the fourth round's repeater on a path into the pulse engines.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent: `make formal-offset` proves this without a bound (abc pdr), and
