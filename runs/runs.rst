@@ -59,8 +59,9 @@ figure.
    tenth-pass-tg   (working)   repair trial  +0.12     0.000       +0.05   -         0      - (trial g, 5 slew pins)
    tenth-pass-th   (working)   repair trial  +0.12     0.000       +0.05   -         0      - (trial h, 19 slew pins)
    tenth-pass-ti   dd3c1d0     repair trial  +0.12     0.000       +0.05   -         0      - (trial i, no slew pin)
-   tenth-pass-d    dd3c1d0     sign-off      -         -           -       48        -      - (running)
-   tenth-pass-e    dd3c1d0     sign-off      -         -           -       48        -      - (running; trial i's db)
+   tenth-pass-d    dd3c1d0     sign-off      +0.117    0.000       +0.065  48        0      499,238 (routed; PASS)
+   tenth-pass-e    dd3c1d0     sign-off      +0.117    0.000       +0.065  48        0      499,238 (trial i's db; PASS)
+   tenth-pass-f    45a088d     sign-off      -         -           -       -         -      - (running)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
@@ -77,7 +78,12 @@ detailed routing cleared. tenth-pass-td and -te are the fourth round alone on a 
 database, read the same way. tenth-pass-a is a clean clone whose stages through detailed routing ran at commit 773be48,
 its first and second repair rounds at 0f95554 (the same code as f9d0355's) and the rest at f9d0355; tenth-pass-b is
 the same clone with the fourth round, the final stages and the sign-off at 76dd11a. tenth-pass-c is a clean clone of
-c459413 with every stage at that commit; its row gives what had run when the table was written.
+c459413 with every stage at that commit, stopped in its fourth round's closing reports. tenth-pass-tf to -ti are the
+fourth round's later trials on the same third-round database (-tf, -tg and -th not committed as they ran).
+tenth-pass-d is a clean clone of ba41fec brought to dd3c1d0 before its fourth round; tenth-pass-e is trial i's
+repaired database signed off in tenth-pass-b's build at dd3c1d0; their final databases are byte-identical.
+tenth-pass-f is a clean clone of 45a088d with every stage at that commit; its row gives what had run when the table
+was written.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst

@@ -435,7 +435,7 @@ them.
 **Release run tenth-pass-d** is a clean clone of commit ba41fec run with ``make signoff NUM_CORES=7`` from an empty
 build. It was brought to commit dd3c1d0, which changes only the fourth round's script, the hold-share check's table and
 the pending list, while its third round ran and before its fourth round began, so every stage ran with the files of
-dd3c1d0. Its figures are to be recorded when it has finished.
+dd3c1d0. Its sign-off is recorded below.
 
 **tenth-pass-e** signs off trial i's repaired database ahead of it: tenth-pass-b's clone and build, brought to commit
 dd3c1d0, with trial i's ``5_2_eco.odb`` put in place of tenth-pass-b's (its earlier databases are those of trial i's
@@ -446,15 +446,90 @@ Trial h's session stopped with ``invalid command name "977"`` after its last com
 edited file is not known, so trial h's figures stand as a reading of what it left, not as a clean run; trial i ran
 from a copy of the script that nothing edited.
 
+Sign-off of the rewritten round: tenth-pass-e and tenth-pass-d
+==============================================================
+
+**tenth-pass-e** (trial i's repaired database in tenth-pass-b's clone and build at dd3c1d0, above) ran the fillers,
+the final stages, the sign-off and the own checks in 36 minutes: ``SIGNOFF PASS stim: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, every own check passing (``make signoff`` exit 0). ``signoff run
+signoff/stim.toml --release -j 4 --out build/signoff/release`` on the same build then gave SIGNOFF PASS as well.
+
+**tenth-pass-d** (the clean clone, above) ran its fourth round with dd3c1d0's script: the same counts as trial i
+(16 output buffers, 6 repeaters, 2 port loads, 9 diodes moved, 22 cells added, 51 nets rerouted), and its
+``5_2_eco.odb`` is byte-identical to trial i's (MD5 ``96aa0fb3...``); its ``3_place.odb``, ``5_2_route.odb``,
+``5_2_eco_second.odb`` and ``5_2_eco_third.odb`` are again ``527d5b2f...``, ``f56991a7...``, ``4d2e7ec1...`` and
+``1364ff89...``, and its ``6_final.odb`` is byte-identical to tenth-pass-e's (``b2b3cec7...``). ``make signoff
+NUM_CORES=7`` ended with exit 0: ``SIGNOFF PASS stim: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+and every own check passed; ``signoff run signoff/stim.toml --release -j 7 --out build/signoff/release`` on its
+build then gave SIGNOFF PASS too. Its figures equal tenth-pass-e's in every item but the RTL simulation's time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tenth-pass-b
+     - tenth-pass-d
+   * - Setup func, ss / tt / ff
+     - +0.050 / +3.044 / +4.160 ns
+     - +0.117 / +3.045 / +4.160 ns
+   * - Setup shift, ss
+     - +1.534 ns
+     - +1.535 ns
+   * - Hold, ss / tt / ff
+     - +0.368 / +0.132 / +0.064 ns
+     - +0.369 / +0.133 / +0.065 ns
+   * - Slew over 0.5 ns, ss / tt / ff (both modes)
+     - 30 / 2 / 0
+     - 0 / 0 / 0
+   * - Capacitance misses
+     - none
+     - none; worst ``u_history.u_macro/dout1[10]`` 22.04 fF at ss (limit 27.56)
+   * - Own clock-slew check (0.5 ns)
+     - worst 0.469 ns at ss
+     - worst 0.463 ns at ss, 0.301 ns at tt, 0.231 ns at ff
+   * - Clock-pin slew at tt (150 ps)
+     - 129.5 ps
+     - 129.5 ps
+   * - Port-register window, ss / tt / ff
+     - 0.433 / 0.215 / 0.136 ns
+     - 0.433 / 0.215 / 0.136 ns
+   * - Routing, DRC, LVS, antennas
+     - clean
+     - clean
+   * - Hold buffers (check-hold-share)
+     - 2,338, 2.37% of 499,137 um2
+     - 2,338, 2.37% of 499,238 um2
+   * - Utilization (final, check-utilization)
+     - 51.94%
+     - 51.95%
+   * - Power (workload run, tt) / IR drop
+     - 89.8 mW / 1.18 mV
+     - 89.8 mW / 1.18 mV on VSS, 0.95 mV on VDD
+   * - Wire length
+     - -
+     - 3,491,427 um, 379,770 vias
+
+The worst functional setup path at ss now runs from ``u_register_file.drop_period[0]_reg`` to
+``u_catch_scheduler.remainder[14]_reg`` (+0.117 ns), as in tenth-pass-a: the fourth round's repeater no longer
+lengthens the path through ``wire1789``. The record check passed on all 19 figures against runs/signoff.csv
+(ninth-pass-b's), so the file was not renewed. The pending list is empty.
+
+The layout picture ``tenth-pass/layout.png`` is now tenth-pass-e's, whose ``6_final.odb`` is tenth-pass-d's byte for
+byte (``make images-final`` in tenth-pass-e's build after its runs; it merged the GDS once more). tenth-pass-b's is in
+the tree at commit 45a088d. The placement is unchanged since eighth-pass-a (``3_place.odb`` ``527d5b2f...``), so the
+congestion map of its global route is still runs/eighth-pass/congestion.png (no overflow).
+
+tenth-pass-d's checkout was brought forward once, between two stages that the change did not touch; a clean clone
+of commit 45a088d, tenth-pass-f, runs every stage at that one commit (``make signoff NUM_CORES=7``) and had reached
+global routing when this record was written.
+
 What is still open
 ==================
 
-- Slew: 30 pins at ss and 2 at tt in tenth-pass-b's sign-off, the worst on small drivers of the dense north band
-  whose buffers found no free site near them (trials d and e). Four rounds of the routed-layout repair have now been
-  tried on this class (runs/ninth-pass.rst for the first two, this record for the third and fourth); what remains is
-  local density, which the repair cannot make room in. The next step lies before routing: room in the north band at
-  placement (padding or a lower density target there), so that the repair's sizes and buffers fit beside their drivers.
-- ``u_catch_scheduler.remainder[14]_reg``, about 2 mm from its logic behind 20 repair buffers.
-- The functional setup margin at ss is +0.050 ns after the fourth round's repeater on ``wire1789``'s net.
-- SIGNOFF PASS; a clean-checkout ``make signoff`` of one commit through every stage (tenth-pass-a and -b ran their
-  stages at several commits whose flow scripts for those stages were the same).
+- Slew, capacitance and every other sign-off class are closed in tenth-pass-d. Five rounds of the routed-layout
+  repair were needed for slew (runs/ninth-pass.rst for the first two, this record for the rest); the repair still
+  works against local density, and room for the repair's cells in the dense north band at placement would make it
+  less delicate.
+- ``u_catch_scheduler.remainder[14]_reg``, about 2 mm from its logic behind repair buffers; it ends the worst
+  functional setup path at ss (+0.117 ns).
+- A clean-checkout ``make signoff`` with every stage at one commit (tenth-pass-f, running).

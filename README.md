@@ -7,24 +7,16 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 
 ![Routed block](runs/tenth-pass/layout.png)
 
-The block is **not signed off**. The best build is tenth-pass-b, a clean clone run with `make signoff NUM_CORES=7`:
-its stages through detailed routing ran at commit 773be48, its first and second routed-layout repair rounds at
-0f95554, its third round at f9d0355, and its fourth round, the fillers, the final stages, the sign-off and the own
-checks at 76dd11a; between those commits only the repair's own scripts changed, and they were rearranged into
-stages without changing what each round does to the database (runs/tenth-pass.rst). Its sign-off gave **SIGNOFF OPEN** with 29 checks passed
-and one open, electrical, on its pending slew row alone: 30 pins over the 0.5 ns slew limit at ss and 2 at tt in both
-modes. Setup and hold at every corner and mode, capacitance, the clock-pin slew at tt, the port-register window,
-routing, DRC, LVS, antennas, IR drop, the function checks and every own check pass on it (the hold-share check after
-its table learned the fourth round's buffer names, commit 4629029, rerun on the same database). The sign-off of the
-third-round database, tenth-pass-a, had 80 slew pins at ss. A clean clone of commit c459413 with every stage at that
-one commit (tenth-pass-c) reproduced tenth-pass-b's databases byte for byte through the fourth round, the repaired database
-that tenth-pass-b signed off among them; it was stopped before its fillers, and has no sign-off.
+The block is **signed off**: `make signoff NUM_CORES=7` in tenth-pass-d gave **SIGNOFF PASS** (30 checks passed; not
+applicable: frozen, rebuilt, levels, faults) with every own check passing, and `signoff run --release` on the same
+build passed as well. tenth-pass-d is a clean clone of commit ba41fec run from an empty build and brought to commit
+dd3c1d0 while its third repair round ran, before its fourth began; dd3c1d0 changes only the fourth round's script, the
+hold-share check's table and the pending list, so every stage ran with the files of dd3c1d0, which later commits
+change only in records (runs/tenth-pass.rst). Its repaired and final databases are byte-identical to those of
+tenth-pass-e, which signed off the fourth round's trial i (SIGNOFF PASS, also with `--release`). A clean clone of
+commit 45a088d running every stage at that one commit (tenth-pass-f) was still running when this README was written.
 
-The fourth round has since been rewritten (commit dd3c1d0; runs/tenth-pass.rst, trials g to i). Its trial read no
-slew pin over the limit by the repair's own extraction and +0.12 ns of functional setup at ss. Two sign-offs of it were
-running when this README was written: tenth-pass-d, a clean clone whose every stage ran with the files of dd3c1d0, and
-tenth-pass-e, trial i's repaired database signed off in tenth-pass-b's build. Until they are recorded, the figures
-below are tenth-pass-b's.
+tenth-pass-b, the best build before, gave SIGNOFF OPEN on 30 slew pins at ss; tenth-pass-a, 80.
 
 The routed-layout repair runs as stages of their own in `make route`, each in its own OpenROAD session with its own
 database: the first and second rounds (`flow/eco.tcl`), the third round (`flow/eco_third.tcl`: SRAM output loads to
@@ -32,39 +24,40 @@ their pins, a twin for a slow clock buffer, `repair_design` against the extracte
 the fourth round (`flow/eco_fourth.tcl`: an input port's buffer load to its pin, a repeater halfway for strong
 drivers' far loads, a small buffer at each weaker driver's output, and stray antenna diodes moved back beside their
 gates) and the fillers (`flow/fill.tcl`). tenth-pass-b signed off the fourth round's first version, which moved split
-buffers towards their small drivers; in the dense north band they found no free site there.
+buffers towards their small drivers; in the dense north band they found no free site there, and 30 slew pins stayed
+over the limit. The rewritten round left none.
 
 Release 1.0 (runs/release-1.0.rst) is still the hand-off set of eighth-pass-a, commit 93405cf; no views were written
 from ninth-pass-b or the tenth-pass builds.
 
 ## Targets
 
-Each figure names the run that produced it, recorded in [runs/](runs/). tenth-pass-b is the build described above;
-eighth-pass-a (commit 93405cf) is the build of release 1.0.
+Each figure names the run that produced it, recorded in [runs/](runs/). tenth-pass-d is the build described above
+(commit dd3c1d0); eighth-pass-a (commit 93405cf) is the build of release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss_100C_1v60 | setup WNS +0.050 ns in func at ss; +3.044 ns at tt, +4.160 ns at ff; +1.534 ns in shift at ss [eighth-pass-a -0.037 ns on 2] | tenth-pass-b |
-| Hold | met at every corner and mode | +0.368 ns at ss, +0.132 ns at tt, +0.064 ns at ff [+0.073 ns at ff] | tenth-pass-b |
-| Drop start to first beat | at most 9 cycles | 8 cycles | tenth-pass-b (bench) |
-| First to last beat of a period | at most 264 cycles | 256 cycles | tenth-pass-b (bench) |
-| Cells | about 34,000 (bar 68,000) | 34,487 in the synthesized netlist | tenth-pass-b |
-| Cells outside the approved list | 0 | 0 | tenth-pass-b (check-cells-final) |
-| Hold buffers | under 8% of cell area | 2,338 buffers, 2.37% of 499,137 um2 [2.22%] | tenth-pass-b (check-hold-share, rerun at 4629029) |
-| Outline | at most 4,190,000 um2, about 1.5:1 | 2,503.32 x 1,672.8 um (1.50:1), 4,187,554 um2 | tenth-pass-b |
-| Scan | 8 balanced chains | 8 chains of 617 and 618 flops, 4,942 flops, each shifted intact | tenth-pass-b (check-scan-shift) |
-| Static IR drop | 3% per rail | 1.18 mV (0.07%) on VSS, 0.95 mV on VDD, passes | tenth-pass-b |
-| Power | reported | 89.8 mW in the workload run at tt [89.5 mW] | tenth-pass-b |
-| DRC / LVS | clean | clean | tenth-pass-b |
-| Antennas | none | none | tenth-pass-b |
-| Routing | no violations | none | tenth-pass-b |
-| Slew | 0.5 ns (SDC) | 30 pins over at ss, 2 at tt, none at ff; worst 1.321 ns [467, 17, 0] | tenth-pass-b |
-| Capacitance | Liberty and SDC | none over [none] | tenth-pass-b |
-| Clock-pin slew | 150 ps at tt | 129.5 ps, none of 4,943 register clock pins over [253.3 ps, 7] | tenth-pass-b |
-| Port-register window | 0.5 ns | 0.433 ns at ss, 0.215 ns at tt, 0.136 ns at ff, none of 1,774 port registers over [0.631 ns at ss] | tenth-pass-b |
-| Own clock-slew check | 0.5 ns (SDC) on the clock network | none over; worst 0.469 ns at ss, 0.305 ns at tt, 0.233 ns at ff [8 pins, 0.527 ns] | tenth-pass-b (check-clock-slew) |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | tenth-pass-b |
-| Mutants | 85% of all, 70% in control | 29 of 30, all 20 control mutants | tenth-pass-b |
+| Clock | 12.8 ns at ss_100C_1v60 | setup WNS +0.117 ns in func at ss; +3.045 ns at tt, +4.160 ns at ff; +1.535 ns in shift at ss [eighth-pass-a -0.037 ns on 2] | tenth-pass-d |
+| Hold | met at every corner and mode | +0.369 ns at ss, +0.133 ns at tt, +0.065 ns at ff [+0.073 ns at ff] | tenth-pass-d |
+| Drop start to first beat | at most 9 cycles | 8 cycles | tenth-pass-d (bench) |
+| First to last beat of a period | at most 264 cycles | 256 cycles | tenth-pass-d (bench) |
+| Cells | about 34,000 (bar 68,000) | 34,487 in the synthesized netlist | tenth-pass-d |
+| Cells outside the approved list | 0 | 0 | tenth-pass-d (check-cells-final) |
+| Hold buffers | under 8% of cell area | 2,338 buffers, 2.37% of 499,238 um2 [2.22%] | tenth-pass-d (check-hold-share) |
+| Outline | at most 4,190,000 um2, about 1.5:1 | 2,503.32 x 1,672.8 um (1.50:1), 4,187,554 um2 | tenth-pass-d |
+| Scan | 8 balanced chains | 8 chains of 617 and 618 flops, 4,942 flops, each shifted intact | tenth-pass-d (check-scan-shift) |
+| Static IR drop | 3% per rail | 1.18 mV (0.07%) on VSS, 0.95 mV on VDD, passes | tenth-pass-d |
+| Power | reported | 89.8 mW in the workload run at tt [89.5 mW] | tenth-pass-d |
+| DRC / LVS | clean | clean | tenth-pass-d |
+| Antennas | none | none | tenth-pass-d |
+| Routing | no violations | none | tenth-pass-d |
+| Slew | 0.5 ns (SDC) | none over at any corner in either mode [467, 17, 0 pins at ss, tt, ff] | tenth-pass-d |
+| Capacitance | Liberty and SDC | none over; worst 22.04 fF against 27.56 at an SRAM output [none] | tenth-pass-d |
+| Clock-pin slew | 150 ps at tt | 129.5 ps, none of 4,943 register clock pins over [253.3 ps, 7] | tenth-pass-d |
+| Port-register window | 0.5 ns | 0.433 ns at ss, 0.215 ns at tt, 0.136 ns at ff, none of 1,774 port registers over [0.631 ns at ss] | tenth-pass-d |
+| Own clock-slew check | 0.5 ns (SDC) on the clock network | none over; worst 0.463 ns at ss, 0.301 ns at tt, 0.231 ns at ff [8 pins, 0.527 ns] | tenth-pass-d (check-clock-slew) |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | tenth-pass-d |
+| Mutants | 85% of all, 70% in control | 29 of 30, all 20 control mutants | tenth-pass-d |
 
 Figures in brackets are eighth-pass-a's. The port-register window is the sign-off's port-skew figure: the latest
 arrival among the core clock's port registers from the mean of all its registers. The README's earlier window figures
@@ -90,31 +83,28 @@ Closed:
   gates, the SRAM clock pins and the port registers' leaves, kept on their own side of the macros, and trees of small
   leaves below the larger gates, repair at global route, antenna repair, routing, a routed-layout repair in three
   stages of four rounds, fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
-- In tenth-pass-b: setup and hold at every corner and mode, capacitance, the clock-pin slew at tt, the port-register
-  window, routing, DRC, LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level bench runs,
-  constraints, exceptions, power, the goals, coverage, mutants and the record pass, and so do the own checks of cells,
-  hold share (2.37%), utilization, clock slew (worst 0.469 ns at ss), reset and scan shift (8 chains of 617 and 618
-  flops, each shifted intact).
+- Sign-off: SIGNOFF PASS in tenth-pass-d, and `signoff run --release` passing on it with an empty pending list.
+  Setup and hold at every corner and mode, slew, capacitance and fanout, the clock-pin slew at tt, the port-register
+  window, routing, DRC, LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level bench
+  runs, constraints, exceptions, power, the goals, coverage, mutants and the record pass, and so do the own checks of
+  cells, hold share (2.37%), utilization, clock slew (worst 0.463 ns at ss), reset and scan shift (8 chains of 617
+  and 618 flops, each shifted intact).
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
   (runs/cell-list.rst, `make cells-report`), for release 1.0.
 
 Open:
 
-- Slew: 30 pins over 0.5 ns at ss and 2 at tt, none at ff, in tenth-pass-b; worst `eco_split_849100/A` at 1.321 ns,
-  a split buffer of the routed-layout repair 43 um from its driver, an a211oi_1 in the dense north band with no free
-  site nearer. The fourth round was rewritten after it (runs/tenth-pass.rst, trials g to i): a driver under drive 8
-  gets a new buffer at its output that takes its loads and diodes, a driver at drive 4 or more gets a repeater halfway
-  to its loads over 150 um away, and antenna diodes left outside their net's box by earlier routes move beside a gate
-  of the net. Its trial i, on the same third-round database, read no pin over the limit by the repair's own
-  extraction at ss (worst 0.4999 ns) with the functional setup at ss +0.12 ns. The pending slew row is removed in the
-  commit of that round on this reading; the sign-off of a clean clone of that commit (tenth-pass-d) had not finished
-  when this README was written, so slew stays open here until it has.
-- The functional setup margin at ss is +0.050 ns, after the fourth round's repeater on a path into the pulse engines.
+- A clean-checkout `make signoff` with every stage at one commit: tenth-pass-d was brought forward from ba41fec to
+  dd3c1d0 between its third and fourth repair rounds. tenth-pass-f, a clean clone of 45a088d (whose flow files are
+  dd3c1d0's), was running every stage at that one commit when this README was written.
+- The functional setup margin at ss is +0.117 ns; the worst path runs from `u_register_file.drop_period[0]_reg` to
+  `u_catch_scheduler.remainder[14]_reg`, a register that placement left about 2 mm from its logic behind repair
+  buffers.
+- No hand-off views have been written from tenth-pass-d; release 1.0's are eighth-pass-a's.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent: `make formal-offset` proves this without a bound (abc pdr), and
   fails on the stuck-at-0 mutant of that line. The sign-off command's own proof of the whole block does not finish, so
   the command still counts the mutant as a survivor (29 of 30, which meets the 85% bar).
-- SIGNOFF PASS, and `signoff run --release`, which needs an empty pending list.
 
 Flat timing across a hierarchy does not apply: `stim` is a single level, signed off flat.
 
