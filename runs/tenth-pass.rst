@@ -530,6 +530,11 @@ What is still open
   repair were needed for slew (runs/ninth-pass.rst for the first two, this record for the rest); the repair still
   works against local density, and room for the repair's cells in the dense north band at placement would make it
   less delicate.
-- ``u_catch_scheduler.remainder[14]_reg``, about 2 mm from its logic behind repair buffers; it ends the worst
-  functional setup path at ss (+0.117 ns).
+- ``u_catch_scheduler.remainder[14]_reg`` ends the worst functional setup path at ss (+0.117 ns). Global placement
+  left ``remainder[12]`` to ``[15]`` at y = 1,006 to 1,009 um under the row buffer's high macro (y = 1,034 to
+  1,450 um), and the other twelve bits with the next-state logic above it at y = 1,469 to 1,480 um; after the
+  placement without pins all sixteen had stood together at y = 900 to 1,011 um (``3_1_place_gp_skip_io.odb`` and
+  ``3_3_place_gp.odb`` of tenth-pass-d). The D wire runs about 1.1 mm round the macro through the channel at x = 1,612
+  to 1,632 um, through 20 repeaters and ``macro_way_213`` and ``macro_way_214``: 4.79 ns of the path in the
+  sign-off's ss report. The next functional endpoint has +0.166 ns (``gen_lane[3].u_pulse_engine.pair_last[16]_reg``).
 - A clean-checkout ``make signoff`` with every stage at one commit (tenth-pass-f, running).

@@ -98,8 +98,15 @@ Open:
   dd3c1d0 between its third and fourth repair rounds. tenth-pass-f, a clean clone of 45a088d (whose flow files are
   dd3c1d0's), was running every stage at that one commit when this README was written.
 - The functional setup margin at ss is +0.117 ns; the worst path runs from `u_register_file.drop_period[0]_reg` to
-  `u_catch_scheduler.remainder[14]_reg`, a register that placement left about 2 mm from its logic behind repair
-  buffers.
+  `u_catch_scheduler.remainder[14]_reg`. Global placement left the remainder's top four bits (`remainder[12]` to
+  `[15]`) at y = 1,006 to 1,009 um, under the row buffer's high macro (y = 1,034 to 1,450 um), while the other twelve
+  bits and the next-state logic sit above it at y = 1,469 to 1,480 um; after the placement without pins all sixteen had
+  stood together at y = 900 to 1,011 um (tenth-pass-d's placement databases). Placement's wire estimate runs straight
+  across the macro, so it did not count the way round: the D wire runs about 1.1 mm east, down the channel at
+  x = 1,612 to 1,632 um and back west, through 20 repeaters and two channel buffers (`macro_way_213`, `macro_way_214`),
+  4.79 ns of the path in the sign-off's report. The next functional path at ss has +0.166 ns
+  (`gen_lane[3].u_pulse_engine.pair_last[16]_reg`), so moving the four registers back to their logic would raise the
+  margin by about 0.05 ns. The flow has not been changed for it.
 - No hand-off views have been written from tenth-pass-d; release 1.0's are eighth-pass-a's.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent: `make formal-offset` proves this without a bound (abc pdr), and
