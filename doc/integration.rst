@@ -2,15 +2,15 @@
 Ljutomer-STIM integration notes
 =================================
 
-.. |layout| replace:: eighth-pass-a, commit 93405cf, the database of release 1.0
+.. |layout| replace:: tenth-pass-f, commit 45a088d, the database of release 1.1
 
 1 Block
 =======
 
 ``stim`` is one hardened block on sky130hd. The head driver chip places two copies, one per staggered nozzle row, each with
 its heater driver array abutting the south edge. ``make views`` writes every view from one routed database into
-build/views and checks them against it (section 9). Until the block signs off, the views come from the best routed
-database, and the README says which checks are open.
+build/views and checks them against it (section 9). The views of release 1.1 come from a signed-off database
+(SIGNOFF PASS), and the README says which items of the block are still open.
 
 Figures that depend on the layout are marked with the run that gave them (|layout|). They change with every routed
 database and are taken again from the closing run.
@@ -70,16 +70,14 @@ the 5% derates, from which the port budgets count. The table gives them for each
    Corner          ``clk`` min to max      ``pclk`` min to max     ``clk``   ``pclk``
                                                                    mean      mean
    ==============  ======================  ======================  ========  ========
-   ss_100C_1v60    5.449 to 6.998 (1.549)  1.364 to 1.428 (0.064)  6.003     1.445
-   tt_025C_1v80    3.006 to 3.864 (0.858)  0.753 to 0.797 (0.044)  3.302     0.800
-   ff_n40C_1v95    1.939 to 2.491 (0.552)  0.500 to 0.531 (0.031)  2.134     0.532
+   ss_100C_1v60    5.456 to 6.992 (1.536)  1.367 to 1.423 (0.056)  6.006     1.436
+   tt_025C_1v80    3.005 to 3.861 (0.857)  0.754 to 0.789 (0.035)  3.302     0.794
+   ff_n40C_1v95    1.938 to 2.489 (0.552)  0.499 to 0.526 (0.026)  2.133     0.527
    ==============  ======================  ======================  ========  ========
 
 The spread in parentheses covers every register, including those behind the clock gates. At the port registers the sign-off
-measures 0.631 ns at ss, 0.355 ns at tt and 0.244 ns at ff (|layout|), against the specification's 0.5 ns: at ss 12 of
-the 1,774 port registers, ``u_row_ingress.buffer_din0[4]`` to ``[15]`` at the west end of the north band, arrive more
-than 0.5 ns after the mean, the latest ``u_row_ingress.buffer_din0[6]_reg`` at 0.631 ns. This is an open item of the
-block.
+measures 0.433 ns at ss, 0.215 ns at tt and 0.136 ns at ff (|layout|), against the specification's 0.5 ns: none of the
+1,774 port registers arrives more than 0.5 ns from the mean at any corner.
 
 3.2 Resets
 ----------
@@ -126,7 +124,9 @@ The Liberty views are written with ``write_timing_model``, one corner per OpenRO
 constraints without driving cells. Clocks are propagated with no source latency, so every arc counts from the clock pin
 and includes the block's own insertion delay. Inputs carry scalar setup and hold arcs, and outputs carry clock-to-output
 tables indexed by the total load, which includes the pin capacitance that the model gives each output. Each corner is
-timed with the sign-off's extraction of that corner.
+timed with the sign-off's extraction of that corner. Since each session loads only its own corner's cell library, the
+fast view carries the fast corner's own clock-to-output arcs (``row_tready`` 2.661 ns at ff against 7.631 ns at ss,
+|layout|), and hold at the chip is not hidden behind slow-corner delays.
 
 The model leaves out the clock uncertainty and the 5% derates. The table gives the largest arc of each group at ss
 against the bound of section 4.1, first as the model gives it and then with the derates, from the check of section 9
@@ -137,17 +137,17 @@ against the bound of section 4.1, first as the model gives it and then with the 
    ====================  ============  ================  =========  ========  ========
    Group                 Model         With derates      Bound      tt model  ff model
    ====================  ============  ================  =========  ========  ========
-   Row inputs, setup     -1.140        -0.688            0.013      -0.837    -0.631
-   ``row_tready``        7.563         7.932             12.019     4.100     2.643
-   ``pat_ready``, setup  -0.860        -0.335            1.913      -0.549    -0.352
-   Pattern outputs       9.543         9.994             13.919     5.178     3.319
-   ``rb_in``, setup      -3.956        -3.592            0.613      -2.305    -1.508
-   ``rb_out``            7.890         8.255             12.619     4.260     2.733
+   Row inputs, setup     -0.997        -0.529            0.013      -0.796    -0.575
+   ``row_tready``        7.631         8.002             12.019     4.133     2.661
+   ``pat_ready``, setup  -0.299        0.252             1.913      -0.272    -0.179
+   Pattern outputs       9.620         10.070            13.919     5.209     3.333
+   ``rb_in``, setup      -2.919        -2.498            0.613      -1.741    -1.142
+   ``rb_out``            7.636         7.996             12.619     4.151     2.681
    ====================  ============  ================  =========  ========  ========
 
-Every group meets its bound with the derates; the closest is the row inputs' largest setup arc (``row_tvalid``), 0.701
-ns inside it. The derates add at most 0.52 ns to a setup arc and 0.48 ns to a clock-to-output arc at ss, 0.29 and 0.26
-ns at tt, and 0.19 and 0.17 ns at ff. Every cell and wire on a clock-to-output
+Every group meets its bound with the derates; the closest is the row inputs' largest setup arc with the derates
+(``row_tlast``), 0.542 ns inside it. The derates add at most 0.55 ns to a setup arc and 0.48 ns to a clock-to-output arc
+at ss, 0.30 and 0.26 ns at tt, and 0.20 and 0.17 ns at ff. Every cell and wire on a clock-to-output
 path carries the same 5%, so a late cell derate of 1.05 on the block's arcs restores the block's own figure. No derate on a
 setup arc does, so the chip must keep the listed margin on the inputs, or time them against the budgets of section 4.1.
 
@@ -156,8 +156,8 @@ the block's insertion delay was taken out of the clock-to-output arcs (``rb_out[
 clock it was kept (4.831 ns); that session was not repeated on the release views.
 
 The model lumps each output's port net into the pin capacitance that its last driver sees, so its clock-to-output arcs
-run 5 to 106 ps later at ss than the routed net gives (|layout|). This is pessimistic for setup and optimistic by the same amount for hold at the chip, where the
-largest excess at ff is 49 ps, on ``pat_data[79]``. The driver array's hold margin on the pattern and readback pins must
+run 5 to 106 ps later at ss than the routed net gives (|layout|). This is pessimistic for setup and optimistic by the
+same amount for hold at the chip, where the largest excess at ff is 49 ps, on ``pat_data[100]``. The driver array's hold margin on the pattern and readback pins must
 cover that excess and the 5% early derate.
 
 5 Readback bus
@@ -216,7 +216,7 @@ the sign-off's drop inside the block, fed at the met5 pins with 5 mW for each SR
    ======  ===================  ===========================  ====================
    Rail    Drop                 Worst at                     Left for the chip
    ======  ===================  ===========================  ====================
-   VDD     0.946 mV (0.053%)    ``u_trim_low``               2.947% (53.0 mV)
+   VDD     0.947 mV (0.053%)    ``u_trim_low``               2.947% (53.0 mV)
    VSS     1.18 mV (0.065%)     ``u_row_buffer.u_low``       2.935% (52.8 mV)
    ======  ===================  ===========================  ====================
 
@@ -231,7 +231,7 @@ block's constraints derate them by 10%.
 The LEF abstract carries no antenna data, since ``write_abstract_lef`` writes none. The chip's antenna check must take the
 block's pins as unprotected gates and drivers of unknown area.
 
-The Liberty views hold no power data. The block's power from the sign-off's workload run is 89.5 mW at tt, 54.7 mW of it
+The Liberty views hold no power data. The block's power from the sign-off's workload run is 89.8 mW at tt, 54.7 mW of it
 the SRAMs' estimate (|layout|).
 
 9 Views and their checks
@@ -271,8 +271,6 @@ and ff_n40C_1v95.
   to tt to ff.
 
 The check does not compare the hold arcs, the APB and scan ports, or the SDC files with the chip's reading of them. The
-supply netlist was not run through LVS, and no tool but the check has read the abstract. The sign-off of eighth-pass-a
-is not passed: its routing, DRC, LVS, antennas, capacitance and hold at every corner are clean, but setup at ss (two
-endpoints, by 0.037 ns at most), slew at ss and tt, the clock-pin slew at tt and the port-register window at ss miss, as
-the README and runs/release-1.0.rst list, and the release views carry those misses. The view check passed all 60 of its
-items on the release views.
+supply netlist was not run through LVS, and no tool but the check has read the abstract. The database of the views
+signed off: ``make signoff`` gave SIGNOFF PASS and ``signoff run --release`` passed on it, with no pending item
+(runs/release-1.1.rst). The view check passed all 60 of its items on the release views.

@@ -61,7 +61,7 @@ figure.
    tenth-pass-ti   dd3c1d0     repair trial  +0.12     0.000       +0.05   -         0      - (trial i, no slew pin)
    tenth-pass-d    dd3c1d0     sign-off      +0.117    0.000       +0.065  48        0      499,238 (routed; PASS)
    tenth-pass-e    dd3c1d0     sign-off      +0.117    0.000       +0.065  48        0      499,238 (trial i's db; PASS)
-   tenth-pass-f    45a088d     sign-off      -         -           -       -         -      - (running)
+   tenth-pass-f    45a088d     sign-off      +0.117    0.000       +0.065  48        0      499,238 (clean clone; PASS)
    ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
@@ -82,8 +82,8 @@ c459413 with every stage at that commit, stopped in its fourth round's closing r
 fourth round's later trials on the same third-round database (-tf, -tg and -th not committed as they ran).
 tenth-pass-d is a clean clone of ba41fec brought to dd3c1d0 before its fourth round; tenth-pass-e is trial i's
 repaired database signed off in tenth-pass-b's build at dd3c1d0; their final databases are byte-identical.
-tenth-pass-f is a clean clone of 45a088d with every stage at that commit; its row gives what had run when the table
-was written.
+tenth-pass-f is a clean clone of 45a088d with every stage at that commit, whose databases equal tenth-pass-d's byte
+for byte; it is the build of release 1.1 (release-1.1.rst).
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst

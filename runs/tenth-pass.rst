@@ -519,9 +519,33 @@ byte (``make images-final`` in tenth-pass-e's build after its runs; it merged th
 the tree at commit 45a088d. The placement is unchanged since eighth-pass-a (``3_place.odb`` ``527d5b2f...``), so the
 congestion map of its global route is still runs/eighth-pass/congestion.png (no overflow).
 
-tenth-pass-d's checkout was brought forward once, between two stages that the change did not touch; a clean clone
-of commit 45a088d, tenth-pass-f, runs every stage at that one commit (``make signoff NUM_CORES=7``) and had reached
-global routing when this record was written.
+tenth-pass-d's checkout was brought forward once, between two stages that the change did not touch; tenth-pass-f
+(next section) ran every stage at one commit.
+
+tenth-pass-f: every stage at one commit
+=======================================
+
+**tenth-pass-f** is a clean clone of commit 45a088d, whose flow files are those of dd3c1d0, with an empty build
+folder, run with ``make signoff NUM_CORES=7``. Its first invocation was stopped in detailed routing when the machine's
+processes ended; the same command in the same clone then went on from the global-route database, so detailed routing
+and every later stage ran again from the start of their stage. Every stage of the clone ran at commit 45a088d.
+
+- Its databases are byte-identical to tenth-pass-d's: ``3_place.odb`` ``527d5b2f...``, ``5_2_route.odb``
+  ``f56991a7...``, ``5_2_eco_second.odb`` ``4d2e7ec1...``, ``5_2_eco_third.odb`` ``1364ff89...``, ``5_2_eco.odb``
+  ``96aa0fb3...`` and ``6_final.odb`` ``b2b3cec7...``. The layout picture (runs/tenth-pass/layout.png, drawn from
+  that final database) and the congestion map of that placement (runs/eighth-pass/congestion.png) are therefore
+  tenth-pass-f's as well.
+- ``make signoff NUM_CORES=7`` ended with exit 0: ``SIGNOFF PASS stim: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults``. The record check passed on all 19 figures.
+- Its sign-off report has the same 95 figures as tenth-pass-d's, each equal but the RTL simulation's time (12.4 s
+  against 9.1 s), so the table of the previous section holds for tenth-pass-f as well.
+- Every own check passed: check-cells-final (196 of 196 items; 193 cell types in the layout, 0 outside the approved
+  list), check-hold-share (2,338 hold buffers, 11,822.6 um2, 2.37% of 499,237.6 um2), check-utilization (51.95% final,
+  +5.95 points from the start), check-clock-slew (12 of 12; worst 0.463 ns at ss, 0.301 ns at tt, 0.231 ns at ff, at
+  ``clkbuf_leaf_322_clk_root/A``), check-scan-shift (8 chains of 617 and 618 flops shifted intact), check-reset-x, the
+  self-tests of every own check, ``make formal-offset`` and ``make formal-catch``.
+- ``make views`` and ``signoff run signoff/stim.toml --release -j 7 --out build/signoff/release`` on its build made
+  release 1.1 (runs/release-1.1.rst).
 
 What is still open
 ==================
@@ -537,4 +561,3 @@ What is still open
   ``3_3_place_gp.odb`` of tenth-pass-d). The D wire runs about 1.1 mm round the macro through the channel at x = 1,612
   to 1,632 um, through 20 repeaters and ``macro_way_213`` and ``macro_way_214``: 4.79 ns of the path in the
   sign-off's ss report. The next functional endpoint has +0.166 ns (``gen_lane[3].u_pulse_engine.pair_last[16]_reg``).
-- A clean-checkout ``make signoff`` with every stage at one commit (tenth-pass-f, running).

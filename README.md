@@ -7,14 +7,13 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 
 ![Routed block](runs/tenth-pass/layout.png)
 
-The block is **signed off**: `make signoff NUM_CORES=7` in tenth-pass-d gave **SIGNOFF PASS** (30 checks passed; not
-applicable: frozen, rebuilt, levels, faults) with every own check passing, and `signoff run --release` on the same
-build passed as well. tenth-pass-d is a clean clone of commit ba41fec run from an empty build and brought to commit
-dd3c1d0 while its third repair round ran, before its fourth began; dd3c1d0 changes only the fourth round's script, the
-hold-share check's table and the pending list, so every stage ran with the files of dd3c1d0, which later commits
-change only in records (runs/tenth-pass.rst). Its repaired and final databases are byte-identical to those of
-tenth-pass-e, which signed off the fourth round's trial i (SIGNOFF PASS, also with `--release`). A clean clone of
-commit 45a088d running every stage at that one commit (tenth-pass-f) was still running when this README was written.
+The block is **signed off**: `make signoff NUM_CORES=7` in tenth-pass-f, a clean clone of commit 45a088d with an
+empty build and every stage at that one commit, gave **SIGNOFF PASS** (30 checks passed; not applicable: frozen,
+rebuilt, levels, faults) with every own check passing, and `signoff run --release` on the same build passed as well
+(runs/tenth-pass.rst). Later commits change only documents and records, which the flow does not read. Its databases
+are byte-identical to those of tenth-pass-d (a clean clone of ba41fec brought to dd3c1d0, whose flow files are
+45a088d's, before its fourth repair round) and its sign-off figures equal tenth-pass-d's; tenth-pass-e, which signed
+off the same repaired database in another build, gave SIGNOFF PASS too.
 
 tenth-pass-b, the best build before, gave SIGNOFF OPEN on 30 slew pins at ss; tenth-pass-a, 80.
 
@@ -27,37 +26,38 @@ gates) and the fillers (`flow/fill.tcl`). tenth-pass-b signed off the fourth rou
 buffers towards their small drivers; in the dense north band they found no free site there, and 30 slew pins stayed
 over the limit. The rewritten round left none.
 
-Release 1.0 (runs/release-1.0.rst) is still the hand-off set of eighth-pass-a, commit 93405cf; no views were written
-from ninth-pass-b or the tenth-pass builds.
+Release 1.1 (runs/release-1.1.rst) is the hand-off set of tenth-pass-f, commit 45a088d: `make views` on its build,
+whose view check passed 60 of 60 items. It takes the place of release 1.0 (runs/release-1.0.rst), eighth-pass-a's set
+at commit 93405cf, which was not signed off.
 
 ## Targets
 
-Each figure names the run that produced it, recorded in [runs/](runs/). tenth-pass-d is the build described above
-(commit dd3c1d0); eighth-pass-a (commit 93405cf) is the build of release 1.0.
+Each figure names the run that produced it, recorded in [runs/](runs/). tenth-pass-f is the build described above
+(commit 45a088d) and the build of release 1.1; eighth-pass-a (commit 93405cf) is the build of release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 12.8 ns at ss_100C_1v60 | setup WNS +0.117 ns in func at ss; +3.045 ns at tt, +4.160 ns at ff; +1.535 ns in shift at ss [eighth-pass-a -0.037 ns on 2] | tenth-pass-d |
-| Hold | met at every corner and mode | +0.369 ns at ss, +0.133 ns at tt, +0.065 ns at ff [+0.073 ns at ff] | tenth-pass-d |
-| Drop start to first beat | at most 9 cycles | 8 cycles | tenth-pass-d (bench) |
-| First to last beat of a period | at most 264 cycles | 256 cycles | tenth-pass-d (bench) |
-| Cells | about 34,000 (bar 68,000) | 34,487 in the synthesized netlist | tenth-pass-d |
-| Cells outside the approved list | 0 | 0 | tenth-pass-d (check-cells-final) |
-| Hold buffers | under 8% of cell area | 2,338 buffers, 2.37% of 499,238 um2 [2.22%] | tenth-pass-d (check-hold-share) |
-| Outline | at most 4,190,000 um2, about 1.5:1 | 2,503.32 x 1,672.8 um (1.50:1), 4,187,554 um2 | tenth-pass-d |
-| Scan | 8 balanced chains | 8 chains of 617 and 618 flops, 4,942 flops, each shifted intact | tenth-pass-d (check-scan-shift) |
-| Static IR drop | 3% per rail | 1.18 mV (0.07%) on VSS, 0.95 mV on VDD, passes | tenth-pass-d |
-| Power | reported | 89.8 mW in the workload run at tt [89.5 mW] | tenth-pass-d |
-| DRC / LVS | clean | clean | tenth-pass-d |
-| Antennas | none | none | tenth-pass-d |
-| Routing | no violations | none | tenth-pass-d |
-| Slew | 0.5 ns (SDC) | none over at any corner in either mode [467, 17, 0 pins at ss, tt, ff] | tenth-pass-d |
-| Capacitance | Liberty and SDC | none over; worst 22.04 fF against 27.56 at an SRAM output [none] | tenth-pass-d |
-| Clock-pin slew | 150 ps at tt | 129.5 ps, none of 4,943 register clock pins over [253.3 ps, 7] | tenth-pass-d |
-| Port-register window | 0.5 ns | 0.433 ns at ss, 0.215 ns at tt, 0.136 ns at ff, none of 1,774 port registers over [0.631 ns at ss] | tenth-pass-d |
-| Own clock-slew check | 0.5 ns (SDC) on the clock network | none over; worst 0.463 ns at ss, 0.301 ns at tt, 0.231 ns at ff [8 pins, 0.527 ns] | tenth-pass-d (check-clock-slew) |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | tenth-pass-d |
-| Mutants | 85% of all, 70% in control | 29 of 30, all 20 control mutants | tenth-pass-d |
+| Clock | 12.8 ns at ss_100C_1v60 | setup WNS +0.117 ns in func at ss; +3.045 ns at tt, +4.160 ns at ff; +1.535 ns in shift at ss [eighth-pass-a -0.037 ns on 2] | tenth-pass-f |
+| Hold | met at every corner and mode | +0.369 ns at ss, +0.133 ns at tt, +0.065 ns at ff [+0.073 ns at ff] | tenth-pass-f |
+| Drop start to first beat | at most 9 cycles | 8 cycles | tenth-pass-f (bench) |
+| First to last beat of a period | at most 264 cycles | 256 cycles | tenth-pass-f (bench) |
+| Cells | about 34,000 (bar 68,000) | 34,487 in the synthesized netlist | tenth-pass-f |
+| Cells outside the approved list | 0 | 0 | tenth-pass-f (check-cells-final) |
+| Hold buffers | under 8% of cell area | 2,338 buffers, 2.37% of 499,238 um2 [2.22%] | tenth-pass-f (check-hold-share) |
+| Outline | at most 4,190,000 um2, about 1.5:1 | 2,503.32 x 1,672.8 um (1.50:1), 4,187,554 um2 | tenth-pass-f |
+| Scan | 8 balanced chains | 8 chains of 617 and 618 flops, 4,942 flops, each shifted intact | tenth-pass-f (check-scan-shift) |
+| Static IR drop | 3% per rail | 1.18 mV (0.07%) on VSS, 0.95 mV on VDD, passes | tenth-pass-f |
+| Power | reported | 89.8 mW in the workload run at tt [89.5 mW] | tenth-pass-f |
+| DRC / LVS | clean | clean | tenth-pass-f |
+| Antennas | none | none | tenth-pass-f |
+| Routing | no violations | none | tenth-pass-f |
+| Slew | 0.5 ns (SDC) | none over at any corner in either mode [467, 17, 0 pins at ss, tt, ff] | tenth-pass-f |
+| Capacitance | Liberty and SDC | none over; worst 22.04 fF against 27.56 at an SRAM output [none] | tenth-pass-f |
+| Clock-pin slew | 150 ps at tt | 129.5 ps, none of 4,943 register clock pins over [253.3 ps, 7] | tenth-pass-f |
+| Port-register window | 0.5 ns | 0.433 ns at ss, 0.215 ns at tt, 0.136 ns at ff, none of 1,774 port registers over [0.631 ns at ss] | tenth-pass-f |
+| Own clock-slew check | 0.5 ns (SDC) on the clock network | none over; worst 0.463 ns at ss, 0.301 ns at tt, 0.231 ns at ff [8 pins, 0.527 ns] | tenth-pass-f (check-clock-slew) |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | tenth-pass-f |
+| Mutants | 85% of all, 70% in control | 29 of 30, all 20 control mutants | tenth-pass-f |
 
 Figures in brackets are eighth-pass-a's. The port-register window is the sign-off's port-skew figure: the latest
 arrival among the core clock's port registers from the mean of all its registers. The README's earlier window figures
@@ -83,20 +83,18 @@ Closed:
   gates, the SRAM clock pins and the port registers' leaves, kept on their own side of the macros, and trees of small
   leaves below the larger gates, repair at global route, antenna repair, routing, a routed-layout repair in three
   stages of four rounds, fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
-- Sign-off: SIGNOFF PASS in tenth-pass-d, and `signoff run --release` passing on it with an empty pending list.
+- Sign-off: SIGNOFF PASS in tenth-pass-f (and before it in tenth-pass-d and -e), and `signoff run --release` passing
+  on it with an empty pending list.
   Setup and hold at every corner and mode, slew, capacitance and fanout, the clock-pin slew at tt, the port-register
   window, routing, DRC, LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level bench
   runs, constraints, exceptions, power, the goals, coverage, mutants and the record pass, and so do the own checks of
   cells, hold share (2.37%), utilization, clock slew (worst 0.463 ns at ss), reset and scan shift (8 chains of 617
   and 618 flops, each shifted intact).
 - Hand-off views with their own check (`make views`, `make check-views-selftest`) and the cell-list report
-  (runs/cell-list.rst, `make cells-report`), for release 1.0.
+  (runs/cell-list.rst, `make cells-report`); release 1.1's views from tenth-pass-f, 60 of 60 items of the view check.
 
 Open:
 
-- A clean-checkout `make signoff` with every stage at one commit: tenth-pass-d was brought forward from ba41fec to
-  dd3c1d0 between its third and fourth repair rounds. tenth-pass-f, a clean clone of 45a088d (whose flow files are
-  dd3c1d0's), was running every stage at that one commit when this README was written.
 - The functional setup margin at ss is +0.117 ns; the worst path runs from `u_register_file.drop_period[0]_reg` to
   `u_catch_scheduler.remainder[14]_reg`. Global placement left the remainder's top four bits (`remainder[12]` to
   `[15]`) at y = 1,006 to 1,009 um, under the row buffer's high macro (y = 1,034 to 1,450 um), while the other twelve
@@ -107,7 +105,6 @@ Open:
   4.79 ns of the path in the sign-off's report. The next functional path at ss has +0.166 ns
   (`gen_lane[3].u_pulse_engine.pair_last[16]_reg`), so moving the four registers back to their logic would raise the
   margin by about 0.05 ns. The flow has not been changed for it.
-- No hand-off views have been written from tenth-pass-d; release 1.0's are eighth-pass-a's.
 - The one mutant that survives the sign-off's draw, `rtl/conflict_resolver.sv` line 230 (`s2_valid` stuck at 1 in the
   load of the resolver's `period_offset`), is equivalent: `make formal-offset` proves this without a bound (abc pdr), and
   fails on the stuck-at-0 mutant of that line. The sign-off command's own proof of the whole block does not finish, so
