@@ -56,9 +56,10 @@ The pattern pins step over the readback channel between ``pat_data[39]`` and ``p
 
 ``clk`` (78 MHz) and ``pclk`` (25 MHz) are asynchronous to each other and enter on met2 at the north edge, at x = 1,256.49 um
 and x = 1,812.63 um. Each drives one ``clkbuf_8`` at its pin. The block's tree is built, so the chip's
-tree must treat each clock pin as a sink with the insertion delay below and balance its own registers against it. The
-encoder and splice inputs are asynchronous and pass synchronizers inside the block. In shift mode both clocks run at
-20 MHz with ``scan_en`` and ``scan_mode`` high, and the eight chains run from ``scan_in[k]`` to ``scan_out[k]``.
+tree must treat each clock pin as a sink with the insertion delay below and balance its own registers against it. ``pclk``
+may stop while no APB access is in progress, but must run while ``rst_n`` is low. The encoder and splice inputs are
+asynchronous and pass synchronizers inside the block. In shift mode both clocks run at 20 MHz with ``scan_en`` and
+``scan_mode`` high, and the eight chains run from ``scan_in[k]`` to ``scan_out[k]``.
 
 The Liberty gives each clock pin a minimum and a maximum clock tree path, the earliest and latest rising arrival at a
 register without derates. The mean is the sign-off's mean arrival at the registers, midway between early and late with
@@ -164,7 +165,7 @@ cover that excess and the 5% early derate.
 ==============
 
 The readback bus passes from ``rb_in`` to ``rb_out`` through two ``clk`` flop stages, so ``rb_out`` in cycle t+2 equals
-``rb_in`` sampled at edge t. The first stage sits beside ``rb_in`` in the south band and the second beside ``rb_out`` in the
+``rb_in`` in cycle t. The first stage sits beside ``rb_in`` in the south band and the second beside ``rb_out`` in the
 north band, so the wire between them crosses the block in the readback channel within one full cycle. Bit k enters and
 leaves at the same x, so the driver array and the chip's readback logic line up with the channel. The stages hold no reset, so ``rb_out`` is undefined
 for two cycles after power-up. The chip's paths into ``rb_in`` and out of ``rb_out`` each have the readback budget of

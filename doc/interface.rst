@@ -52,7 +52,8 @@ All data ports are timed from the mean clock arrival at the registers. Every inp
 
 The row stream is an AXI4-Stream sink. A beat is taken in a cycle with ``row_tvalid`` and ``row_tready`` both high. A row
 is 32 beats, word 0 first, and ``row_tlast`` marks beat 31. ``row_tuser[15:0]`` is the row's index in its page and
-``row_tuser[23:16]`` its page number modulo 256, both sampled on beat 0. ``row_tready`` is low in reset and while all 16
+``row_tuser[23:16]`` its page number modulo 256, both sampled on beat 0. ``row_tready`` is low in reset and rises one cycle
+after the core's synchronized reset releases, three ``clk`` cycles after ``rst_n`` rises. It is also low while all 16
 slots are taken.
 
 1.2 Pattern
@@ -76,7 +77,7 @@ Registers are 32 bits wide at word addresses. An unaligned address, an address o
 table does not list completes with ``apb_pslverr``. Configuration registers
 (C) accept writes only while ``STATUS.STATE`` is stopped, and otherwise complete with ``apb_pslverr`` and change nothing.
 Control registers (W) accept writes in every state. Read-only registers (R) complete a write with ``apb_pslverr``. Every
-register can be read in every state.
+register but ``TABLE_DATA`` can be read in every state.
 
 .. table:: Register map
 
@@ -87,8 +88,10 @@ register can be read in every state.
    0x004     ``STATUS``             R     0           1:0 ``STATE`` (0 stopped, 1 running, 2 stopping), 2 web moving,
                                                       3 band valid, 9:4 band of the current set, 10 history sweep
    0x008     ``FLAGS``              W     0           Sticky flags, write 1 to clear (table 3)
-   0x00C     ``DROP_PERIOD``        C     264         15:0 drop period in cycles, floor 264
-   0x010     ``EDGES_PER_ROW``      C     0x00010000  31:0 edges per row, unsigned 16.16, floor 1.0
+   0x00C     ``DROP_PERIOD``        C     264         15:0 drop period in cycles, floor 264, reads back
+                                                      as written
+   0x010     ``EDGES_PER_ROW``      C     0x00010000  31:0 edges per row, unsigned 16.16, floor 1.0, reads
+                                                      back as written
    0x014     ``PAGE_ROWS``          C     0           15:0 printed rows per page
    0x018     ``GAP_ROWS``           C     0           15:0 gap rows after each page
    0x01C     ``BAND_CONFIG``        C     0           15:0 ``BAND_BASE``, 19:16 ``BAND_SHIFT``
@@ -129,7 +132,7 @@ and neither changes ``TABLE_ADDR``.
    =====  =================  ============================================================
    Bit    Name               Set when
    =====  =================  ============================================================
-   0      ``LATE``           A drop start found the previous period still issuing
+   0      ``LATE``           A drop start found the previous period not free by cycle 1
    1      ``SKIPPED``        A drop start found a period waiting and was skipped
    2      ``UNDERRUN``       A print period found no row with its tag at the buffer head
    3      ``DISCARDED``      A stale row was discarded

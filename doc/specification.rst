@@ -171,7 +171,8 @@ domain changes asynchronously because of the other domain's reset.
    ``rst_n`` seen by APB side   Within three ``pclk`` cycles the APB side clears its request and acknowledge
                                 state. An access in progress completes with ``apb_pslverr`` and has no effect.
    APB access, core in reset    Completes in its first access cycle with ``apb_pslverr`` and ``apb_prdata`` of 0,
-                                and has no effect.
+                                and has no effect. An access in the first two ``pclk`` cycles after ``presetn``
+                                rises can take wait states first.
    ``presetn`` low              APB flops clear at once, ``apb_pready`` and ``apb_pslverr`` are low. The core keeps
                                 running and its registers keep their values.
    ``presetn`` seen by core     Within three ``clk`` cycles the core clears its request synchronizer and its
@@ -227,7 +228,8 @@ Four cycles before each drop start the catch scheduler forms the period's plan (
 offset, or gives catch drops. A period begins in cycle 1 after its drop start if the previous period is free by then, and
 otherwise waits. Once begun, it issues its 256 groups in order, one per cycle while credit allows (section 5.9).
 
-The previous period is free once it has issued group 255 and four more cycles have passed. By then group 255's history
+The previous period is free from cycle ``i+4``, where ``i`` is the cycle in which it issued group 255. A waiting period
+issues its group 0 in that cycle if credit allows. By then group 255's history
 write has left port 0 of ``u_history``, which the next period's first read needs.
 
 .. table:: Late and skipped periods
@@ -311,8 +313,8 @@ The placed position's delay after the edge event is ``floor(f * period / 65536)`
 period just measured, computed by a 16 x 16 multiply. When the web is not moving after this edge, the delay is 0. The row
 position's print time is ``E + delay + DROP_PERIOD + 8``. The fixed lead of one drop period and eight cycles lets the
 placement finish before the plan of any drop start that it could reach. A period error is removed at the next edge,
-because ``D`` moves by exactly one edge per edge. Placement needs the block running, and an edge event in the cycle in
-which a start takes effect is not placed.
+because ``D`` moves by exactly one edge per edge. Positions are placed only while ``STATE`` is running or stopping, and
+an edge event in the cycle in which a start takes effect is not placed.
 
 Placed positions enter a due queue of two entries, in which they are held from cycle ``E+3``. Each holds the cycles left
 until its print time, its position tag and a gap bit. A placement that finds the queue full, after the removals of its
@@ -341,8 +343,9 @@ sixteenth of the drop period. Section 6.6 keeps every shifted pulse inside the 1
 5.6 Catch scheduler
 -------------------
 
-The plan of each drop start follows the first rule in the table that applies, with the values of its plan cycle. Every due
-queue entry is removed in the plan cycle, whatever the rule, and even if a stop then cancels the drop start.
+The plan of each drop start follows the first rule in the table that applies, with the values of its plan cycle. In the plan
+cycle every due queue entry is removed, whatever the rule, and the plan sets its flags, even if a stop then cancels the
+drop start. A stop requested before the plan cycle cancels the plan too, and the due entries stay in the queue.
 
 .. table:: Period plan
 
@@ -373,21 +376,23 @@ section 5.7.
 A row is 32 beats of 64 bits on the row stream, beat ``w`` carrying word ``w``, with ``row_tlast`` on beat 31 only.
 ``row_tuser`` is sampled on beat 0: bits 15:0 are the row's index in its page and bits 23:16 its page number modulo 256.
 A row with ``row_tlast`` on another beat, or without it on beat 31, is discarded at its ``row_tlast`` beat and sets
-``FRAME_ERROR``, without counting as a discarded row. A row without ``row_tlast`` on beat 31 runs on over its own slot until
-``row_tlast`` comes.
+``FRAME_ERROR`` without counting as a discarded row, and its slot is free again from the next cycle. A row without
+``row_tlast`` on beat 31 runs on over its own slot until ``row_tlast`` comes.
 
 The buffer holds 16 row slots in arrival order. A row takes a slot with its first beat, and a first beat is accepted only
 while fewer than 16 slots are taken. ``row_tready`` is high in every cycle in which the next beat can be accepted, and low in
-reset. A slot becomes readable in the cycle after its last beat is accepted. Slots are freed in arrival order. The
-print slot is released four cycles after its period has issued group 255, and a discarded row's slot is freed once every
-older slot is free.
+reset. A slot becomes readable in the cycle after its last beat is accepted. The head is the oldest slot that is
+neither held for printing nor discarded. Slots are freed in arrival order. The print slot is free from cycle ``i+4``,
+where ``i`` is the cycle in which its period issued group 255, and a discarded row's slot is free from the cycle after its
+discard, once every older slot is free.
 
 Tag A is before tag B when ``(A.page - B.page) mod 256`` is 128 or more, or the pages are equal and ``A.index`` <
 ``B.index``. A row is stale when its tag is before the oldest open position, which is the waiting plan's position if a
-waiting plan prints, else the oldest due queue entry, else the next position to be placed. A readable row at the head of
-the buffer that is stale in cycle ``c`` is discarded at the end of cycle ``c``, so at most one a cycle, and only while the
-block runs. A claim by a beginning period wins over a discard in the same cycle. A discard sets ``DISCARDED`` and counts in
-``DISCARD_COUNT``. A row whose position was skipped, fell
+waiting plan prints, else the oldest due queue entry, else the next position to be placed, which a placed position stays
+until its entry reaches the due queue in cycle ``E+3``. A readable row at the head of
+the buffer that is stale in cycle ``c`` is discarded at the end of cycle ``c``, so at most one a cycle, and only while
+``STATE`` is running or stopping. A claim by a beginning period wins over a discard in the same cycle. A discard sets
+``DISCARDED`` and counts in ``DISCARD_COUNT``. A row whose position was skipped, fell
 into a double row, a splice, an out-of-band period or a page gap, or whose period has passed, is discarded this way, and
 later rows keep their places. A plan counts as waiting from its plan cycle until its period begins or is skipped.
 
@@ -401,8 +406,10 @@ cycle. The shadow set is free when it is neither loading, nor ready, nor taken b
 
 A load decided in cycle ``d`` reads in cycles ``d+1`` to ``d+8``, and the shadow set is ready from cycle ``d+11``. At the next drop start whose period is not skipped, the plan
 takes the ready set along. This is decided in the drop start's own cycle, not in its plan cycle. When group 0 of that period reaches descriptor select, the previous energies take the current
-set's energies and the current set takes the shadow set. A band chosen during a load therefore waits for that load and its swap. ``STATUS`` shows the band of the current
-set from the cycle after the swap.
+set's energies and the current set takes the shadow set. The shadow set is free again from the cycle in which group 0
+reaches descriptor select, and the band is then compared with the set that the swap brought in. A band chosen during a
+load therefore waits for that load and its swap. ``STATUS`` shows the band of the current set from the cycle after the
+swap.
 Every group carries its period's plan, so descriptors and offset switch with group 0 of the new period whatever the pattern
 port does.
 
@@ -415,7 +422,8 @@ the first drop start takes the band 0 set loaded during the sweep.
 
 Beats enter a queue of eight beats whose head drives ``pat_data``, ``pat_valid`` and ``pat_last`` straight from flops. A beat
 leaves in a cycle with ``pat_valid`` and ``pat_ready`` both high. The sequencer issues a group only while fewer than eight
-groups are issued and not yet accepted. The datapath between issue and queue never stalls, because an OpenRAM macro latches
+groups are issued and not yet accepted, counted at the start of the cycle, so a beat accepted in a cycle returns its credit
+in the next. The datapath between issue and queue never stalls, because an OpenRAM macro latches
 its address at every edge and cannot hold read data. Credit therefore takes the place of a pipeline stall, and no beat is
 lost or reordered.
 
@@ -423,7 +431,7 @@ lost or reordered.
 -------------
 
 The 128-bit heater-check readback bus passes from ``rb_in`` to ``rb_out`` through two ``clk`` flop stages, so
-``rb_out`` in cycle ``t+2`` equals ``rb_in`` sampled at edge ``t``. The stages hold no reset.
+``rb_out`` in cycle ``t+2`` equals ``rb_in`` in cycle ``t``. The stages hold no reset.
 
 6 Drop classes and pulses
 =========================
