@@ -144,6 +144,12 @@ set request_registers [get_cells {u_apb_bridge.req_*_reg}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $request_registers -to [get_clocks clk]
 set_false_path -hold -from $request_registers -to [get_clocks clk]
 
+# The table write commit toggle passes a three-flop synchronizer. The write itself was
+# captured in clk registers when the core acknowledged it, so only the toggle crosses.
+set commit_register [get_cells {u_apb_bridge.commit_toggle_reg}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $commit_register -to [get_clocks clk]
+set_false_path -hold -from $commit_register -to [get_clocks clk]
+
 # The APB reset level passes a two-flop synchronizer into clk. It changes only with a
 # reset, so one core period bounds it and its hold check is false.
 set apb_reset_level [get_cells {u_apb_reset.stages*_reg}]

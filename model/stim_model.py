@@ -417,6 +417,13 @@ class Placement:
         print_time = cycle + delay + registers.drop_period + 8
         self.pending.append((cycle + PLACE_CYCLES - 1, print_time))
 
+    def passed(self, cycle, registers):
+        # every position placed at an earlier edge lies before this one
+        latest = cycle + registers.drop_period + 8
+        for entry in self.queue:
+            entry.print_time = min(entry.print_time, latest)
+        self.pending = deque((when, min(print_time, latest)) for when, print_time in self.pending)
+
     def insert(self, cycle, registers):
         full = False
         while self.pending and self.pending[0][0] == cycle:
@@ -818,8 +825,10 @@ class Stim:
         result = self.encoder.decode(cycle, self.encoder_sync)
         if result == 'error':
             self.flags |= ENCODER_ERROR
-        elif result == 'forward' and self.state != STOPPED:
-            self.placement.edge(cycle, self.encoder.period, self.encoder.moving_flag, self.registers)
+        elif result == 'forward':
+            self.placement.passed(cycle, self.registers)
+            if self.state != STOPPED:
+                self.placement.edge(cycle, self.encoder.period, self.encoder.moving_flag, self.registers)
 
     # --------------------------------------------------------------------------
     # Run and stop

@@ -133,6 +133,26 @@ def test_placement_delay_and_print_time():
     assert placement.distance == 0
 
 
+def test_next_edge_caps_a_queued_print_time():
+    # The position half an edge after 1000 is placed 750 cycles on at period 1500, but lies before the
+    # edge at 1300, which caps its print time at that of a position on the edge itself
+    registers = model.Registers()
+    registers.values[model.EDGES_PER_ROW] = 0x18000
+    placement = model.Placement()
+    for cycle, period in ((700, 0xFFFF), (1000, 1500), (1300, 300), (1600, 300)):
+        placement.passed(cycle, registers)
+        placement.edge(cycle, period, period < 0xFFFF, registers)
+    assert [entry[1] for entry in placement.pending] == [700 + 272, 1300 + 272, 1600 + 272]
+
+
+def test_positions_fall_due_in_order_after_a_speed_up():
+    result = case('speed_step')
+    printed = [model.format_tag(period.tag) for period in result.periods if period.printed]
+    assert printed == [f'00:{index:04x}' for index in range(1, 10)]
+    assert registers(result)[model.DISCARD_COUNT] == 0
+    assert registers(result)[model.PRINT_COUNT] == 9
+
+
 PLACEMENT_SCENARIO = f"""
 cfg 00c 108
 cfg 010 18000

@@ -30,8 +30,11 @@ module apb_bridge (
     input  logic        ack_toggle,
     input  logic [31:0] ack_rdata,
     input  logic        ack_error,
+    input  logic        ack_commit,
 
-    output logic        apb_alive
+    output logic        apb_alive,
+    output logic        apb_alive_held,
+    output logic        commit_seen
 );
 
     // -----------------------------------------------------------------------------
@@ -61,6 +64,19 @@ module apb_bridge (
         .clear   (1'b0),
         .d       (apb_rst_n),
         .q       (apb_alive)
+    );
+
+    // Table writes are carried out only after the APB side has completed them,
+    // so this level and the commit synchronizer are not cleared by rst_n
+    synchronizer #(
+        .STAGES      (2),
+        .RESET_VALUE (1'b0)
+    ) u_apb_level_held (
+        .clk     (clk),
+        .reset_n (1'b1),
+        .clear   (1'b0),
+        .d       (apb_rst_n),
+        .q       (apb_alive_held)
     );
 
     // Three stages against the two of the core level, so a toggle that a core
@@ -117,6 +133,31 @@ module apb_bridge (
             req_strb  <= apb_pstrb;
         end
     end
+
+    // -----------------------------------------------------------------------------
+    // Table write commit
+    // -----------------------------------------------------------------------------
+
+    logic commit_toggle;
+
+    always_ff @(posedge pclk or negedge apb_rst_n) begin
+        if (!apb_rst_n) begin
+            commit_toggle <= 1'b0;
+        end else if (finish & ack_commit) begin
+            commit_toggle <= !commit_toggle;
+        end
+    end
+
+    synchronizer #(
+        .STAGES      (3),
+        .RESET_VALUE (1'b0)
+    ) u_commit_sync (
+        .clk     (clk),
+        .reset_n (1'b1),
+        .clear   (!apb_alive_held),
+        .d       (commit_toggle),
+        .q       (commit_seen)
+    );
 
     // -----------------------------------------------------------------------------
     // Response

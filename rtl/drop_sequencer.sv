@@ -470,18 +470,20 @@ module drop_sequencer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            trim_csb1      <= 1'b1;
-            trim_low_csb0  <= 1'b1;
-            trim_high_csb0 <= 1'b1;
-            waveform_csb0  <= 1'b1;
-            table_web0     <= 1'b1;
+            trim_csb1 <= 1'b1;
         end else begin
-            trim_csb1      <= !s1_valid;
-            trim_low_csb0  <= !(s1_valid | (tbl_request & (tbl_table == 2'd1)));
-            trim_high_csb0 <= !(s1_valid | (tbl_request & (tbl_table == 2'd2)));
-            waveform_csb0  <= !(tbl_request & (tbl_table == 2'd0));
-            table_web0     <= !(tbl_request & tbl_write);
+            trim_csb1 <= !s1_valid;
         end
+    end
+
+    // No reset on the port 0 controls, so rst_n cannot cut a table write
+    // short near the edge at which the macro takes it. In reset they follow
+    // the cleared read stage and the table write commit.
+    always_ff @(posedge clk) begin
+        trim_low_csb0  <= !(s1_valid | (tbl_request & (tbl_table == 2'd1)));
+        trim_high_csb0 <= !(s1_valid | (tbl_request & (tbl_table == 2'd2)));
+        waveform_csb0  <= !(tbl_request & (tbl_table == 2'd0));
+        table_web0     <= !(tbl_request & tbl_write);
     end
 
     always_ff @(posedge clk) begin

@@ -295,6 +295,10 @@ module encoder_interpolator (
     logic             queue_full;
     logic             append;
     logic             arrival_gap;
+    logic [1:0]       edge_stage;
+    logic             edge_done;
+    logic [16:0]      latest_wait;
+    logic [1:0][16:0] wait_count;
     logic [1:0][16:0] wait_left;
 
     assign keep         = entry_valid & ~consume;
@@ -302,9 +306,25 @@ module encoder_interpolator (
     assign append       = place_done & ~queue_full;
     assign arrival_gap  = (tag_index >= page_rows);
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_stage <= 2'd0;
+        end else begin
+            edge_stage <= {edge_stage[0], net_forward};
+        end
+    end
+
+    // A queued position lies before the next edge after its own, so each
+    // edge caps the queued waits at a zero-delay placement's and positions
+    // fall due in order even when the web speeds up
+    assign edge_done   = edge_stage[1];
+    assign latest_wait = {1'b0, drop_period} + 17'd1;
+
     // Waits are consumed before they reach 0 while plans are formed
-    assign wait_left[0] = entry_wait[0] - 17'd1;
-    assign wait_left[1] = entry_wait[1] - 17'd1;
+    assign wait_count[0] = entry_wait[0] - 17'd1;
+    assign wait_count[1] = entry_wait[1] - 17'd1;
+    assign wait_left[0]  = (edge_done && (wait_count[0] > latest_wait)) ? latest_wait : wait_count[0];
+    assign wait_left[1]  = (edge_done && (wait_count[1] > latest_wait)) ? latest_wait : wait_count[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -9,6 +9,8 @@ module register_file (
     input  logic        scan_en,
 
     input  logic        apb_alive,
+    input  logic        apb_alive_held,
+    input  logic        commit_seen,
     input  logic        req_toggle,
     input  logic        req_write,
     input  logic [11:0] req_addr,
@@ -17,6 +19,7 @@ module register_file (
     output logic        ack_toggle,
     output logic [31:0] ack_rdata,
     output logic        ack_error,
+    output logic        ack_commit,
 
     output logic        run,
     output logic [15:0] drop_period,
@@ -124,6 +127,8 @@ module register_file (
 
     logic req_seen;
     logic busy;
+    logic write_owed;
+    logic table_commit;
     logic request;
 
     // Three stages against the two of the APB reset level beside it
@@ -138,7 +143,7 @@ module register_file (
         .q       (req_seen)
     );
 
-    assign request = apb_alive & (req_seen != ack_toggle) & !busy;
+    assign request = apb_alive & (req_seen != ack_toggle) & !busy & !write_owed & !table_commit;
 
     // -----------------------------------------------------------------------------
     // Address decode
@@ -156,6 +161,7 @@ module register_file (
     logic        write_refused;
     logic        access_error;
     logic        table_start;
+    logic        table_arm;
     logic        config_write;
     logic        flags_write;
     logic        control_write;
@@ -197,7 +203,8 @@ module register_file (
 
     assign access_error = req_write ? write_refused : (!is_readable | (is_table_data & !table_ok));
 
-    assign table_start   = request & is_table_data & table_ok;
+    assign table_start   = request & is_table_data & table_ok & !req_write;
+    assign table_arm     = request & is_table_data & table_ok & req_write;
     assign config_write  = request & req_write & is_config & stopped;
     assign flags_write   = request & req_write & aligned & (word == FLAGS);
     assign control_write = request & req_write & aligned & (word == CONTROL) & !control_refused;
@@ -429,7 +436,6 @@ module register_file (
     logic [31:0] waveform_capture;
     logic [31:0] trim_low_capture;
     logic [31:0] trim_high_capture;
-    logic        table_read;
     logic [1:0]  table_which;
     logic [31:0] table_value;
 
@@ -439,12 +445,44 @@ module register_file (
         trim_high_capture <= trim_high_dout0;
     end
 
-    assign tbl_request = table_start;
-    assign tbl_write   = req_write;
-    assign tbl_table   = table_addr[10:9];
-    assign tbl_word    = table_addr[8:0];
-    assign tbl_wdata   = req_wdata;
-    assign tbl_mask    = req_strb;
+    // A table write is acknowledged first and carried out once the APB side
+    // has completed it without error. The armed write and its commit are kept
+    // through rst_n, so a completed write is never lost and a refused one is
+    // never made.
+    logic        table_armed;
+    logic        commit_last;
+    logic [1:0]  write_table;
+    logic [8:0]  write_word;
+    logic [31:0] write_data;
+    logic [3:0]  write_mask;
+
+    always_ff @(posedge clk) begin
+        if (!apb_alive_held) begin
+            table_armed <= 1'b0;
+            commit_last <= 1'b0;
+        end else begin
+            table_armed <= table_arm | (table_armed & !table_commit);
+            commit_last <= commit_seen;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (table_arm) begin
+            write_table <= table_addr[10:9];
+            write_word  <= table_addr[8:0];
+            write_data  <= req_wdata;
+            write_mask  <= req_strb;
+        end
+    end
+
+    assign table_commit = table_armed & (commit_seen != commit_last);
+
+    assign tbl_request = table_start | table_commit;
+    assign tbl_write   = table_commit;
+    assign tbl_table   = table_commit ? write_table : table_addr[10:9];
+    assign tbl_word    = table_commit ? write_word : table_addr[8:0];
+    assign tbl_wdata   = write_data;
+    assign tbl_mask    = write_mask;
 
     // An access already begun completes even if the APB reset level falls meanwhile
     always_ff @(posedge clk or negedge rst_n) begin
@@ -457,9 +495,21 @@ module register_file (
         end
     end
 
+    // The next access waits for the write and its TABLE_ADDR increment
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_owed <= 1'b0;
+        end else if (!apb_alive) begin
+            write_owed <= 1'b0;
+        end else if (table_arm) begin
+            write_owed <= 1'b1;
+        end else if (tbl_done) begin
+            write_owed <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (table_start) begin
-            table_read  <= !req_write;
             table_which <= table_addr[10:9];
         end
     end
@@ -477,8 +527,10 @@ module register_file (
     // -----------------------------------------------------------------------------
 
     logic complete;
+    logic read_done;
 
-    assign complete = (request & !table_start) | tbl_done;
+    assign read_done = tbl_done & busy;
+    assign complete  = (request & !table_start) | read_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -492,12 +544,14 @@ module register_file (
 
     // Held without reset so that a core reset never disturbs an APB capture
     always_ff @(posedge clk) begin
-        if (tbl_done) begin
-            ack_rdata <= table_read ? table_value : 32'd0;
-            ack_error <= 1'b0;
+        if (read_done) begin
+            ack_rdata  <= table_value;
+            ack_error  <= 1'b0;
+            ack_commit <= 1'b0;
         end else if (request) begin
-            ack_rdata <= (req_write | access_error) ? 32'd0 : read_value;
-            ack_error <= access_error;
+            ack_rdata  <= (req_write | access_error) ? 32'd0 : read_value;
+            ack_error  <= access_error;
+            ack_commit <= table_arm;
         end
     end
 

@@ -85,30 +85,36 @@ module stim
     logic        ack_toggle;
     logic [31:0] ack_rdata;
     logic        ack_error;
+    logic        ack_commit;
+    logic        apb_alive_held;
+    logic        commit_seen;
 
     apb_bridge u_apb_bridge (
-        .pclk        (pclk),
-        .apb_rst_n   (apb_rst_n),
-        .clk         (clk),
-        .core_rst_n  (core_rst_n),
-        .apb_psel    (apb_psel),
-        .apb_penable (apb_penable),
-        .apb_pwrite  (apb_pwrite),
-        .apb_paddr   (apb_paddr),
-        .apb_pwdata  (apb_pwdata),
-        .apb_pstrb   (apb_pstrb),
-        .apb_prdata  (apb_prdata),
-        .apb_pready  (apb_pready),
-        .apb_pslverr (apb_pslverr),
-        .req_toggle  (req_toggle),
-        .req_write   (req_write),
-        .req_addr    (req_addr),
-        .req_wdata   (req_wdata),
-        .req_strb    (req_strb),
-        .ack_toggle  (ack_toggle),
-        .ack_rdata   (ack_rdata),
-        .ack_error   (ack_error),
-        .apb_alive   (apb_alive)
+        .pclk           (pclk),
+        .apb_rst_n      (apb_rst_n),
+        .clk            (clk),
+        .core_rst_n     (core_rst_n),
+        .apb_psel       (apb_psel),
+        .apb_penable    (apb_penable),
+        .apb_pwrite     (apb_pwrite),
+        .apb_paddr      (apb_paddr),
+        .apb_pwdata     (apb_pwdata),
+        .apb_pstrb      (apb_pstrb),
+        .apb_prdata     (apb_prdata),
+        .apb_pready     (apb_pready),
+        .apb_pslverr    (apb_pslverr),
+        .req_toggle     (req_toggle),
+        .req_write      (req_write),
+        .req_addr       (req_addr),
+        .req_wdata      (req_wdata),
+        .req_strb       (req_strb),
+        .ack_toggle     (ack_toggle),
+        .ack_rdata      (ack_rdata),
+        .ack_error      (ack_error),
+        .ack_commit     (ack_commit),
+        .apb_alive      (apb_alive),
+        .apb_alive_held (apb_alive_held),
+        .commit_seen    (commit_seen)
     );
 
     logic        run;
@@ -170,6 +176,9 @@ module stim
         .ack_toggle        (ack_toggle),
         .ack_rdata         (ack_rdata),
         .ack_error         (ack_error),
+        .ack_commit        (ack_commit),
+        .apb_alive_held    (apb_alive_held),
+        .commit_seen       (commit_seen),
         .run               (run),
         .drop_period       (drop_period),
         .edges_per_row     (edges_per_row),

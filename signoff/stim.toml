@@ -85,6 +85,13 @@ reason   = "APB request toggle into clk, cleared while the APB side is in reset"
 
 [[crossing]]
 scheme   = "synchroniser"
+from     = ["u_apb_bridge.commit_toggle_reg"]
+stages   = 3
+gated_by = ["u_apb_bridge.u_apb_level_held.*"]
+reason   = "table write commit toggle into clk, cleared while the APB side is in reset but not by a core reset"
+
+[[crossing]]
+scheme   = "synchroniser"
 from     = ["u_register_file.ack_toggle_reg"]
 stages   = 3
 gated_by = ["u_apb_bridge.u_core_level.*"]
@@ -98,9 +105,9 @@ reason   = "access held in pclk registers until the core has seen the request to
 
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_register_file.ack_rdata*_reg", "u_register_file.ack_error_reg"]
+from     = ["u_register_file.ack_rdata*_reg", "u_register_file.ack_error_reg", "u_register_file.ack_commit_reg"]
 gated_by = ["u_apb_bridge.u_ack_sync.*"]
-reason   = "read data and error held in clk registers until the APB side has seen the acknowledge toggle"
+reason   = "read data, error and commit request held in clk registers until the APB side has seen the acknowledge toggle"
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -421,7 +421,24 @@ def speeds():
     fast.at(0, 'ready 1')
     fast.at(24 * 264 + 20, 'stop')
     fast.end = 26 * 264
-    return [slow, fast]
+    return [slow, fast, speed_step()]
+
+
+def speed_step():
+    """The edge period falls from 1,500 to 300 cycles just after a position half an edge on."""
+    draw = random.Random(305)
+    scenario = Scenario('speed_step', 'Edge period 1,500 then 300, 1.5 edges per row, rows 1 to 9 offered at once')
+    base_config(scenario, draw, 264, 0x00018000, 1000, 0, 0, 5, 0)
+    web = Web()
+    for event in (440, 1940, 2240, 2540) + tuple(2540 + 300 * edge for edge in range(1, 11)):
+        web.step(event - 1)
+    scenario.web(web)
+    for index in range(1, 10):
+        scenario.row(0, (0, index), random_row(draw, 0.4))
+    scenario.at(0, 'ready 1')
+    scenario.at(26 * 264 + 20, 'stop')
+    scenario.end = 28 * 264
+    return scenario
 
 
 def stalls():
@@ -695,7 +712,7 @@ def catch_drops():
     cycle = web.run(cycle, 12, 9)
     cycle = web.run(cycle + 84, 96, 10)
     # out of band: edge period 340 is above the band table
-    cycle = web.run(cycle, 340, 6)
+    cycle = web.run(cycle, 340, 10)
     scenario.web(web)
     stop_drop = (web.lines[-1][0] + 2 * 340 + 100) // drop_period + 1
     positions = estimate_positions(web.forward_events, 0x0002C000, drop_period, 5, 2, stop_drop + 1)

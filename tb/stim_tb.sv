@@ -1336,6 +1336,44 @@ module stim_tb;
     table_address         = address + 11'd1;
   endtask
 
+  // A TABLE_DATA write meets rst_n `step` half clk cycles after its setup phase. A write that completes with
+  // apb_pslverr leaves the word as it was, and one that completes without error is carried out.
+  task automatic table_write_core_reset(input int step);
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] read_back;
+    logic [31:0] expected;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    logic [10:0] address = 11'd100;
+    current = $sformatf("rst_n %0d half cycles into a table write", step);
+    reg_write(TABLE_ADDR, 32'(address), 0);
+    reg_read(TABLE_DATA, old_value, 0);
+    reg_write(TABLE_ADDR, 32'(address), 0);
+    fork
+      apb_transfer(1, TABLE_DATA, ~old_value, 4'hF, 0, data, error, waits, aborted);
+      begin
+        wait (apb_psel === 1'b1);
+        #(step * period_ns / 2.0);
+        rst_n = 1'b0;
+        #(MIN_RESET_NS);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (12)
+      @(negedge pclk);
+    reg_write(TABLE_ADDR, 32'(address), 0);
+    reg_read(TABLE_DATA, read_back, 0);
+    expected = error ? old_value : ~old_value;
+    if (read_back !== expected)
+      fail($sformatf("table write %s with rst_n %0d half cycles after setup: word %08h, %08h expected",
+                     error ? "refused" : "completed", step, read_back, expected));
+    table_shadow[address] = read_back;
+    table_known[address]  = 1;
+    table_address         = address + 11'd1;
+  endtask
+
   task automatic sweep_both_resets(input int offset);
     logic [31:0] data;
     bit          error;
@@ -1483,6 +1521,8 @@ module stim_tb;
       sweep_apb_reset(offset);
       sweep_both_resets(offset);
     end
+    for (int step = 8; step < 32; step++)
+      table_write_core_reset(step);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1513,7 +1553,7 @@ module stim_tb;
     case (test)
       "workload":   steps = '{"workload"};
       "boundaries": steps = '{"boundaries", "raster_clamp", "band_swap"};
-      "speeds":     steps = '{"speed_slow", "speed_fast"};
+      "speeds":     steps = '{"speed_slow", "speed_fast", "speed_step"};
       "stalls":     steps = '{"stalls", "stall_ends", "stall_long", "offset_credit"};
       "encoder":    steps = '{"encoder_motion", "calibrated encoder_gap", "encoder_early"};
       "underrun":   steps = '{"underrun", "calibrated at_speed", "buffer_full", "row_deadline", "full_on_claim"};
