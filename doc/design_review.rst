@@ -10,7 +10,9 @@ counts against the floorplan, timing budgets across boundaries and corners, the 
 hazards. Every fault below was shown with a failing case. The plan was fixed as stated, and the specification carries the
 fix. A second pass over the plan gave rows S1 to S6, and the change of the pattern datapath from a stalled pipeline to
 credit gave row C1. The floorplan strips, the readback and SRAM-output placement, the single register tree and the repair
-order of the third pass were reviewed the same way before their first full run, and gave rows P1 to P6.
+order of the third pass were reviewed the same way before their first full run, and gave rows P1 to P6. Rows A1 and A2
+are faults found in the laid-out design by working cases against the specification. Their fixes change the due queue and
+the table write path, and have not had a review pass of their own.
 
 2 Findings
 ==========
@@ -94,4 +96,11 @@ testbench run, and a stage name is a flow run recorded in runs/.
                     62 to 67 um from the clk0 pins on the west face.        pin, 17 um outside the halo.
    P6     Low       The channels are 0.62 um above their 190 um minimum,    Not fixed; the floorplan script stops rather     floorplan.py on each synthesis.
                     so a netlist 0.66% smaller stops the floorplan script.  than place a narrower channel.
+   A1     High      After a sharp speed-up a later position falls due       Each net forward edge caps the print time of     Bench run ``speeds``: scenario ``speed_step``,
+                    before an earlier one, and the row of the earlier       every position already placed at that of a       edge period 1,500 then 300, nine rows printed.
+                    position, still queued, is discarded as stale.          position on the edge, so positions fall due in
+                                                                            order.
+   A2     High      A table write that completes with apb_pslverr because   The write is carried out after the APB side      Bench run ``resets``: rst_n 4 to 16 clk cycles
+                    rst_n fell has already written the macro, and rst_n     completes it without error, by a commit path     into a table write, in half-cycle steps.
+                    can cut a write short at its latching edge.             that rst_n does not clear.
    =====  ========  ======================================================  ===============================================  ================================================

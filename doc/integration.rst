@@ -86,7 +86,8 @@ measures 0.433 ns at ss, 0.215 ns at tt and 0.136 ns at ff (|layout|), against t
 Both resets are low active and assert asynchronously. Each releases through a two-flop reset synchronizer in its own
 domain, so the chip may release them at any time. The minimum low time of ``rst_n`` is four ``pclk`` periods (160 ns),
 so that the APB side sees it, and the minimum low time of ``presetn`` is four ``pclk`` periods as well. Either may be
-applied alone or both together.
+applied alone or both together. ``presetn`` must be asserted with ``clk`` running after power-up, because it also clears
+the table write path, which ``rst_n`` leaves alone so that a table write completed on the bus is carried out.
 
 After ``rst_n`` rises, an APB access to the core completes with ``apb_pslverr`` until the core's synchronized reset has
 released (two ``clk`` cycles) and the APB side has seen it (three more ``pclk`` cycles). After ``presetn`` rises, an access

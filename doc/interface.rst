@@ -124,7 +124,8 @@ when ``apb_pstrb[0]`` is 1, and a write to ``FLAGS`` clears only the flags in st
 The tables are reached through ``TABLE_ADDR`` and ``TABLE_DATA``, because the 4 KB window is smaller than their 1,536 words.
 Each access of ``TABLE_DATA`` reads or writes the word at ``TABLE_ADDR`` on port 0 of the table's macro, and then adds 1 to
 ``TABLE_ADDR`` across its 11 bits, so the three tables can be streamed in one run of 1,536 accesses. A write uses
-``apb_pstrb`` as the macro's byte mask. Table 3 completes with ``apb_pslverr``, as does any table access while not stopped,
+``apb_pstrb`` as the macro's byte mask. It reaches the macro only after the access has completed without error, and the
+next access waits for it, so software sees no difference. Table 3 completes with ``apb_pslverr``, as does any table access while not stopped,
 and neither changes ``TABLE_ADDR``.
 
 .. table:: Flags

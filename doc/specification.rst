@@ -142,7 +142,9 @@ Only three schemes cross between clocks or from outside.
 * An APB access crosses by a toggle request and acknowledge. The request toggle passes a three-flop synchronizer into
   ``clk``, and the acknowledge toggle a three-flop synchronizer into ``pclk``. Address, write data, strobes and direction
   stay in ``pclk`` registers, unchanged while the request travels. Read data and the error bit stay in ``clk`` registers,
-  unchanged while the acknowledge travels.
+  unchanged while the acknowledge travels. A ``TABLE_DATA`` write that completes without error also flips a commit toggle,
+  which passes a three-flop synchronizer into ``clk``. Its word, address and strobes wait in ``clk`` registers, loaded
+  when the core acknowledged the access.
 * Each domain's synchronized reset reaches the other domain as a level through a two-flop synchronizer.
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most 12.8 ns, with its hold check false.
@@ -164,10 +166,10 @@ domain changes asynchronously because of the other domain's reset.
    ===========================  ===============================================================================
    Event                        Outcome
    ===========================  ===============================================================================
-   ``rst_n`` low                Core flops clear at once. Configuration returns to its reset values, the block is
-                                stopped, ``row_tready``, ``pat_valid`` and ``pat_strobe`` are low, and the row
-                                buffer is empty. Table and history contents are kept but the history is cleared
-                                again at the next start.
+   ``rst_n`` low                Core flops clear at once, except the table write path below. Configuration returns
+                                to its reset values, the block is stopped, ``row_tready``, ``pat_valid`` and
+                                ``pat_strobe`` are low, and the row buffer is empty. Table and history contents are
+                                kept but the history is cleared again at the next start.
    ``rst_n`` seen by APB side   Within three ``pclk`` cycles the APB side clears its request and acknowledge
                                 state. An access in progress completes with ``apb_pslverr`` and has no effect.
    APB access, core in reset    Completes in its first access cycle with ``apb_pslverr`` and ``apb_prdata`` of 0,
@@ -186,8 +188,19 @@ together. After ``rst_n`` rises, the core accepts an APB access once its synchro
 later, and the APB side has seen that release, at most three ``pclk`` cycles later. Until then an access completes with
 ``apb_pslverr``. After ``presetn`` rises, the APB side
 likewise treats the core as in reset until its synchronizer has sampled the core's state, so an access in the first two
-``pclk`` cycles completes with ``apb_pslverr``. A table access that the core has already begun is completed, including
+``pclk`` cycles completes with ``apb_pslverr``. A table read that the core has already begun is completed, including
 the ``TABLE_ADDR`` increment, whatever ``presetn`` does.
+
+A ``TABLE_DATA`` write is acknowledged before the table is written. The core loads the word, address and strobes into
+registers of its own and writes port 0 of the macro only when the commit toggle of section 4.2 arrives, that is, once
+the APB side has completed the access without error. The commit synchronizer, the loaded write, the APB reset level
+that clears them and the port 0 chip selects and write enable are not cleared by ``rst_n``. A write that completes with
+``apb_pslverr`` therefore leaves the tables as they were, whenever ``rst_n`` falls. A write that completes without error
+reaches the macro within six ``clk`` cycles of the completing ``pclk`` edge, even if ``rst_n`` falls meanwhile, as long
+as ``clk`` runs. The ``TABLE_ADDR`` increment follows three cycles later unless the core is in reset by then, and the core
+takes its next access only after both. A ``presetn`` that falls before the commit toggle has reached the core drops the
+write. The commit path has no reset of its own and is cleared through ``presetn``, which must therefore be asserted with
+``clk`` running after power-up.
 
 4.4 Modes
 ---------
@@ -313,7 +326,10 @@ The placed position's delay after the edge event is ``floor(f * period / 65536)`
 period just measured, computed by a 16 x 16 multiply. When the web is not moving after this edge, the delay is 0. The row
 position's print time is ``E + delay + DROP_PERIOD + 8``. The fixed lead of one drop period and eight cycles lets the
 placement finish before the plan of any drop start that it could reach. A period error is removed at the next edge,
-because ``D`` moves by exactly one edge per edge. Positions are placed only while ``STATE`` is running or stopping, and
+because ``D`` moves by exactly one edge per edge. Every position placed at an earlier edge lies before the next one, so
+at each net forward edge ``E`` the print time of every position already placed becomes at most ``E + DROP_PERIOD + 8``,
+that of a position on the edge itself. Positions therefore fall due in position order however sharply the edge period
+falls. Positions are placed only while ``STATE`` is running or stopping, and
 an edge event in the cycle in which a start takes effect is not placed.
 
 Placed positions enter a due queue of two entries, in which they are held from cycle ``E+3``. Each holds the cycles left
@@ -389,8 +405,9 @@ discard, once every older slot is free.
 Tag A is before tag B when ``(A.page - B.page) mod 256`` is 128 or more, or the pages are equal and ``A.index`` <
 ``B.index``. A row is stale when its tag is before the oldest open position, which is the waiting plan's position if a
 waiting plan prints, else the oldest due queue entry, else the next position to be placed, which a placed position stays
-until its entry reaches the due queue in cycle ``E+3``. A readable row at the head of
-the buffer that is stale in cycle ``c`` is discarded at the end of cycle ``c``, so at most one a cycle, and only while
+until its entry reaches the due queue in cycle ``E+3``. Because positions fall due in position order (section 5.4), the
+waiting plan's position is older than every queued one, and no row of a queued position is stale. A readable row at the
+head of the buffer that is stale in cycle ``c`` is discarded at the end of cycle ``c``, so at most one a cycle, and only while
 ``STATE`` is running or stopping. A claim by a beginning period wins over a discard in the same cycle. A discard sets
 ``DISCARDED`` and counts in ``DISCARD_COUNT``. A row whose position was skipped, fell
 into a double row, a splice, an out-of-band period or a page gap, or whose period has passed, is discarded this way, and
