@@ -421,7 +421,7 @@ def speeds():
     fast.at(0, 'ready 1')
     fast.at(24 * 264 + 20, 'stop')
     fast.end = 26 * 264
-    return [slow, fast, speed_step()]
+    return [slow, fast, speed_step(), speed_queue()]
 
 
 def speed_step():
@@ -438,6 +438,25 @@ def speed_step():
     scenario.at(0, 'ready 1')
     scenario.at(26 * 264 + 20, 'stop')
     scenario.end = 28 * 264
+    return scenario
+
+
+def speed_queue():
+    """Two positions queued while the edge period falls from 1,500 to 300 and then 150."""
+    draw = random.Random(306)
+    scenario = Scenario('speed_queue', 'Edge period 1,500, 300 then 150, 1.25 edges per row, two positions queued')
+    base_config(scenario, draw, 264, 0x00014000, 1000, 0, 0, 5, 0)
+    web = Web()
+    events = (448, 1948, 3448, 3748) + tuple(3748 + 150 * edge for edge in range(1, 12))
+    for event in events:
+        web.step(event - 1)
+    scenario.web(web)
+    for index in range(1, 12):
+        scenario.row(0, (0, index), random_row(draw, 0.4))
+    scenario.at(0, 'ready 1')
+    stop = (events[-1] // 264 + 4) * 264 + 20
+    scenario.at(stop, 'stop')
+    scenario.end = stop + 2 * 264
     return scenario
 
 

@@ -1350,6 +1350,10 @@ module stim_tb;
     current = $sformatf("rst_n %0d half cycles into a table write", step);
     reg_write(TABLE_ADDR, 32'(address), 0);
     reg_read(TABLE_DATA, old_value, 0);
+
+    // A completed write of the same word first, so that the sweep meets both states of the commit toggle
+    reg_write(TABLE_ADDR, 32'(address), 0);
+    reg_write(TABLE_DATA, old_value, 0);
     reg_write(TABLE_ADDR, 32'(address), 0);
     fork
       apb_transfer(1, TABLE_DATA, ~old_value, 4'hF, 0, data, error, waits, aborted);
@@ -1553,7 +1557,7 @@ module stim_tb;
     case (test)
       "workload":   steps = '{"workload"};
       "boundaries": steps = '{"boundaries", "raster_clamp", "band_swap"};
-      "speeds":     steps = '{"speed_slow", "speed_fast", "speed_step"};
+      "speeds":     steps = '{"speed_slow", "speed_fast", "speed_step", "speed_queue"};
       "stalls":     steps = '{"stalls", "stall_ends", "stall_long", "offset_credit"};
       "encoder":    steps = '{"encoder_motion", "calibrated encoder_gap", "encoder_early"};
       "underrun":   steps = '{"underrun", "calibrated at_speed", "buffer_full", "row_deadline", "full_on_claim"};
