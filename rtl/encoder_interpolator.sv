@@ -267,6 +267,7 @@ module encoder_interpolator (
     logic [16:0] page_length;
     logic [16:0] index_after;
     logic        page_end;
+    logic        index_gap;
 
     assign place_done  = place_stage[1];
     assign page_length = {1'b0, page_rows} + {1'b0, gap_rows};
@@ -274,16 +275,22 @@ module encoder_interpolator (
     assign page_end    = index_after[16] | (index_after == page_length);
     assign next_tag    = {tag_page, tag_index};
 
+    // The index counts up by one from 0, so it reaches PAGE_ROWS exactly before
+    // it passes it. PAGE_ROWS changes only while stopped and a start loads the
+    // flag again, so the flag replaces a magnitude compare on the append path.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_page  <= 8'd0;
             tag_index <= 16'd0;
+            index_gap <= 1'b1;
         end else if (start) begin
             tag_page  <= 8'd0;
             tag_index <= 16'd0;
+            index_gap <= (page_rows == 16'd0);
         end else if (place_done) begin
             tag_page  <= tag_page + {7'd0, page_end};
             tag_index <= page_end ? 16'd0 : index_after[15:0];
+            index_gap <= page_end ? (page_rows == 16'd0) : (index_gap | (index_after == {1'b0, page_rows}));
         end
     end
 
@@ -304,7 +311,7 @@ module encoder_interpolator (
     assign keep         = entry_valid & ~consume;
     assign queue_full   = &keep;
     assign append       = place_done & ~queue_full;
-    assign arrival_gap  = (tag_index >= page_rows);
+    assign arrival_gap  = index_gap;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
