@@ -9,63 +9,64 @@ figure.
 
 .. table:: Runs
 
-   ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
-   Run             Commit      Stage         WNS (ns)  TNS (ns)    Hold    Overflow  DRC    Std-cell area (um2)
-   ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
-   synth-reach     c671f87     synthesis     -         -           -       -         -      288,103 (reach 1)
-   place-reach2    c671f87     placement     -7.49     -9,489      -       -         -      342,938 (synth)
-   place-reach2b   c671f87     global route  -3.28     -14.6       0       1,525     -      -
-   place-reach1a   2572131     placement     -0.039    -0.29       0       -         -      288,103 (synth)
-   place-reach1    17873f7     global route  -1.359    -46.7       +0.07   1,912     -      -        
-   place-reach1b   661043c     placement     -0.131    -1.72       +0.07   3,074     -      288,103 (synth)
-   spread C        1902c49     global route  -2.430    -10.7       +0.04   146       -      -
-   first-pass      fbfacf1     sign-off      -0.881    -2.857      -1.687  407       0      486,365 (routed)
-   first-pass      38d8880     sign-off      -0.881    -2.857      -1.687  407       0      486,365 (routed)
-   second-pass     d27c750     sign-off      -0.826    -10.39      -0.030  464       3      507,070 (routed)
-   third-pass-a    (working)   placement     -         -           -       -         -      - (DPL-0033)
-   third-pass-b    56bbff8     global route  +0.006    0.000       +0.05   802       -      -
-   third-pass-c    c7e8ba2     global route  -0.130    -0.130      +0.04   821       -      -
-   third-pass-d    cd38f55     global route  -0.068    -0.068      +0.14   0         -      -
-   third-pass-e    6e92d8f     detail route  -0.90     -25.9       -0.03   0         0      -
-   third-pass-f    6e92d8f     sign-off      -0.472    -0.930      +0.037  0         0      511,732 (routed)
-   third-pass-g    d399a1f     sign-off      -0.593    -0.958      +0.037  0         0      514,605 (routed)
-   fourth-pass-a   d399a1f     global route  +0.013    0.000       -       400       -      -
-   fourth-pass-c   272bffd     global route  +0.002    0.000       -       510       -      -
-   fourth-pass-g   39ffd02     global route  +0.002    0.000       -       89        -      -
-   fifth-pass-a    838610c     placement     -         -           -       -         -      - (RSZ-3006)
-   fifth-pass-b    97eb403     global route  -0.253    -0.253      -       118       -      -
-   fifth-pass-c    d3cf1d4     global route  -0.253    -0.253      -       150       -      -
-   fifth-pass-d    d3cf1d4     sign-off      -4.596    -220.7      -0.732  150       0      502,272 (routed)
-   sixth-pass-a    f8eec6f     placement     -1.244    -9.86       -       -         -      -
-   sixth-pass-b    f8eec6f     global route  -1.915    -280.8      -       330       -      - (router crash)
-   sixth-pass-b    0a4edd1     global route  -2.49     -           -0.28   330       -      - (detail route stopped)
-   sixth-pass-c    2b51b8a     placement     -0.111    -0.11       -       -         -      -
-   sixth-pass-c    0a4edd1     global route  -         -           -       19,141    -      - (stopped)
-   seventh-pass-a  76b602c     sign-off      -0.560    -0.621      +0.122  127       0      498,023 (routed)
-   seventh-pass-b  bdbf16a     global route  -         -           -       866       -      - (stopped)
-   seventh-pass-c  10d0740     global route  -         -           -       0         -      - (stopped in repair)
-   seventh-pass-d  eded66c     sign-off      -0.392    -0.392      +0.056  0         0      493,334 (routed)
-   eighth-pass-a   93405cf     sign-off      -0.037    -0.038      +0.073  0         0      497,626 (routed)
-   ninth-pass-a    dc682b8     sign-off      +0.097    0.000       +0.062  48        0      498,350 (routed)
-   ninth-pass-b    b1abbe5     sign-off      +0.117    0.000       +0.062  48        0      498,419 (routed)
-   tenth-pass-tb   b3df067     repair trial  +0.12     0.000       +0.05   -         0      - (trial b of the third round)
-   tenth-pass-tc   def0e66     repair trial  +0.12     0.000       +0.05   -         0      - (trial c of the third round)
-   tenth-pass-a    f9d0355     sign-off      +0.117    0.000       +0.065  48        0      499,055 (routed)
-   tenth-pass-td   76dd11a     repair trial  +0.05     0.000       +0.05   -         0      - (trial d of the fourth round)
-   tenth-pass-te   (working)   repair trial  -0.04     -0.04       +0.05   -         0      - (trial e, not kept)
-   tenth-pass-b    76dd11a     sign-off      +0.050    0.000       +0.064  48        0      499,137 (routed)
-   tenth-pass-tf   (working)   repair trial  +0.05     0.000       +0.05   -         0      - (trial f, buf_2 at small drivers)
-   tenth-pass-c    c459413     repair        -         -           -       48        -      - (stopped; repaired db matches -b)
-   tenth-pass-tg   (working)   repair trial  +0.12     0.000       +0.05   -         0      - (trial g, 5 slew pins)
-   tenth-pass-th   (working)   repair trial  +0.12     0.000       +0.05   -         0      - (trial h, 19 slew pins)
-   tenth-pass-ti   dd3c1d0     repair trial  +0.12     0.000       +0.05   -         0      - (trial i, no slew pin)
-   tenth-pass-d    dd3c1d0     sign-off      +0.117    0.000       +0.065  48        0      499,238 (routed; PASS)
-   tenth-pass-e    dd3c1d0     sign-off      +0.117    0.000       +0.065  48        0      499,238 (trial i's db; PASS)
-   tenth-pass-f    45a088d     sign-off      +0.117    0.000       +0.065  48        0      499,238 (clean clone; PASS)
-   ==============  ==========  ============  ========  ==========  ======  ========  =====  ===================
+   ================  ==========  ============  ========  ==========  ======  ========  =====  ===================
+   Run               Commit      Stage         WNS (ns)  TNS (ns)    Hold    Overflow  DRC    Std-cell area (um2)
+   ================  ==========  ============  ========  ==========  ======  ========  =====  ===================
+   synth-reach       c671f87     synthesis     -         -           -       -         -      288,103 (reach 1)
+   place-reach2      c671f87     placement     -7.49     -9,489      -       -         -      342,938 (synth)
+   place-reach2b     c671f87     global route  -3.28     -14.6       0       1,525     -      -
+   place-reach1a     2572131     placement     -0.039    -0.29       0       -         -      288,103 (synth)
+   place-reach1      17873f7     global route  -1.359    -46.7       +0.07   1,912     -      -        
+   place-reach1b     661043c     placement     -0.131    -1.72       +0.07   3,074     -      288,103 (synth)
+   spread C          1902c49     global route  -2.430    -10.7       +0.04   146       -      -
+   first-pass        fbfacf1     sign-off      -0.881    -2.857      -1.687  407       0      486,365 (routed)
+   first-pass        38d8880     sign-off      -0.881    -2.857      -1.687  407       0      486,365 (routed)
+   second-pass       d27c750     sign-off      -0.826    -10.39      -0.030  464       3      507,070 (routed)
+   third-pass-a      (working)   placement     -         -           -       -         -      - (DPL-0033)
+   third-pass-b      56bbff8     global route  +0.006    0.000       +0.05   802       -      -
+   third-pass-c      c7e8ba2     global route  -0.130    -0.130      +0.04   821       -      -
+   third-pass-d      cd38f55     global route  -0.068    -0.068      +0.14   0         -      -
+   third-pass-e      6e92d8f     detail route  -0.90     -25.9       -0.03   0         0      -
+   third-pass-f      6e92d8f     sign-off      -0.472    -0.930      +0.037  0         0      511,732 (routed)
+   third-pass-g      d399a1f     sign-off      -0.593    -0.958      +0.037  0         0      514,605 (routed)
+   fourth-pass-a     d399a1f     global route  +0.013    0.000       -       400       -      -
+   fourth-pass-c     272bffd     global route  +0.002    0.000       -       510       -      -
+   fourth-pass-g     39ffd02     global route  +0.002    0.000       -       89        -      -
+   fifth-pass-a      838610c     placement     -         -           -       -         -      - (RSZ-3006)
+   fifth-pass-b      97eb403     global route  -0.253    -0.253      -       118       -      -
+   fifth-pass-c      d3cf1d4     global route  -0.253    -0.253      -       150       -      -
+   fifth-pass-d      d3cf1d4     sign-off      -4.596    -220.7      -0.732  150       0      502,272 (routed)
+   sixth-pass-a      f8eec6f     placement     -1.244    -9.86       -       -         -      -
+   sixth-pass-b      f8eec6f     global route  -1.915    -280.8      -       330       -      - (router crash)
+   sixth-pass-b      0a4edd1     global route  -2.49     -           -0.28   330       -      - (detail route stopped)
+   sixth-pass-c      2b51b8a     placement     -0.111    -0.11       -       -         -      -
+   sixth-pass-c      0a4edd1     global route  -         -           -       19,141    -      - (stopped)
+   seventh-pass-a    76b602c     sign-off      -0.560    -0.621      +0.122  127       0      498,023 (routed)
+   seventh-pass-b    bdbf16a     global route  -         -           -       866       -      - (stopped)
+   seventh-pass-c    10d0740     global route  -         -           -       0         -      - (stopped in repair)
+   seventh-pass-d    eded66c     sign-off      -0.392    -0.392      +0.056  0         0      493,334 (routed)
+   eighth-pass-a     93405cf     sign-off      -0.037    -0.038      +0.073  0         0      497,626 (routed)
+   ninth-pass-a      dc682b8     sign-off      +0.097    0.000       +0.062  48        0      498,350 (routed)
+   ninth-pass-b      b1abbe5     sign-off      +0.117    0.000       +0.062  48        0      498,419 (routed)
+   tenth-pass-tb     b3df067     repair trial  +0.12     0.000       +0.05   -         0      - (trial b of the third round)
+   tenth-pass-tc     def0e66     repair trial  +0.12     0.000       +0.05   -         0      - (trial c of the third round)
+   tenth-pass-a      f9d0355     sign-off      +0.117    0.000       +0.065  48        0      499,055 (routed)
+   tenth-pass-td     76dd11a     repair trial  +0.05     0.000       +0.05   -         0      - (trial d of the fourth round)
+   tenth-pass-te     (working)   repair trial  -0.04     -0.04       +0.05   -         0      - (trial e, not kept)
+   tenth-pass-b      76dd11a     sign-off      +0.050    0.000       +0.064  48        0      499,137 (routed)
+   tenth-pass-tf     (working)   repair trial  +0.05     0.000       +0.05   -         0      - (trial f, buf_2 at small drivers)
+   tenth-pass-c      c459413     repair        -         -           -       48        -      - (stopped; repaired db matches -b)
+   tenth-pass-tg     (working)   repair trial  +0.12     0.000       +0.05   -         0      - (trial g, 5 slew pins)
+   tenth-pass-th     (working)   repair trial  +0.12     0.000       +0.05   -         0      - (trial h, 19 slew pins)
+   tenth-pass-ti     dd3c1d0     repair trial  +0.12     0.000       +0.05   -         0      - (trial i, no slew pin)
+   tenth-pass-d      dd3c1d0     sign-off      +0.117    0.000       +0.065  48        0      499,238 (routed; PASS)
+   tenth-pass-e      dd3c1d0     sign-off      +0.117    0.000       +0.065  48        0      499,238 (trial i's db; PASS)
+   tenth-pass-f      45a088d     sign-off      +0.117    0.000       +0.065  48        0      499,238 (clean clone; PASS)
+   eleventh-pass-a   480bfb1     clock tree    -0.453    -1.5        -       -         -      - (stopped; maj3 ripple)
+   ================  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
-`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_, `sixth-pass.rst`_, `seventh-pass.rst`_, `eighth-pass.rst`_, `ninth-pass.rst`_, `tenth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
+`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_, `sixth-pass.rst`_, `seventh-pass.rst`_, `eighth-pass.rst`_, `ninth-pass.rst`_, `tenth-pass.rst`_, `eleventh-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
 signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs and of fifth-pass-b and -c is at
 placement. fifth-pass-d and then seventh-pass-d were the database of release 1.0 until eighth-pass-a, a clean clone of the release
 commit, took their place (release-1.0.rst). sixth-pass-c's overflow is its congestion report's
@@ -99,6 +100,7 @@ for byte; it is the build of release 1.1 (release-1.1.rst).
 .. _eighth-pass.rst: eighth-pass.rst
 .. _ninth-pass.rst: ninth-pass.rst
 .. _tenth-pass.rst: tenth-pass.rst
+.. _eleventh-pass.rst: eleventh-pass.rst
 
 runs/signoff.csv holds the main figures of ninth-pass-b. It was written by ``signoff run signoff/stim.toml --record``
 on that run's database at commit 4532bea, and the sign-off's record check compares each later run with it; the records

@@ -1,0 +1,59 @@
+=====================================================================
+eleventh-pass: due queue order and the table write commit path
+=====================================================================
+
+Two faults were found in the block that tenth-pass-f signed off (design review rows A1 and A2). After a sharp
+speed-up a later row position could fall due before an earlier one, and the stale test then discarded the earlier
+position's row while that position was still queued. A ``TABLE_DATA`` write that completed with ``apb_pslverr``
+because ``rst_n`` fell had already been made, and ``rst_n`` could cut a macro write short at its latching edge.
+Commit 480bfb1 changed the RTL for both, and a new layout was run from a clean clone rather than an ECO on
+tenth-pass-f's database, because the commit path adds registers and a crossing.
+
+Tests of the two faults
+=======================
+
+Both tests fail on the RTL of tenth-pass-f and pass on 480bfb1 (``signoff run --only design,bench``, the
+new tests and vectors with the old RTL in a scratch copy):
+
+.. table:: New tests on the old and new RTL
+
+   ==================================================  ==================================  ==============
+   Test                                                RTL of 45a088d                      RTL of 480bfb1
+   ==================================================  ==================================  ==============
+   ``speeds``, scenario ``speed_step``                 706 mismatches, from drop 10 on     pass
+   ``resets``, ``rst_n`` 4 to 16 cycles into a table   16 of 24 refused writes kept the    pass
+   write, in half-cycle steps                          new word
+   ==================================================  ==================================  ==============
+
+The sign-off's mutant draw on 480bfb1 then left two new survivors (the cap of the second due queue entry inverted,
+``commit_last`` stuck at 0). Scenario ``speed_queue`` and a completed write ahead of each write of the ``rst_n``
+sweep, so that refused writes meet both states of the commit toggle, kill both (commit 7027254): 29 of 30, the
+survivor the equivalent mutant at ``rtl/conflict_resolver.sv`` line 230.
+
+eleventh-pass-a: stopped after the clock tree
+=============================================
+
+A clean clone of 480bfb1 (brought to 7027254, which changes only the bench) ran ``make signoff NUM_CORES=12``.
+Placement ended with three failing endpoints at ss with ideal clocks, all in the encoder interpolator::
+
+    setup slow clk   wns   -0.344 tns     -0.671
+    Startpoint: u_encoder_interpolator.next_tag[0]_reg
+    Endpoint: u_encoder_interpolator.entry_gap[1]_reg
+     ... 14 x sky130_fd_sc_hd__maj3_2, 0.67 to 0.74 ns each ...
+                                        -0.344   slack (VIOLATED)
+
+The clock tree's repair left two (``[WARNING RSZ-0062] Unable to repair all setup violations``, WNS -0.453 ns at
+``u_encoder_interpolator.entry_gap``), and the run was stopped there. The new due queue logic made synthesis map the
+encoder interpolator afresh, and the compare of the position index with ``PAGE_ROWS`` came out as a ripple of maj3
+cells: OpenSTA on the synthesized netlists, unplaced at ss, gives 10.84 ns to ``entry_gap[1]`` against 6.80 ns in
+45a088d's netlist, and the worst core path of the module rose from below 8.96 ns to 10.84 ns.
+
+Commit 07f9a84 keeps a gap flag beside the position index instead: the index counts up by one from 0 and ``PAGE_ROWS``
+changes only while stopped, so the flag is set when the index meets ``PAGE_ROWS`` and loaded again at a start and a
+page end. The bench passes 16 of 16 and the mutants 29 of 30 with the same survivor. The synthesized netlist's worst
+core path unplaced is then 9.15 ns, a clock gate's enable in the register file; the encoder's paths are below it.
+
+eleventh-pass-b
+===============
+
+A clean clone of 07f9a84 with an empty build, ``make signoff NUM_CORES=14``.
