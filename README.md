@@ -7,13 +7,20 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 
 ![Routed block](runs/tenth-pass/layout.png)
 
-The block is **signed off**: `make signoff NUM_CORES=7` in tenth-pass-f, a clean clone of commit 45a088d with an
-empty build and every stage at that one commit, gave **SIGNOFF PASS** (30 checks passed; not applicable: frozen,
-rebuilt, levels, faults) with every own check passing, and `signoff run --release` on the same build passed as well
-(runs/tenth-pass.rst). Later commits change only documents and records, which the flow does not read. Its databases
-are byte-identical to those of tenth-pass-d (a clean clone of ba41fec brought to dd3c1d0, whose flow files are
-45a088d's, before its fourth repair round) and its sign-off figures equal tenth-pass-d's; tenth-pass-e, which signed
-off the same repaired database in another build, gave SIGNOFF PASS too.
+**The current RTL is not signed off.** Commits 480bfb1 and 07f9a84 changed the RTL to mend two faults of the
+signed-off design (design review rows A1 and A2): row positions now fall due in position order after a sharp
+speed-up, and a `TABLE_DATA` write is carried out only after the APB side has completed it without error, by a commit
+path that `rst_n` does not clear. The new layout run of that RTL, eleventh-pass-b (a clean clone of 07f9a84,
+`make signoff NUM_CORES=14`, runs/eleventh-pass.rst), had reached detailed routing when these figures were written;
+eleventh-pass-a, of 480bfb1, was stopped after the clock tree on a setup miss that 07f9a84 removed. The figures below
+are still those of tenth-pass-f, the layout of the RTL before the mends.
+
+tenth-pass-f, a clean clone of commit 45a088d with an empty build and every stage at that one commit, gave **SIGNOFF
+PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults) with every own check passing, and `signoff
+run --release` on the same build passed as well (runs/tenth-pass.rst). Its databases are byte-identical to those of
+tenth-pass-d (a clean clone of ba41fec brought to dd3c1d0, whose flow files are 45a088d's, before its fourth repair
+round) and its sign-off figures equal tenth-pass-d's; tenth-pass-e, which signed off the same repaired database in
+another build, gave SIGNOFF PASS too.
 
 tenth-pass-b, the best build before, gave SIGNOFF OPEN on 30 slew pins at ss; tenth-pass-a, 80.
 
@@ -27,13 +34,15 @@ buffers towards their small drivers; in the dense north band they found no free 
 over the limit. The rewritten round left none.
 
 Release 1.1 (runs/release-1.1.rst) is the hand-off set of tenth-pass-f, commit 45a088d: `make views` on its build,
-whose view check passed 60 of 60 items. It takes the place of release 1.0 (runs/release-1.0.rst), eighth-pass-a's set
+whose view check passed 60 of 60 items. It has both faults that the later RTL mends, and the integration notes' figures
+are still tenth-pass-f's. It takes the place of release 1.0 (runs/release-1.0.rst), eighth-pass-a's set
 at commit 93405cf, which was not signed off.
 
 ## Targets
 
 Each figure names the run that produced it, recorded in [runs/](runs/). tenth-pass-f is the build described above
-(commit 45a088d) and the build of release 1.1; eighth-pass-a (commit 93405cf) is the build of release 1.0.
+(commit 45a088d, the RTL before the mends) and the build of release 1.1; eighth-pass-a (commit 93405cf) is the build of
+release 1.0. The bench, coverage and mutant figures of the current RTL are given under Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,6 +80,25 @@ catch scheduler, whose plan-cycle path missed setup by 1.85 ns in the third pass
 the second proof. Any later change to rtl/ names the report, review row or failing test that calls for it in its commit
 message.
 
+Commits 480bfb1 and 07f9a84 changed the RTL after tenth-pass-f's sign-off, for review rows A1 and A2:
+
+- Each net forward edge caps the print time of every position already placed at that of a position on the edge
+  (specification 5.4), so positions fall due in order and no row of a queued position is discarded. Bench scenario
+  `speed_step` (edge period 1,500 then 300) fails on the RTL of 45a088d (706 mismatches, row 1 discarded and an
+  underrun) and passes now.
+- A `TABLE_DATA` write is acknowledged first and carried out when a commit toggle from the APB side arrives, which
+  flips only when the access completes without error (specification 4.2 and 4.3). The commit synchronizer, the loaded
+  write and the port 0 chip selects and write enable are not cleared by `rst_n`. The `resets` run's sweep of `rst_n`
+  4 to 16 clk cycles into a table write fails on the RTL of 45a088d (16 of 24 refused writes kept the new word) and
+  passes now.
+- 07f9a84 keeps the gap bit of the next position as a flag beside the position index, because the re-synthesized
+  compare of the index with `PAGE_ROWS` missed setup by 0.453 ns after the clock tree in eleventh-pass-a.
+
+On 07f9a84 the bench passes 16 of 16 runs, coverage is 100% of lines and 99.7% of branches, and the mutants 29 of 30
+(96.7%) with every control mutant killed (`signoff run --only lock,design,bench,coverage,mutants`); the survivor is the
+equivalent one below. No ECO was made: the mends go through a full layout run, eleventh-pass-b, and no ECO script or
+patch is kept for them.
+
 Closed:
 
 - Specification, interface, design review and integration notes in [doc/](doc/).
@@ -83,8 +111,8 @@ Closed:
   gates, the SRAM clock pins and the port registers' leaves, kept on their own side of the macros, and trees of small
   leaves below the larger gates, repair at global route, antenna repair, routing, a routed-layout repair in three
   stages of four rounds, fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
-- Sign-off: SIGNOFF PASS in tenth-pass-f (and before it in tenth-pass-d and -e), and `signoff run --release` passing
-  on it with an empty pending list.
+- Sign-off of the RTL before the mends: SIGNOFF PASS in tenth-pass-f (and before it in tenth-pass-d and -e), and
+  `signoff run --release` passing on it with an empty pending list.
   Setup and hold at every corner and mode, slew, capacitance and fanout, the clock-pin slew at tt, the port-register
   window, routing, DRC, LVS, antennas, placement, macros, grid, IR drop, crossings, equivalence, gate-level bench
   runs, constraints, exceptions, power, the goals, coverage, mutants and the record pass, and so do the own checks of
@@ -95,7 +123,10 @@ Closed:
 
 Open:
 
-- The functional setup margin at ss is +0.117 ns; the worst path runs from `u_register_file.drop_period[0]_reg` to
+- Sign-off of the current RTL (07f9a84): eleventh-pass-b had not finished when this was written, so the layout,
+  timing, power and the own checks of the routed layout stand unmeasured for it, and release 1.1 and the integration
+  notes' figures are of the RTL before the mends.
+- In tenth-pass-f the functional setup margin at ss is +0.117 ns; the worst path runs from `u_register_file.drop_period[0]_reg` to
   `u_catch_scheduler.remainder[14]_reg`. Global placement left the remainder's top four bits (`remainder[12]` to
   `[15]`) at y = 1,006 to 1,009 um, under the row buffer's high macro (y = 1,034 to 1,450 um), while the other twelve
   bits and the next-state logic sit above it at y = 1,469 to 1,480 um; after the placement without pins all sixteen had
