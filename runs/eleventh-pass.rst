@@ -56,4 +56,21 @@ core path unplaced is then 9.15 ns, a clock gate's enable in the register file; 
 eleventh-pass-b
 ===============
 
-A clean clone of 07f9a84 with an empty build, ``make signoff NUM_CORES=14``.
+A clean clone of 07f9a84 with an empty build, ``make signoff NUM_CORES=14``. The figures so far are the flow's own,
+read with the flow's constraints, which also time ``scan_en`` into the scan flops' SCE pins although neither sign-off
+mode does (both hold the test controls at 0):
+
+.. table:: eleventh-pass-b by stage
+
+   ===================  ======================================================================================
+   Stage                Result
+   ===================  ======================================================================================
+   Placement            setup -0.063 ns at ss with ideal clocks (one endpoint), hold +0.04 ns
+   Clock tree           worst slack -0.33 ns after its repair, hold +0.15 ns
+   Global route         worst slack -0.98 ns at ``u_row_ingress.buffer_din0[32]_reg/SCE``, hold +0.11 ns;
+                        overflow 90 (61 of it on met2), 4,498,896 um of wire
+   Detailed route       1,110 violations in iteration 17, after 429 in iteration 16
+   ===================  ======================================================================================
+
+Its detailed routing was still converging when this record was written, so the routed-layout repair, the fillers,
+the sign-off and the own checks of this run are not in it.
