@@ -126,6 +126,10 @@ Open:
 - Sign-off of the current RTL (07f9a84): eleventh-pass-b had not finished when this was written, so the layout,
   timing, power and the own checks of the routed layout stand unmeasured for it, and release 1.1 and the integration
   notes' figures are of the RTL before the mends.
+- A completed table write survives a `presetn` that falls after the master has sampled the completion only because the
+  commit toggle reaches the core first, by about one clk cycle at the specified clock periods. The bench's `presetn`
+  sweep passes, but it does not model metastability in the commit synchronizer, so this margin is found by reasoning
+  and not tested.
 - In tenth-pass-f the functional setup margin at ss is +0.117 ns; the worst path runs from `u_register_file.drop_period[0]_reg` to
   `u_catch_scheduler.remainder[14]_reg`. Global placement left the remainder's top four bits (`remainder[12]` to
   `[15]`) at y = 1,006 to 1,009 um, under the row buffer's high macro (y = 1,034 to 1,450 um), while the other twelve
