@@ -70,7 +70,7 @@ mode does (both hold the test controls at 0):
    Global route         worst slack -0.98 ns at ``u_row_ingress.buffer_din0[32]_reg/SCE``, hold +0.11 ns;
                         overflow 90 (61 of it on met2), 4,498,896 um of wire
    Detailed route       1,110 violations in iteration 17, 225 in iteration 22; the first attempt was ended
-                        there. The second: 61 in iteration 39, 30 in iterations 43 to 45
+                        there. The second: 61 in iteration 39, 30 in iterations 43 to 45, 24 in iterations 46 and 47
    ===================  ======================================================================================
 
 The first attempt at detailed routing was ended at iteration 22 by the end of the machine's working period, with the
@@ -78,5 +78,5 @@ databases up to ``5_1_grt.odb`` saved. The detailed route was then run again in 
 ``5_1_grt.odb`` (the ORFS target ``5_2_route.odb`` alone, ``NUM_CORES=14``), since the router keeps no checkpoint
 of its own. At the same thread count it gave the same violation count in every iteration up to iteration 22, as the
 router should. It took 24 minutes to reach iteration 5, and the later iterations took 3 to 10 minutes each.
-Iteration 45 still had 30 violations, and detailed routing was still running when this record was written. So the
+Iteration 47 still had 24 violations, and detailed routing was still running when this record was written. So the
 routed-layout repair, the fillers, the sign-off and the own checks of this run are not in this record yet.

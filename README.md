@@ -124,7 +124,7 @@ Closed:
 Open:
 
 - Sign-off of the current RTL (07f9a84): eleventh-pass-b had not finished when this was written. Its detailed
-  routing, run again from its saved global route, had 30 violations left at iteration 45 and was still running. So the
+  routing, run again from its saved global route, had 24 violations left at iteration 47 and was still running. So the
   layout, timing, power and the own checks of the routed layout stand unmeasured for it, and release 1.1 and the
   integration notes' figures are of the RTL before the mends.
 - A completed table write survives a `presetn` that falls after the master has sampled the completion only because the
