@@ -352,6 +352,15 @@ source $::env(STIM_ROOT)/flow/buffer_chains.tcl
 if { [stim_remove_buffer_chains] > 0 } {
   repair_timing_helper -hold
 }
+
+# The hold buffers of the input ports are laid along the way from the pin to
+# the load before they are legalized (port_chains.tcl). On eleventh-pass-b's
+# database after this stage, a plain global route (no repair, the stage's
+# layer adjustments) then gave a total overflow of 23 instead of 122, and
+# none of the 61 that its congestion report had put in front of the rb_in
+# pins.
+source $::env(STIM_ROOT)/flow/port_chains.tcl
+stim_string_port_chains
 detailed_placement
 utl::info FLW 950 "Placement violations [check_placement -verbose]."
 
