@@ -78,5 +78,56 @@ databases up to ``5_1_grt.odb`` saved. The detailed route was then run again in 
 ``5_1_grt.odb`` (the ORFS target ``5_2_route.odb`` alone, ``NUM_CORES=14``), since the router keeps no checkpoint
 of its own. At the same thread count it gave the same violation count in every iteration up to iteration 22, as the
 router should. It took 24 minutes to reach iteration 5, and the later iterations took 3 to 10 minutes each.
-Iteration 47 still had 24 violations, and detailed routing was still running when this record was written. So the
-routed-layout repair, the fillers, the sign-off and the own checks of this run are not in this record yet.
+Iteration 51 still had 21 violations (shorts: 9 on met1, 5 on met2, 7 on met4) when the machine's processes ended,
+about six hours after the rerun began. No routed database was written, and the run was not continued: at that pace
+detailed routing alone would not leave time for the repair and the sign-off, so the cause was looked for first.
+
+Where eleventh-pass-b's routing stuck
+=====================================
+
+The router's own reports every fifth iteration (``5_route_drc.rpt-5`` to ``-50``) put its violations in one field:
+x 700 to 850 um, y 0 to 50 um, the rows in front of the 128 ``rb_in`` pins on the south edge (x 728 to 904 um). That
+field held 981 of the 1,037 violations after iteration 5, 242 of 244 after iteration 20, and every one from iteration
+25 on; 19 of the 21 at iteration 50 lie at x 750 to 800 um. The global
+route's congestion report put 61 of its 90 overflow in the same field. The figures below come from scratch OpenROAD
+sessions on eleventh-pass-b's ``4_cts.odb`` and ``5_1_grt.odb`` (build of that run, not committed):
+
+- The box x 700 to 860 um, y 0 to 60 um holds 967 cells (taps and fillers not counted) whose area is 77% of the box;
+  523 of them are hold buffers. In 20 by 10 um bins, the rows up to y 30 um are 90 to 110% full (cell centres
+  counted).
+- Each ``rb_in`` bit goes from the pin through six to eight buf_2 hold buffers and the port's input buffer to its
+  ``u_readback_pipe.stage_1`` flop. Hold repair puts each buffer at the pin, and legalization then moved them to the
+  nearest free sites, so the chains run back and forth: ``rb_in[34]`` goes to buffers at x 773, 768, 696, 763, 749,
+  721 and 730 um before its flop at x 765 um, all within 40 um of the edge.
+- The hold need is the constraints': ``rb_in`` has a minimum input delay of 0 at the clock arrival of the register
+  nearest the mean (``u_readback_pipe.rb_out[36]_reg``). At ff with placement parasitics that register's clock
+  arrives at 2.25 ns early and ``stage_1[34]_reg`` at 2.45 ns late (OCV derates and 0.05 ns of uncertainty), and repair
+  keeps a 0.15 ns margin. tenth-pass-f had a like number of hold buffers (2,338).
+
+Two trials on a copy of ``4_cts.odb``, each followed by a plain global route (the stage's layer adjustments, no
+repair, four threads) to compare with the same route of the database as it was:
+
+.. table:: Global route of the clock-tree database, trials
+
+   ==========================================================  ================  ====================  ===============
+   Database                                                    Total overflow    Overflow before the   Wire (um)
+                                                                                 ``rb_in`` pins
+   ==========================================================  ================  ====================  ===============
+   eleventh-pass-b's ``4_cts.odb``                             122               61 of 90 in report    4,346,399
+   hold buffers legalized with two sites of padding each side  490               (grew)                4,421,699
+   short input-port chains laid along the way pin to load      23                0                     4,315,501
+   ==========================================================  ================  ====================  ===============
+
+Padding spread the buffers further from each other without taking the chains' wires out of the field. Laying each
+chain on the line from its pin to its flop takes the back-and-forth out: ``flow/port_chains.tcl`` (commit 22acc57)
+does it for every input port chain made only of the input buffer and hold buffers whose load lies within 200 um of
+the pin (846 buffers of 145 chains here), and ``flow/post_cts.tcl`` calls it before the stage's last legalization.
+Longer chains are left alone, since their buffers may take the net round a macro.
+
+eleventh-pass-c
+===============
+
+A clone of 22acc57 whose build holds eleventh-pass-b's stages through placement, copied, with every later result
+removed; ``make signoff NUM_CORES=14`` then ran the clock tree onwards. 22acc57 differs from 07f9a84 in no file that
+synthesis, floorplan or placement reads (only ``flow/port_chains.tcl``, ``flow/post_cts.tcl`` and the records), so
+a clean build of 22acc57 at 14 threads would run those stages on the same inputs (no such build was made).

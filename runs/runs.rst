@@ -63,7 +63,7 @@ figure.
    tenth-pass-e      dd3c1d0     sign-off      +0.117    0.000       +0.065  48        0      499,238 (trial i's db; PASS)
    tenth-pass-f      45a088d     sign-off      +0.117    0.000       +0.065  48        0      499,238 (clean clone; PASS)
    eleventh-pass-a   480bfb1     clock tree    -0.453    -1.5        -       -         -      - (stopped; maj3 ripple)
-   eleventh-pass-b   07f9a84     global route  -0.98     -           +0.11   90        -      - (SCE pins; detailed route: 24 violations at iteration 47)
+   eleventh-pass-b   07f9a84     global route  -0.98     -           +0.11   90        -      - (SCE pins; detailed route stopped, 21 at it. 51)
    ================  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,

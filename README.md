@@ -10,10 +10,12 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 **The current RTL is not signed off.** Commits 480bfb1 and 07f9a84 changed the RTL to mend two faults of the
 signed-off design (design review rows A1 and A2): row positions now fall due in position order after a sharp
 speed-up, and a `TABLE_DATA` write is carried out only after the APB side has completed it without error, by a commit
-path that `rst_n` does not clear. The new layout run of that RTL, eleventh-pass-b (a clean clone of 07f9a84,
-`make signoff NUM_CORES=14`, runs/eleventh-pass.rst), had reached detailed routing when these figures were written;
-eleventh-pass-a, of 480bfb1, was stopped after the clock tree on a setup miss that 07f9a84 removed. The figures below
-are still those of tenth-pass-f, the layout of the RTL before the mends.
+path that `rst_n` does not clear. The layout run of that RTL, eleventh-pass-c (commit 22acc57, runs/eleventh-pass.rst),
+was in its global-route stage when these figures were written. eleventh-pass-b (a clean clone of 07f9a84) was stopped
+in detailed routing with 21 shorts left after 51 iterations, all in front of the `rb_in` pins, where legalization had
+scattered the ports' hold-buffer chains; 22acc57 lays those chains along the way from pin to load. eleventh-pass-a, of
+480bfb1, was stopped after the clock tree on a setup miss that 07f9a84 removed. The figures below are still those of
+tenth-pass-f, the layout of the RTL before the mends.
 
 tenth-pass-f, a clean clone of commit 45a088d with an empty build and every stage at that one commit, gave **SIGNOFF
 PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults) with every own check passing, and `signoff
@@ -123,9 +125,8 @@ Closed:
 
 Open:
 
-- Sign-off of the current RTL (07f9a84): eleventh-pass-b had not finished when this was written. Its detailed
-  routing, run again from its saved global route, had 24 violations left at iteration 47 and was still running. So the
-  layout, timing, power and the own checks of the routed layout stand unmeasured for it, and release 1.1 and the
+- Sign-off of the current RTL (07f9a84, flow of 22acc57): eleventh-pass-c had not finished when this was written. So
+  the layout, timing, power and the own checks of the routed layout stand unmeasured for it, and release 1.1 and the
   integration notes' figures are of the RTL before the mends.
 - A completed table write survives a `presetn` that falls after the master has sampled the completion only because the
   commit toggle reaches the core first, by about one clk cycle at the specified clock periods. The bench's `presetn`
