@@ -131,3 +131,65 @@ A clone of 22acc57 whose build holds eleventh-pass-b's stages through placement,
 removed; ``make signoff NUM_CORES=14`` then ran the clock tree onwards. 22acc57 differs from 07f9a84 in no file that
 synthesis, floorplan or placement reads (only ``flow/port_chains.tcl``, ``flow/post_cts.tcl`` and the records), so
 a clean build of 22acc57 at 14 threads would run those stages on the same inputs (no such build was made).
+
+.. table:: eleventh-pass-c by stage
+
+   ===================  ======================================================================================
+   Stage                Result
+   ===================  ======================================================================================
+   Clock tree           846 buffers of 145 input port chains laid pin to load (FLW-0906); worst slack -0.33 ns
+                        and hold +0.14 ns with the flow's constraints (eleventh-pass-b: -0.33, +0.15); 13 minutes
+   Global route         no overflow in the final congestion report (eleventh-pass-b: 90); repair put 292 buffers
+                        on 1,224 nets and 85 hold buffers; worst slack -0.85 ns with the flow's constraints
+                        (eleventh-pass-b: -0.98), hold +0.14 ns; 35 minutes
+   Detailed route       25,172, 11,100, 9,805, 767, 62, 12, 12 and 0 violations in iterations 0 to 7; five rounds
+                        of antenna repair then left one net (``u_row_buffer.u_high.u_macro/web0``, met3 side area);
+                        42 minutes at 14 threads
+   Routed repair        first round: 102 drivers sized up, 88 nets split, 12 taken round a macro, 105 cells added,
+                        544 nets routed again; second: 9 drivers, 60 nets; third: 1 SRAM output load moved to its
+                        pin, 11 drive-8 drivers split or taken round a macro, 38 cells, 196 nets; fourth: 15 cells,
+                        32 nets. ``check_antennas`` on the third round's database: no violation
+   ===================  ======================================================================================
+
+The flow's first make was stopped when it reached the sign-off command, and ``make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record`` then ran the sign-off and the own checks on the same build, since the figures of the new RTL
+were bound to move from those that ``runs/signoff.csv`` holds. That file is not committed from this run, as the run
+did not sign off.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL stim (not signed off): 26 passed; failed: slack, clocks, goals; not applicable: frozen, rebuilt,
+levels, faults, record`` (``record`` wrote its figures instead of comparing them). The three that failed::
+
+    fail setup/func/ss_100C_1v60: -0.40781 ns (at least 0), u_encoder_interpolator.fraction[1]_reg/Q to
+         u_encoder_interpolator.product_low[9]_reg/D; 4 of 10421 endpoints miss, by 0.9801 ns in all
+    fail port_skew/func/ss_100C_1v60/clk: 0.55597 ns (at most 0.5), u_encoder_interpolator.reverse_count[2]_reg/CLK
+         at 6.512, mean 5.956; 1 of 1776 port registers over
+    fail die_area_um2: 4.2128e+06 (at most 4.19e+06)
+
+- **Setup.** The four failing endpoints are ``product_low`` bits of the encoder interpolator's multiply. The worst path
+  leaves ``_3604_``, an a222oi_1, through four clkbuf_1 repair buffers (``wire9120`` to ``wire9123``, 0.19 to 0.22 ns
+  each), a buf_8 of the first repair round (``eco_split_309034``) and two more small buffers (``wire3141``,
+  ``wire3140``) before ``_3605_``: 1.63 ns between the two gates, then two maj3 pairs of the adder at 0.72 to 0.75 ns
+  each.
+- **Port-register window.** One register of the encoder interpolator's reverse count, at 0.556 ns after the mean
+  against 0.5 ns.
+- **Outline.** ``scripts/floorplan.py`` sizes the core from the synthesized netlist's cell area at 46% utilization.
+  The mended RTL synthesizes to 35,315 cells (tenth-pass-f: 34,487), and the outline came out at 2,510.22 x
+  1,678.24 um, 4,212,752 um2, over the specification's 4,190,000 um2 (tenth-pass-f: 4,187,554 um2). eleventh-pass-b had
+  the same floorplan. No repair of the routed layout can change this; it needs a floorplan capped at the limit and a
+  new run from the floorplan.
+
+Figures of the sign-off (``report.json`` of this run): setup in func +3.239 ns at tt and +4.338 ns at ff, in shift
++1.433 ns at ss; hold +0.385 ns at ss, +0.155 ns at tt, +0.080 ns at ff in both modes; DRC, LVS, antennas and routing
+clean (0 router violations); 52,367 placed cells, 507,659 um2 of cells, utilization 51.85%; 3,520,483 um of wire;
+power 90.1 mW in the workload run at tt; IR drop 1.175 mV (0.065%); clock-pin slew 136.7 ps at tt; bench 16 of 16,
+coverage 100% of lines and 99.7% of branches, mutants 29 of 30 with every control mutant killed.
+
+Every own check passed: check-cells-final (196 of 196), check-hold-share (2,097 hold buffers, 10,552.6 um2, 2.08% of
+507,659.4 um2), check-utilization (45.96% at the start, 51.85% final), check-clock-slew (12 of 12; worst 0.471 ns at ss,
+at ``clkbuf_1_1_0_clk_root/A``), check-scan-shift (5,001 flops on 8 chains of 625 and 626, each shifted intact),
+check-reset-x, the four self-tests, ``formal-offset`` and ``formal-catch``.
+
+The layout picture of this run is runs/eleventh-pass/layout.png (``6_final.odb``, drawn by ``flow/images.tcl``).

@@ -64,6 +64,7 @@ figure.
    tenth-pass-f      45a088d     sign-off      +0.117    0.000       +0.065  48        0      499,238 (clean clone; PASS)
    eleventh-pass-a   480bfb1     clock tree    -0.453    -1.5        -       -         -      - (stopped; maj3 ripple)
    eleventh-pass-b   07f9a84     global route  -0.98     -           +0.11   90        -      - (SCE pins; detailed route stopped, 21 at it. 51)
+   eleventh-pass-c   22acc57     sign-off      -0.408    -0.980      +0.080  0         0      507,659 (routed; FAIL)
    ================  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
@@ -85,7 +86,9 @@ fourth round's later trials on the same third-round database (-tf, -tg and -th n
 tenth-pass-d is a clean clone of ba41fec brought to dd3c1d0 before its fourth round; tenth-pass-e is trial i's
 repaired database signed off in tenth-pass-b's build at dd3c1d0; their final databases are byte-identical.
 tenth-pass-f is a clean clone of 45a088d with every stage at that commit, whose databases equal tenth-pass-d's byte
-for byte; it is the build of release 1.1 (release-1.1.rst).
+for byte; it is the build of release 1.1 (release-1.1.rst). eleventh-pass-c is a clone of 22acc57 whose stages through
+placement are eleventh-pass-b's (07f9a84, whose files read by those stages are 22acc57's); its sign-off failed on
+setup, the port-register window and the outline (eleventh-pass.rst).
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst

@@ -10,12 +10,15 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 **The current RTL is not signed off.** Commits 480bfb1 and 07f9a84 changed the RTL to mend two faults of the
 signed-off design (design review rows A1 and A2): row positions now fall due in position order after a sharp
 speed-up, and a `TABLE_DATA` write is carried out only after the APB side has completed it without error, by a commit
-path that `rst_n` does not clear. The layout run of that RTL, eleventh-pass-c (commit 22acc57, runs/eleventh-pass.rst),
-was in its global-route stage when these figures were written. eleventh-pass-b (a clean clone of 07f9a84) was stopped
-in detailed routing with 21 shorts left after 51 iterations, all in front of the `rb_in` pins, where legalization had
-scattered the ports' hold-buffer chains; 22acc57 lays those chains along the way from pin to load. eleventh-pass-a, of
-480bfb1, was stopped after the clock tree on a setup miss that 07f9a84 removed. The figures below are still those of
-tenth-pass-f, the layout of the RTL before the mends.
+path that `rst_n` does not clear. The layout run of that RTL, eleventh-pass-c (flow of commit 22acc57,
+runs/eleventh-pass.rst), routed without violations and gave **SIGNOFF FAIL** on three items: setup in the func mode
+at ss (-0.408 ns, four `product_low` endpoints of the encoder interpolator), the port-register window (0.556 ns
+against 0.5 ns, one register) and the outline (4,212,752 um2 against 4,190,000 um2, since the floorplan follows the
+larger netlist). Its other 26 checks and every own check passed. eleventh-pass-b (a clean clone of 07f9a84) was
+stopped in detailed routing with 21 shorts left after 51 iterations, all in front of the `rb_in` pins, where
+legalization had scattered the ports' hold-buffer chains; 22acc57 lays those chains along the way from pin to load.
+eleventh-pass-a, of 480bfb1, was stopped after the clock tree on a setup miss that 07f9a84 removed. The figures below
+are still those of tenth-pass-f, the layout of the RTL before the mends; eleventh-pass-c's are in its record.
 
 tenth-pass-f, a clean clone of commit 45a088d with an empty build and every stage at that one commit, gave **SIGNOFF
 PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults) with every own check passing, and `signoff
@@ -98,7 +101,7 @@ Commits 480bfb1 and 07f9a84 changed the RTL after tenth-pass-f's sign-off, for r
 
 On 07f9a84 the bench passes 16 of 16 runs, coverage is 100% of lines and 99.7% of branches, and the mutants 29 of 30
 (96.7%) with every control mutant killed (`signoff run --only lock,design,bench,coverage,mutants`); the survivor is the
-equivalent one below. No ECO was made: the mends go through a full layout run, eleventh-pass-b, and no ECO script or
+equivalent one below. No ECO was made: the mends go through a new layout run (eleventh-pass-b, then eleventh-pass-c), and no ECO script or
 patch is kept for them.
 
 Closed:
@@ -111,7 +114,7 @@ Closed:
 - The flow from synthesis to GDS: floorplan, grid, scan insertion, stitching and restitching by place, placement with
   buffers that take the nets round the macros, clock trees whose trunk and branches go round them too, with taps for the
   gates, the SRAM clock pins and the port registers' leaves, kept on their own side of the macros, and trees of small
-  leaves below the larger gates, repair at global route, antenna repair, routing, a routed-layout repair in three
+  leaves below the larger gates, hold-buffer chains of the input ports laid from pin to load, repair at global route, antenna repair, routing, a routed-layout repair in three
   stages of four rounds, fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
 - Sign-off of the RTL before the mends: SIGNOFF PASS in tenth-pass-f (and before it in tenth-pass-d and -e), and
   `signoff run --release` passing on it with an empty pending list.
@@ -125,9 +128,16 @@ Closed:
 
 Open:
 
-- Sign-off of the current RTL (07f9a84, flow of 22acc57): eleventh-pass-c had not finished when this was written. So
-  the layout, timing, power and the own checks of the routed layout stand unmeasured for it, and release 1.1 and the
-  integration notes' figures are of the RTL before the mends.
+- Sign-off of the current RTL (07f9a84, flow of 22acc57). eleventh-pass-c gave SIGNOFF FAIL on three items, and
+  release 1.1 and the integration notes' figures are of the RTL before the mends:
+  - Outline: `scripts/floorplan.py` sizes the core at 46% utilization of the synthesized netlist's cell area, and the
+    mended RTL's 35,315 cells (34,487 before) gave 2,510.22 x 1,678.24 um. The floorplan has to be capped at the
+    specification's outline, which needs a new run from the floorplan on.
+  - Setup in func at ss: -0.408 ns, TNS -0.98 ns over four `u_encoder_interpolator.product_low` endpoints; the worst
+    path has 1.63 ns of small repair buffers (four clkbuf_1 in a row) between two gates of the multiply.
+  - Port-register window at ss: `u_encoder_interpolator.reverse_count[2]_reg` 0.556 ns after the mean (limit 0.5 ns).
+  The routed-layout repair has no round for the last two yet; eleventh-pass-c's other figures (hold +0.080 ns at ff,
+  power 90.1 mW, 2,097 hold buffers, 2.08%) are in runs/eleventh-pass.rst.
 - A completed table write survives a `presetn` that falls after the master has sampled the completion only because the
   commit toggle reaches the core first, by about one clk cycle at the specified clock periods. The bench's `presetn`
   sweep passes, but it does not model metastability in the commit synchronizer, so this margin is found by reasoning
