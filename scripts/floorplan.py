@@ -15,6 +15,8 @@ import cell_report
 import liberty
 
 UTILIZATION   = 0.46
+# The specification's largest outline (die area, um2)
+OUTLINE_MAX   = 4190000.0
 ASPECT        = 1.5
 CHANNEL_MIN   = 190.0
 CHANNEL_MAX   = 260.0
@@ -151,9 +153,16 @@ def main():
     macro_area = sum(macro_sizes[cell_type][0] * macro_sizes[cell_type][1] for cell_type in macros.values())
 
     # Outline
+    # The core is sized for the planned utilization, but the outline never
+    # exceeds the specification's: a netlist too large for it gets a core at
+    # the largest outline instead, and so a higher utilization at the start.
     core_area = (cell_area + macro_area) / UTILIZATION
-    core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    core_height = snap(core_area / core_width, ROW_HEIGHT)
+    while True:
+        core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
+        core_height = snap(core_area / core_width, ROW_HEIGHT)
+        if (core_width + 2 * MARGIN_X) * (core_height + 2 * MARGIN_Y) <= OUTLINE_MAX:
+            break
+        core_area *= 0.999
     core_x0, core_y0 = MARGIN_X, MARGIN_Y
     core_x1, core_y1 = round(core_x0 + core_width, 3), round(core_y0 + core_height, 3)
     die = (0.0, 0.0, round(core_x1 + MARGIN_X, 3), round(core_y1 + MARGIN_Y, 3))
@@ -374,7 +383,8 @@ def main():
         json.dump(plan, handle, indent=1)
 
     print(f'floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width:.2f} x '
-          f'{core_height:.2f} um at {UTILIZATION:.0%}')
+          f'{core_height:.2f} um at {(cell_area + macro_area) / (core_width * core_height):.2%} '
+          f'(planned {UTILIZATION:.0%}, outline at most {OUTLINE_MAX:.0f} um2)')
     print(f'floorplan: channels {channel:.1f} um wide, edge strips {strip:.2f} um, bands ' +
           ', '.join(f'{band} {high - low:.1f}' for band, (low, high) in bands.items()))
     print('floorplan: tracks at the macro faces')
