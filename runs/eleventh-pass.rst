@@ -193,3 +193,13 @@ at ``clkbuf_1_1_0_clk_root/A``), check-scan-shift (5,001 flops on 8 chains of 62
 check-reset-x, the four self-tests, ``formal-offset`` and ``formal-catch``.
 
 The layout picture of this run is runs/eleventh-pass/layout.png (``6_final.odb``, drawn by ``flow/images.tcl``).
+
+After eleventh-pass-c
+=====================
+
+Commit 7beb790 caps the outline in ``scripts/floorplan.py`` at the specification's 4,190,000 um2: the core shrinks in
+0.1% steps until the outline fits. Run alone on eleventh-pass-c's synthesized netlist, the script gives a die of
+2,503.78 x 1,672.8 um (4,188,322 um2), 46.23% utilization at the start and channels of 191.5 um. No layout has been
+run with it yet: eleventh-pass-d, a clean clone of 7beb790 with an empty build, ``make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record``, had just started when this was written. The setup miss and the port-register window of
+eleventh-pass-c have no repair round in the flow yet.

@@ -131,8 +131,10 @@ Open:
 - Sign-off of the current RTL (07f9a84, flow of 22acc57). eleventh-pass-c gave SIGNOFF FAIL on three items, and
   release 1.1 and the integration notes' figures are of the RTL before the mends:
   - Outline: `scripts/floorplan.py` sizes the core at 46% utilization of the synthesized netlist's cell area, and the
-    mended RTL's 35,315 cells (34,487 before) gave 2,510.22 x 1,678.24 um. The floorplan has to be capped at the
-    specification's outline, which needs a new run from the floorplan on.
+    mended RTL's 35,315 cells (34,487 before) gave 2,510.22 x 1,678.24 um. Commit 7beb790 caps the outline at the
+    specification's 4,190,000 um2 (2,503.78 x 1,672.8 um and 46.23% at the start on that netlist, read from the
+    script's output alone); no layout has been run with it yet. eleventh-pass-d, a clean clone of 7beb790, was in
+    its first stages when this was written.
   - Setup in func at ss: -0.408 ns, TNS -0.98 ns over four `u_encoder_interpolator.product_low` endpoints; the worst
     path has 1.63 ns of small repair buffers (four clkbuf_1 in a row) between two gates of the multiply.
   - Port-register window at ss: `u_encoder_interpolator.reverse_count[2]_reg` 0.556 ns after the mean (limit 0.5 ns).
