@@ -203,3 +203,9 @@ Commit 7beb790 caps the outline in ``scripts/floorplan.py`` at the specification
 run with it yet: eleventh-pass-d, a clean clone of 7beb790 with an empty build, ``make signoff NUM_CORES=12
 SIGNOFF_FLAGS=--record``, had just started when this was written. The setup miss and the port-register window of
 eleventh-pass-c have no repair round in the flow yet.
+
+A first look at a repair of the setup miss, in a scratch session (not committed) on eleventh-pass-c's ``5_2_eco.odb``
+with the fourth round's own extraction (``5_eco_after_*.spef``) and the func constraints: the session reads -0.41 ns
+and TNS -0.89 ns as the sign-off does, and ``repair_timing -setup -setup_margin 0.1`` stopped OpenROAD with signal 11
+in its first iteration, both with the default moves and with ``-skip_pin_swap -skip_buffer_removal`` as the first
+round uses them. Why it crashed was not looked into; a repair round for the miss has still to be written.
