@@ -149,12 +149,13 @@ grt: cts
 # and capacitance misses from 1,372 pins to 518 and the worst setup slack from
 # -0.23 to -0.16 ns in the func mode at ss, and left one antenna pin after one
 # round of diodes. Its first and second rounds (eco.tcl), its third round
-# (eco_third.tcl) and its fourth (eco_fourth.tcl) run in sessions of their
-# own, each writing its database, and then the filler cells (fill.tcl); a stage runs again when its input database
-# is newer than its result. The flow's own route target then only copies the
+# (eco_third.tcl), its fourth (eco_fourth.tcl) and its fifth (eco_fifth.tcl)
+# run in sessions of their own, each writing its database, and then the
+# filler cells (fill.tcl); a stage runs again when its input database is
+# newer than its result. The flow's own route target then only copies the
 # result to 5_route.odb.
 STIM_ROUTED_REPAIR ?= 1
-FILL_INPUT = $(if $(filter 1,$(STIM_ROUTED_REPAIR)),5_2_eco.odb,5_2_route.odb)
+FILL_INPUT = $(if $(filter 1,$(STIM_ROUTED_REPAIR)),5_2_eco_fifth.odb,5_2_route.odb)
 
 $(RESULTS)/5_2_eco_second.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null
@@ -166,6 +167,10 @@ $(RESULTS)/5_2_eco_third.odb: $(RESULTS)/5_2_eco_second.odb
 
 $(RESULTS)/5_2_eco.odb: $(RESULTS)/5_2_eco_third.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_fourth.tcl RUN_LOG_NAME_STEM=5_2_eco_fourth > /dev/null
+	test -f $@
+
+$(RESULTS)/5_2_eco_fifth.odb: $(RESULTS)/5_2_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_fifth.tcl RUN_LOG_NAME_STEM=5_2_eco_fifth > /dev/null
 	test -f $@
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/$(FILL_INPUT)

@@ -4,7 +4,7 @@
 # =============================================================================
 
 # A stage of its own (make route), after the routed-layout repair; it does what
-# the flow's own filler step does, on 5_2_eco.odb instead of 5_2_route.odb
+# the flow's own filler step does, on 5_2_eco_fifth.odb instead of 5_2_route.odb
 # (or on 5_2_route.odb with STIM_ROUTED_REPAIR=0), and writes 5_3_fillcell.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
