@@ -209,3 +209,82 @@ with the fourth round's own extraction (``5_eco_after_*.spef``) and the func con
 and TNS -0.89 ns as the sign-off does, and ``repair_timing -setup -setup_margin 0.1`` stopped OpenROAD with signal 11
 in its first iteration, both with the default moves and with ``-skip_pin_swap -skip_buffer_removal`` as the first
 round uses them. Why it crashed was not looked into; a repair round for the miss has still to be written.
+
+The fifth repair round (commit 16522c1)
+=======================================
+
+``flow/eco_fifth.tcl`` is a stage of its own after the fourth round: it reads ``5_2_eco.odb`` with the fourth round's
+extraction and writes ``5_2_eco_fifth.odb``, which the fillers now take. It
+
+- moves a port register whose clock arrives more than 80% of its window from the port registers' mean to the leaf
+  buffer of the same clock and gate, within 150 um, whose output arrives nearest the mean;
+- removes buffers in series from paths within 0.2 ns of missing, where the buffer is its driver's only load and the
+  driver and the buffer's loads lie within 100 um (hold buffers and the clock network keep theirs);
+- repairs setup by sizing alone, with ``scan_en`` and ``scan_mode`` held at 0, and then hold;
+- legalizes the changed cells and routes again the changed nets and every port's net (``flow/eco_route.tcl``).
+
+Buffering moves of ``repair_timing`` stopped on RSZ-0074 (no global-route tree for ``u_encoder_interpolator._3117_``),
+and the resizer's ``remove_buffers`` on GRT-0703, in trials on eleventh-pass-c's database; the round therefore removes
+buffers in the database itself and sizes with ``-skip_buffering -skip_buffer_removal``. The signal 11 of the earlier
+scratch repair came from running ``repair_timing`` without ``global_route -start_incremental``: its rebuffering asked
+the global router for pin positions that had never been loaded.
+
+Trial eleventh-pass-tc, in a scratch folder on eleventh-pass-c's ``5_2_eco.odb`` with the round before its port-net
+reroute: ``u_encoder_interpolator.reverse_count[2]_reg`` moved from ``clknet_leaf_103_clk_root`` (5.819 ns, mean of
+1,781 port registers 5.175 ns) to ``clknet_leaf_105_clk_root`` (5.365 ns); seven buffers removed (``wire9120`` to
+``wire9123``, ``wire1034``, ``wire925``, ``wire1535``); sizing found nothing left under the margin; 8 nets routed again,
+0 router violations. The round's own extraction then read setup in func +0.16 ns at ss (TNS 0), in shift +1.61 ns,
+hold +0.07 ns. That is the flow's extraction and timing; the trial's database was not signed off.
+
+eleventh-pass-d
+===============
+
+A clean clone of 7beb790 with an empty build (``/var/cache`` folder), ``make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record``. That run was stopped in detailed routing; it was taken up from its global route in a clone
+at 1fcd0da, whose flow files equal 7beb790's (the commits between change
+records only), with the build's files touched so that no finished stage ran again.
+
+======================  ==========================================================================================
+stage                   result
+======================  ==========================================================================================
+floorplan               2,503.78 x 1,672.8 um, 4,188,322 um2, 46.23% at the start (the cap of 7beb790)
+placement               setup at ss +0.018 ns (clk), +3.685 ns (pclk) by the placement estimate
+clock tree              -0.12 ns, TNS -0.29 ns (flow constraints); hold +0.14 ns
+global route            overflow 0; -0.42 ns, hold +0.11 ns
+detailed route          0 violations after the 1st optimization iteration (about 40 min at 12 threads)
+repair, rounds 1 to 4   flow constraints -0.49 ns before, -0.58 after the first two rounds, -0.78 after the third
+                        (700 cells added, 1,243 nets routed again), -0.78 after the fourth; func -0.78 ns, TNS -1.81
+sign-off                SIGNOFF FAIL: 25 passed; failed routing, lvs, parasitics, slack
+======================  ==========================================================================================
+
+What failed:
+
+- **Setup, func at ss.** -0.786 ns, TNS -2.113 ns, 7 of 10,397 endpoints. The worst runs from
+  ``u_apb_bridge.u_apb_level.q_reg`` to ``u_drop_sequencer.trim_low_csb0_reg``: two pairs of ``macro_way`` buffers
+  round macros, then 17 repeaters (``wire882`` to ``wire898``, ``wire8692``, 0.23 to 0.34 ns each) carry the enable
+  to the register beside the trim SRAM, 4.5 ns of the path. The others end at ``u_row_ingress.row_tready_reg``
+  (-0.469), ``u_row_ingress.discarded_reg`` (-0.323) and two ``rows`` registers of pulse engine 0 (-0.250, -0.142).
+- **Routing, LVS, parasitics.** One open net, ``rb_in[0]``: the fourth round moved its antenna diode and routed it
+  again, and the new wire joins ``hold8687`` and the diode but not the pin (727.03, 0.5 um, met2). In a scratch run on
+  ``5_2_eco.odb``, that net's wire removed and routed again alone reached the pin on met3.
+
+What passed that eleventh-pass-c failed: the port-register window (0.378 ns at ss, 1,774 port registers; the worst
+is early, not late) and the outline (4,188,323 um2). Other figures: setup in func +2.738 ns at tt, +4.059 ns at ff; in
+shift +0.534 ns at ss; hold +0.405 ns at ss, +0.176 ns at tt, +0.091 ns at ff; DRC clean; antennas clean; 0 router
+violations; 53,196 placed cells, 510,080 um2 of cells, utilization 52.20%; 3,463,055 um of wire; power 89.7 mW in the
+workload run at tt; clock-pin slew 124.7 ps at tt; bench 16 of 16, coverage 100% and 99.7%, mutants 29 of 30. Every own
+check passed (check-cells-final, check-hold-share, check-utilization, check-clock-slew, check-scan-shift,
+check-reset-x, the four self-tests, ``formal-offset``, ``formal-catch``).
+
+The fifth round on eleventh-pass-d, timed only (scratch, before legalization and routing): the port window needed no
+move (no port register beyond 80% of the window); eight buffers were removed (among them ``wire886`` and ``wire887`` of
+the repeater chain and ``rebuffer6414``) and sizing resized ten cells, which took the func setup at ss from
+-0.78 ns to -0.26 ns, with the removed buffers' joined nets unextracted, so the figure is optimistic. Left under zero
+there: ``row_tready_reg`` -0.26, ``rows[67]_reg`` -0.17, ``trim_low_csb0_reg`` -0.11, ``discarded_reg`` -0.08 ns. Sizing
+cannot take the 17-repeater wire to the trim SRAM's enable register much further; that register needs to sit nearer
+its logic, or the enable's path needs a placement that keeps it short, which is a new placement run. A useful-skew
+step (a later leaf for such registers) was tried in the same scratch run and stopped OpenROAD with signal 11; it
+is not in the round.
+
+Then the flow of 16522c1 was started on eleventh-pass-d's build from its fourth round (``make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record``: fifth round, fillers, finish, sign-off). Its result is not recorded here.

@@ -65,6 +65,8 @@ figure.
    eleventh-pass-a   480bfb1     clock tree    -0.453    -1.5        -       -         -      - (stopped; maj3 ripple)
    eleventh-pass-b   07f9a84     global route  -0.98     -           +0.11   90        -      - (SCE pins; detailed route stopped, 21 at it. 51)
    eleventh-pass-c   22acc57     sign-off      -0.408    -0.980      +0.080  0         0      507,659 (routed; FAIL)
+   eleventh-pass-tc  (working)   repair trial  +0.16     0.000       +0.07   -         -      - (fifth round on -c, scratch)
+   eleventh-pass-d   7beb790     sign-off      -0.786    -2.113      +0.091  0         0      510,080 (routed; FAIL, rb_in[0] open)
    ================  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
@@ -88,7 +90,10 @@ repaired database signed off in tenth-pass-b's build at dd3c1d0; their final dat
 tenth-pass-f is a clean clone of 45a088d with every stage at that commit, whose databases equal tenth-pass-d's byte
 for byte; it is the build of release 1.1 (release-1.1.rst). eleventh-pass-c is a clone of 22acc57 whose stages through
 placement are eleventh-pass-b's (07f9a84, whose files read by those stages are 22acc57's); its sign-off failed on
-setup, the port-register window and the outline (eleventh-pass.rst).
+setup, the port-register window and the outline (eleventh-pass.rst). eleventh-pass-tc is the fifth repair round
+(``flow/eco_fifth.tcl`` before its port-net reroute) run in a scratch folder on eleventh-pass-c's repaired database,
+timed by the flow's own extraction; eleventh-pass-d is a clean clone of 7beb790 (the outline capped) whose sign-off
+failed on setup and on one open port net (eleventh-pass.rst).
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst

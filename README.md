@@ -10,15 +10,20 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 **The current RTL is not signed off.** Commits 480bfb1 and 07f9a84 changed the RTL to mend two faults of the
 signed-off design (design review rows A1 and A2): row positions now fall due in position order after a sharp
 speed-up, and a `TABLE_DATA` write is carried out only after the APB side has completed it without error, by a commit
-path that `rst_n` does not clear. The layout run of that RTL, eleventh-pass-c (flow of commit 22acc57,
-runs/eleventh-pass.rst), routed without violations and gave **SIGNOFF FAIL** on three items: setup in the func mode
-at ss (-0.408 ns, four `product_low` endpoints of the encoder interpolator), the port-register window (0.556 ns
-against 0.5 ns, one register) and the outline (4,212,752 um2 against 4,190,000 um2, since the floorplan follows the
-larger netlist). Its other 26 checks and every own check passed. eleventh-pass-b (a clean clone of 07f9a84) was
-stopped in detailed routing with 21 shorts left after 51 iterations, all in front of the `rb_in` pins, where
-legalization had scattered the ports' hold-buffer chains; 22acc57 lays those chains along the way from pin to load.
-eleventh-pass-a, of 480bfb1, was stopped after the clock tree on a setup miss that 07f9a84 removed. The figures below
-are still those of tenth-pass-f, the layout of the RTL before the mends; eleventh-pass-c's are in its record.
+path that `rst_n` does not clear. No layout of that RTL has signed off yet. eleventh-pass-d (a clean clone of
+commit 7beb790, which caps the outline at the specification's 4,190,000 um2; runs/eleventh-pass.rst) routed with 0
+violations and gave **SIGNOFF FAIL** on setup in the func mode at ss (-0.786 ns, seven endpoints; the worst ends at
+the trim SRAM's enable register after 17 repeaters) and on one open port net, `rb_in[0]`, that the fourth repair
+round's reroute left off its pin (routing, LVS and parasitics fail on it). The outline (4,188,323 um2) and the
+port-register window (0.378 ns) passed there, and so did every own check. eleventh-pass-c (flow of 22acc57) had failed
+on setup (-0.408 ns), the window (0.556 ns) and the outline (4,212,752 um2). Commit 16522c1 adds a fifth repair round
+(`flow/eco_fifth.tcl`) for setup, the window and port-net opens; its trial on eleventh-pass-c's database read +0.16 ns
+by the flow's own extraction, and on eleventh-pass-d's, timed before rerouting, -0.26 ns, so a new placement is
+likely needed for the trim enable's path. The fifth round has not been through sign-off. eleventh-pass-b was stopped
+in detailed routing on 21 shorts in front of the `rb_in` pins (mended by 22acc57, which lays the ports' hold-buffer
+chains from pin to load); eleventh-pass-a was stopped after the clock tree on a setup miss that 07f9a84 removed. The
+figures below are still those of tenth-pass-f, the layout of the RTL before the mends; eleventh-pass-c's and -d's are in their
+record.
 
 tenth-pass-f, a clean clone of commit 45a088d with an empty build and every stage at that one commit, gave **SIGNOFF
 PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults) with every own check passing, and `signoff
@@ -34,7 +39,9 @@ database: the first and second rounds (`flow/eco.tcl`), the third round (`flow/e
 their pins, a twin for a slow clock buffer, `repair_design` against the extracted wires with only the sizes that fit),
 the fourth round (`flow/eco_fourth.tcl`: an input port's buffer load to its pin, a repeater halfway for strong
 drivers' far loads, a small buffer at each weaker driver's output, and stray antenna diodes moved back beside their
-gates) and the fillers (`flow/fill.tcl`). tenth-pass-b signed off the fourth round's first version, which moved split
+gates), the fifth round (`flow/eco_fifth.tcl`: port registers outside 80% of the clock window to a nearer-mean leaf,
+short series buffers off paths near a miss, setup by sizing, and every port's net routed again) and the fillers
+(`flow/fill.tcl`). The fifth round (commit 16522c1) is not yet part of any signed-off or fully run layout. tenth-pass-b signed off the fourth round's first version, which moved split
 buffers towards their small drivers; in the dense north band they found no free site there, and 30 slew pins stayed
 over the limit. The rewritten round left none.
 
@@ -101,8 +108,8 @@ Commits 480bfb1 and 07f9a84 changed the RTL after tenth-pass-f's sign-off, for r
 
 On 07f9a84 the bench passes 16 of 16 runs, coverage is 100% of lines and 99.7% of branches, and the mutants 29 of 30
 (96.7%) with every control mutant killed (`signoff run --only lock,design,bench,coverage,mutants`); the survivor is the
-equivalent one below. No ECO was made: the mends go through a new layout run (eleventh-pass-b, then eleventh-pass-c), and no ECO script or
-patch is kept for them.
+equivalent one below. No ECO was made: the mends go through new layout runs (eleventh-pass-b, -c and -d), and no ECO script or patch is
+kept for them.
 
 Closed:
 
@@ -114,8 +121,8 @@ Closed:
 - The flow from synthesis to GDS: floorplan, grid, scan insertion, stitching and restitching by place, placement with
   buffers that take the nets round the macros, clock trees whose trunk and branches go round them too, with taps for the
   gates, the SRAM clock pins and the port registers' leaves, kept on their own side of the macros, and trees of small
-  leaves below the larger gates, hold-buffer chains of the input ports laid from pin to load, repair at global route, antenna repair, routing, a routed-layout repair in three
-  stages of four rounds, fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
+  leaves below the larger gates, hold-buffer chains of the input ports laid from pin to load, repair at global route, antenna repair, routing, a routed-layout repair in four
+  stages of five rounds, fill cells (`make finish`), and `make signoff`, which runs the sign-off command and the own checks.
 - Sign-off of the RTL before the mends: SIGNOFF PASS in tenth-pass-f (and before it in tenth-pass-d and -e), and
   `signoff run --release` passing on it with an empty pending list.
   Setup and hold at every corner and mode, slew, capacitance and fanout, the clock-pin slew at tt, the port-register
@@ -128,18 +135,23 @@ Closed:
 
 Open:
 
-- Sign-off of the current RTL (07f9a84, flow of 22acc57). eleventh-pass-c gave SIGNOFF FAIL on three items, and
-  release 1.1 and the integration notes' figures are of the RTL before the mends:
-  - Outline: `scripts/floorplan.py` sizes the core at 46% utilization of the synthesized netlist's cell area, and the
-    mended RTL's 35,315 cells (34,487 before) gave 2,510.22 x 1,678.24 um. Commit 7beb790 caps the outline at the
-    specification's 4,190,000 um2 (2,503.78 x 1,672.8 um and 46.23% at the start on that netlist, read from the
-    script's output alone); no layout has been run with it yet. eleventh-pass-d, a clean clone of 7beb790, was in
-    its first stages when this was written.
-  - Setup in func at ss: -0.408 ns, TNS -0.98 ns over four `u_encoder_interpolator.product_low` endpoints; the worst
-    path has 1.63 ns of small repair buffers (four clkbuf_1 in a row) between two gates of the multiply.
-  - Port-register window at ss: `u_encoder_interpolator.reverse_count[2]_reg` 0.556 ns after the mean (limit 0.5 ns).
-  The routed-layout repair has no round for the last two yet; eleventh-pass-c's other figures (hold +0.080 ns at ff,
-  power 90.1 mW, 2,097 hold buffers, 2.08%) are in runs/eleventh-pass.rst.
+- Sign-off of the current RTL (07f9a84). Release 1.1 and the integration notes' figures are of the RTL before the
+  mends. The latest layout, eleventh-pass-d (flow of 7beb790), gave SIGNOFF FAIL on:
+  - Setup in func at ss: -0.786 ns, TNS -2.113 ns over seven endpoints. The worst, from
+    `u_apb_bridge.u_apb_level.q_reg` to `u_drop_sequencer.trim_low_csb0_reg`, has 17 repeaters carrying the enable to
+    the register beside the trim SRAM (4.5 ns); the fifth repair round, timed before rerouting, reaches only -0.26 ns
+    on that database (`row_tready_reg`, with `trim_low_csb0_reg` at -0.11 ns), so the path needs a placement that
+    keeps the register near its logic or the logic near the macro.
+  - One open net, `rb_in[0]` (routing, LVS, parasitics): the fourth round's reroute left the pin off its wire. The
+    fifth round routes every port's net again; that net alone, routed again in a scratch run, reached its pin.
+  eleventh-pass-d's outline (4,188,323 um2) and port-register window (0.378 ns at ss) passed, as did its other 25
+  checks and every own check; its other figures are in runs/eleventh-pass.rst. The run of 16522c1's flow on
+  eleventh-pass-d's build from its fourth round (fifth round, fillers, finish, sign-off) was started and has no result
+  recorded yet. The fifth round's useful-skew step was tried in a scratch run and crashed OpenROAD (signal 11); it is
+  not in the flow.
+- The routed-layout repair's legalization and reroute tail is written out in the third and fourth rounds and shared
+  through `flow/eco_route.tcl` only by the fifth; folding the older rounds onto it changes their stages' files and waits
+  for a run that starts before them.
 - A completed table write survives a `presetn` that falls after the master has sampled the completion only because the
   commit toggle reaches the core first, by about one clk cycle at the specified clock periods. The bench's `presetn`
   sweep passes, but it does not model metastability in the commit synchronizer, so this margin is found by reasoning
