@@ -21,8 +21,9 @@
 #   and arrives 0.64 ns after the mean by this flow's extraction.
 # So a port register whose clock arrives more than 80% of its window from the
 # mean takes its clock from the leaf buffer of the same clock and gate, within
-# 150 um, whose output arrives nearest the mean; short buffers in series on
-# the paths within 0.2 ns of missing are removed; setup is repaired by sizing
+# 150 um, whose output arrives nearest the mean; on the paths within 0.2 ns of
+# missing, weak repeaters of long nets are sized up and short buffers in
+# series whose drivers are at least as strong are removed; setup is repaired by sizing
 # with the scan controls held at 0, as in the first two rounds; hold is
 # repaired; the changed cells are legalized and the changed nets and every
 # port's net are routed again.
@@ -211,13 +212,70 @@ utl::info FLW 926 "$rehung port registers moved to another leaf; [llength $unmov
 # Setup and hold
 # -----------------------------------------------------------------------------
 
+# Weak repeaters of long nets on the paths within the margin. On
+# eleventh-pass-d the enable of u_drop_sequencer.trim_low_csb0_reg reached the
+# register beside the trim SRAM through 17 repeaters (wire882 to wire898,
+# wire8692), 0.23 to 0.34 ns each, 4.5 ns of a path that missed by 0.79 ns,
+# and sizing with the timer's own moves changed ten cells. A buffer below
+# drive 8 on such a path whose output net spans over 100 um (width plus
+# height) is sized up to the strongest approved size that fits beside it, or
+# over 200 um to drive 8 where it must move (stim_upsize). The paths are read
+# again after each change.
+proc stim_weak_repeater { inst } {
+  if { ![regexp {^sky130_fd_sc_hd__(clk)?buf_([0-9]+)$} [[$inst getMaster] getName] - - drive]
+       || $drive >= 8 || [regexp {^hold[0-9]+$} [$inst getName]] } {
+    return 0
+  }
+  set output [[$inst findITerm X] getNet]
+  if { $output == "NULL" || [$output getSigType] != "SIGNAL" } {
+    return 0
+  }
+  expr { [stim_output_span $inst] > 100 * [[ord::get_db_block] getDbUnitsPerMicron] }
+}
+set ::stim_no_room 0
+set ::stim_moved_sizes 0
+set ::stim_allow_moves 1
+stim_row_map
+set tried {}
+set upsized {}
+for { set pass 0 } { $pass < 400 } { incr pass } {
+  set found ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.2] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if { ![dict exists $tried [$inst getName]] && [stim_weak_repeater $inst] } {
+        set found $inst
+        break
+      }
+    }
+    if { $found != "" } {
+      break
+    }
+  }
+  if { $found == "" } {
+    break
+  }
+  dict set tried [$found getName] 1
+  if { [stim_upsize $found] } {
+    lappend upsized "[$found getName] [[$found getMaster] getName]"
+  }
+}
+utl::info FLW 933 "[llength $upsized] repeaters of long nets sized up on paths within the margin\
+  ([dict size $tried] tried, $::stim_no_room sizes without room, $::stim_moved_sizes to move): [join $upsized {, }]."
+report_worst_slack -max
+
 # Buffers in series that earlier rounds put on a path that now misses: the
 # third round's repair_design, which sees slew and capacitance and not timing,
 # put four clkbuf_1 (wire9120 to wire9123, 0.82 ns) after an a222oi_1 on the
 # multiplier's path within 40 um on eleventh-pass-c. A buffer on a path within
-# the margin is removed when it is its driver's only load and the driver, its
-# loads and the buffer's loads lie within 100 um (width plus height), so that
-# the driver takes the short net itself; hold buffers and the clock network
+# the margin is removed when it is its driver's only load, the driver drives
+# at least as strongly as the buffer, and the driver and the buffer's loads
+# lie within 100 um (width plus height), so that the driver takes the short
+# net itself; hold buffers and the clock network
 # keep theirs. The path is read again after each removal.
 proc stim_removable_buffer { inst } {
   set master [[$inst getMaster] getName]
@@ -231,6 +289,7 @@ proc stim_removable_buffer { inst } {
     return 0
   }
   set points {}
+  set driver ""
   foreach iterm [$input getITerms] {
     if { [$iterm getInst] eq $inst || [stim_is_diode $iterm] } {
       continue
@@ -238,7 +297,15 @@ proc stim_removable_buffer { inst } {
     if { ![$iterm isOutputSignal] } {
       return 0
     }
+    set driver $iterm
     lappend points [lrange [$iterm getAvgXY] 1 2]
+  }
+  # The driver takes the buffer's net over, so it must drive at least as
+  # strongly as the buffer did, or the joined net's slew grows: with the span
+  # alone, the round's run on eleventh-pass-d's build left 5 pins over the
+  # 0.5 ns limit at ss (1.06 ns at wire1687/A and load_slew1688/A).
+  if { $driver == "" || [stim_drive_resistance $driver] > [stim_drive_resistance [$inst findITerm X]] } {
+    return 0
   }
   foreach iterm [$output getITerms] {
     if { [$iterm getInst] ne $inst && ![stim_is_diode $iterm] } {
@@ -253,6 +320,16 @@ proc stim_removable_buffer { inst } {
   set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
   expr { $span <= 100 * [[ord::get_db_block] getDbUnitsPerMicron] }
+}
+# The Liberty drive resistance of an output pin at the slow corner, that of
+# its weaker edge
+proc stim_drive_resistance { iterm } {
+  set cell [[[$iterm getInst] getMaster] getName]
+  set pin [get_lib_pins -quiet sky130_fd_sc_hd__ss_100C_1v60/$cell/[[$iterm getMTerm] getName]]
+  if { $pin == "" } {
+    utl::error FLW 932 "No Liberty pin for $cell/[[$iterm getMTerm] getName]."
+  }
+  get_property $pin drive_resistance
 }
 proc stim_is_diode { iterm } {
   expr { [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2" }

@@ -344,7 +344,17 @@ report_worst_slack -min
 # -----------------------------------------------------------------------------
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+# Setup is repaired first with the scan controls held at 0, as both sign-off
+# modes hold them, and then with them free for the test controls' own paths.
+# With them free from the start, the repair at global route spent its
+# iterations on scan_en's paths into the scan flops' SCE pins, which no
+# sign-off mode times (eleventh-pass-b: worst -0.98 ns at
+# u_row_ingress.buffer_din0[32]_reg/SCE).
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing_helper -setup
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing_helper -setup
+repair_timing_helper -hold
 
 # Chains of repair buffers (buffer_chains.tcl) are taken out, and hold is
 # repaired again on the paths that they shortened.
