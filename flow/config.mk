@@ -155,6 +155,12 @@ export STIM_LEAF_SPLIT
 STIM_PORT_TAPS ?= 1
 export STIM_PORT_TAPS
 export POST_CTS_TCL           = $(STIM_ROOT)/flow/post_cts.tcl
+# STIM_OPERATION_FIRST=1, the default, repairs setup after the tree and at
+# global route first with scan_en and scan_mode held at 0, as both sign-off
+# modes hold them, and then with them free (post_cts.tcl,
+# pre_global_route.tcl); 0 repairs with them free only.
+STIM_OPERATION_FIRST ?= 1
+export STIM_OPERATION_FIRST
 
 # -----------------------------------------------------------------------------
 # Routing

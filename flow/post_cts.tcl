@@ -350,11 +350,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # iterations on scan_en's paths into the scan flops' SCE pins, which no
 # sign-off mode times (eleventh-pass-b: worst -0.98 ns at
 # u_row_ingress.buffer_din0[32]_reg/SCE).
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing_helper -setup
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing_helper -setup
-repair_timing_helper -hold
+# STIM_OPERATION_FIRST=0 repairs setup and hold in one call with them free.
+if { $::env(STIM_OPERATION_FIRST) } {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  repair_timing_helper -setup
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 
 # Chains of repair buffers (buffer_chains.tcl) are taken out, and hold is
 # repaired again on the paths that they shortened.

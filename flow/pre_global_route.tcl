@@ -61,10 +61,14 @@ proc repair_timing_helper { args } {
   # Operation first, with the scan controls held at 0 as both sign-off modes
   # hold them, then the test controls' own paths (post_cts.tcl)
   set ::env(SETUP_MOVE_SEQUENCE) sizeup,swap,clone,split
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  stim_repair_timing_helper -setup -max_iterations 800
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  stim_repair_timing_helper -setup -max_iterations 400
+  if { $::env(STIM_OPERATION_FIRST) } {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    stim_repair_timing_helper -setup -max_iterations 800
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    stim_repair_timing_helper -setup -max_iterations 400
+  } else {
+    stim_repair_timing_helper -setup -max_iterations 800
+  }
   unset ::env(SETUP_MOVE_SEQUENCE)
   set links [llength [stim_buffer_chain_links]]
   if { $links > 0 } {
