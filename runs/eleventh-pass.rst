@@ -286,5 +286,35 @@ its logic, or the enable's path needs a placement that keeps it short, which is 
 step (a later leaf for such registers) was tried in the same scratch run and stopped OpenROAD with signal 11; it
 is not in the round.
 
-Then the flow of 16522c1 was started on eleventh-pass-d's build from its fourth round (``make signoff
-NUM_CORES=12 SIGNOFF_FLAGS=--record``: fifth round, fillers, finish, sign-off). Its result is not recorded here.
+eleventh-pass-e
+===============
+
+The flow of 16522c1 on eleventh-pass-d's build from its fourth round, in a clone at 16522c1 (``make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record``: fifth round, fillers, finish, sign-off). The build no longer exists, so the figures
+below are those that its logs and sign-off summary printed; no excerpt of them is committed.
+
+- Fifth round: no port register beyond 80% of its window; eight series buffers removed (``rebuffer6414``,
+  ``wire886``, ``wire801``, ``wire887``, ``u_descriptor_bank._5457_``, ``wire712``, ``wire1036``, ``wire984``); ten
+  cells resized; 613 nets routed again (587 of them port nets), 0 router violations. Its own extraction read setup in
+  func at ss -0.32 ns, TNS -1.04 ns.
+- Sign-off: SIGNOFF FAIL, 27 passed. Routing, LVS and parasitics passed (``rb_in[0]`` reached its pin). Failed:
+  slack, setup in func at ss -0.361 ns, TNS -1.284 ns, 7 endpoints, the worst from ``row_tvalid`` to
+  ``u_row_ingress.row_tready_reg``; and electrical, 5 pins over the 0.5 ns slew limit at ss (worst ``wire1687/A`` and
+  ``load_slew1688/A`` at 1.06 ns) and 3 at tt.
+
+The removal rule looked only at the box round the driver and the buffer's loads, so a removal could leave a weak
+driver on the buffer's whole net. Which of the eight removals gave the slew misses was not found before the build was
+lost.
+
+After eleventh-pass-e
+=====================
+
+Commit 1474cc2, with 29e1d80 adding a switch for it:
+
+- ``flow/eco_fifth.tcl`` sizes up buffers below drive 8 whose output net spans over 100 um on paths within 0.2 ns of
+  missing, before the removals, and removes a series buffer only where its driver's Liberty drive resistance at ss
+  is at most the buffer's.
+- After the tree and at global route, setup is repaired first with ``scan_en`` and ``scan_mode`` held at 0 and then
+  with them free (``STIM_OPERATION_FIRST=1``, the default). With them free from the start the repair at global route
+  worked on ``scan_en``'s paths into the SCE pins, which neither sign-off mode times. ``STIM_OPERATION_FIRST=0``
+  repairs as 7beb790 does.

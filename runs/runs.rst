@@ -67,6 +67,7 @@ figure.
    eleventh-pass-c   22acc57     sign-off      -0.408    -0.980      +0.080  0         0      507,659 (routed; FAIL)
    eleventh-pass-tc  (working)   repair trial  +0.16     0.000       +0.07   -         -      - (fifth round on -c, scratch)
    eleventh-pass-d   7beb790     sign-off      -0.786    -2.113      +0.091  0         0      510,080 (routed; FAIL, rb_in[0] open)
+   eleventh-pass-e   16522c1     sign-off      -0.361    -1.284      -       0         0      - (-d's build from round 5; FAIL, slew)
    ================  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
@@ -93,7 +94,8 @@ placement are eleventh-pass-b's (07f9a84, whose files read by those stages are 2
 setup, the port-register window and the outline (eleventh-pass.rst). eleventh-pass-tc is the fifth repair round
 (``flow/eco_fifth.tcl`` before its port-net reroute) run in a scratch folder on eleventh-pass-c's repaired database,
 timed by the flow's own extraction; eleventh-pass-d is a clean clone of 7beb790 (the outline capped) whose sign-off
-failed on setup and on one open port net (eleventh-pass.rst).
+failed on setup and on one open port net (eleventh-pass.rst); eleventh-pass-e is eleventh-pass-d's build taken on from
+its fourth repair round at 16522c1, whose sign-off failed on setup and slew (its hold figure was not noted).
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst

@@ -19,7 +19,11 @@ port-register window (0.378 ns) passed there, and so did every own check. eleven
 on setup (-0.408 ns), the window (0.556 ns) and the outline (4,212,752 um2). Commit 16522c1 adds a fifth repair round
 (`flow/eco_fifth.tcl`) for setup, the window and port-net opens; its trial on eleventh-pass-c's database read +0.16 ns
 by the flow's own extraction, and on eleventh-pass-d's, timed before rerouting, -0.26 ns, so a new placement is
-likely needed for the trim enable's path. The fifth round has not been through sign-off. eleventh-pass-b was stopped
+likely needed for the trim enable's path. eleventh-pass-e, that flow on eleventh-pass-d's build from its fourth round,
+gave SIGNOFF FAIL on setup (-0.361 ns, `row_tvalid` to `u_row_ingress.row_tready_reg`) and on 5 slew pins at ss that
+its buffer removals left; routing, LVS and parasitics passed there. Commits 1474cc2 and 29e1d80 change the fifth
+round's removal rule, let it size up weak repeaters, and repair setup in operation first after the tree and at global
+route; no layout has run with them yet. eleventh-pass-b was stopped
 in detailed routing on 21 shorts in front of the `rb_in` pins (mended by 22acc57, which lays the ports' hold-buffer
 chains from pin to load); eleventh-pass-a was stopped after the clock tree on a setup miss that 07f9a84 removed. The
 figures below are still those of tenth-pass-f, the layout of the RTL before the mends; eleventh-pass-c's and -d's are in their
@@ -41,7 +45,7 @@ the fourth round (`flow/eco_fourth.tcl`: an input port's buffer load to its pin,
 drivers' far loads, a small buffer at each weaker driver's output, and stray antenna diodes moved back beside their
 gates), the fifth round (`flow/eco_fifth.tcl`: port registers outside 80% of the clock window to a nearer-mean leaf,
 short series buffers off paths near a miss, setup by sizing, and every port's net routed again) and the fillers
-(`flow/fill.tcl`). The fifth round (commit 16522c1) is not yet part of any signed-off or fully run layout. tenth-pass-b signed off the fourth round's first version, which moved split
+(`flow/fill.tcl`). The fifth round (commit 16522c1, changed in 1474cc2) is not yet part of any signed-off layout. tenth-pass-b signed off the fourth round's first version, which moved split
 buffers towards their small drivers; in the dense north band they found no free site there, and 30 slew pins stayed
 over the limit. The rewritten round left none.
 
@@ -145,9 +149,9 @@ Open:
   - One open net, `rb_in[0]` (routing, LVS, parasitics): the fourth round's reroute left the pin off its wire. The
     fifth round routes every port's net again; that net alone, routed again in a scratch run, reached its pin.
   eleventh-pass-d's outline (4,188,323 um2) and port-register window (0.378 ns at ss) passed, as did its other 25
-  checks and every own check; its other figures are in runs/eleventh-pass.rst. The run of 16522c1's flow on
-  eleventh-pass-d's build from its fourth round (fifth round, fillers, finish, sign-off) was started and has no result
-  recorded yet. The fifth round's useful-skew step was tried in a scratch run and crashed OpenROAD (signal 11); it is
+  checks and every own check; its other figures are in runs/eleventh-pass.rst. eleventh-pass-e, 16522c1's flow on
+  eleventh-pass-d's build from its fourth round, passed routing, LVS and parasitics and failed setup (-0.361 ns at
+  `row_tready_reg`) and slew (5 pins at ss, 3 at tt, after the fifth round's buffer removals). The fifth round's useful-skew step was tried in a scratch run and crashed OpenROAD (signal 11); it is
   not in the flow.
 - The routed-layout repair's legalization and reroute tail is written out in the third and fourth rounds and shared
   through `flow/eco_route.tcl` only by the fifth; folding the older rounds onto it changes their stages' files and waits
