@@ -185,7 +185,7 @@ utl::info FLW 963 "[expr {[llength [[ord::get_db_block] getInsts]] - [dict size 
 global_route -end_incremental -allow_congestion
 
 set route_args [stim_route_args]
-detailed_route {*}$route_args
+stim_detailed_route {*}$route_args
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
 
 # Antennas on the rerouted nets. On seventh-pass-d's routed database one round
@@ -194,7 +194,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   if { ![repair_antennas -ratio_margin 30 -allow_congestion] } {
     break
   }
-  detailed_route {*}$route_args
+  stim_detailed_route {*}$route_args
 }
 
 # -----------------------------------------------------------------------------
@@ -272,12 +272,12 @@ global_route -end_incremental -allow_congestion
 utl::info FLW 999 "Second round: sized up $late drivers of slew and capacitance misses in place,\
   [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters]}] cells added, $changed nets to route again."
 if { $changed } {
-  detailed_route {*}$route_args
+  stim_detailed_route {*}$route_args
   for { set round 1 } { $round <= 3 } { incr round } {
     if { ![repair_antennas -ratio_margin 30 -allow_congestion] } {
       break
     }
-    detailed_route {*}$route_args
+    stim_detailed_route {*}$route_args
   }
 }
 

@@ -15,6 +15,35 @@ proc stim_route_args { } {
             -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 }
 
+# Detailed route of a round. The router can stop on a pin that has no access
+# point (DRT-1231), on a net that the round did not touch: on eleventh-pass-g's
+# first round, u_register_file.gap_rows[6]_reg/RESET_B. Such a pin's net loses
+# its wire too and the route runs again, up to five times; any other error
+# stops the round.
+proc stim_detailed_route { args } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$args } message options]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    if { $attempt > 5 || ![regexp {Pin (\S+) does not have access point} $output - pin] } {
+      return -options $options $message
+    }
+    set iterm [$block findITerm $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 934 "DRT-1231 names $pin, which is no connected instance pin."
+    }
+    set net [$iterm getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 935 "Detailed route stopped on $pin without an access point; [$net getName] loses its wire and the route runs again."
+  }
+}
+
 # Extraction and reports run in sessions of their own (eco_timing.tcl).
 proc stim_eco_timing { odb tag extract sdc } {
   set ::env(STIM_ECO_ODB)     $odb

@@ -48,12 +48,12 @@ proc stim_legalize_and_route { masters locations before label } {
   utl::info FLW 927 "$label: $added cells added, $removed removed, $changed nets to route again."
   if { $changed } {
     set route_args [stim_route_args]
-    detailed_route {*}$route_args
+    stim_detailed_route {*}$route_args
     for { set round 1 } { $round <= 3 } { incr round } {
       if { ![repair_antennas -ratio_margin 30 -allow_congestion] } {
         break
       }
-      detailed_route {*}$route_args
+      stim_detailed_route {*}$route_args
     }
   }
 }

@@ -510,12 +510,12 @@ global_route -end_incremental -allow_congestion
 utl::info FLW 983 "Third round: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added,\
   $changed nets to route again."
 if { $changed } {
-  detailed_route {*}$route_args
+  stim_detailed_route {*}$route_args
   for { set round 1 } { $round <= 3 } { incr round } {
     if { ![repair_antennas -ratio_margin 30 -allow_congestion] } {
       break
     }
-    detailed_route {*}$route_args
+    stim_detailed_route {*}$route_args
   }
 }
 
