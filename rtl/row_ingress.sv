@@ -123,8 +123,26 @@ module row_ingress (
         assign slot_tag[slot] = tag;
     end
 
+    // The head tag comes from a register loaded each cycle with the tag of the
+    // slot that heads the ring in the next cycle. Both candidates, the head
+    // slot and the one after it, are selected by the head pointer alone, so
+    // the late claim and discard only pick one of two. A slot's tag is written
+    // at its row's first beat, at least 31 cycles before the row is committed
+    // and the slot can head the ring as a valid row, and never while the slot
+    // holds a row, so the register holds the head slot's tag whenever
+    // head_valid is set.
+    logic [3:0]  head_after;
+    logic [23:0] head_tag_q;
+    logic        head_step;
+
+    assign head_after = head_pointer[3:0] + 4'd1;
+
+    always_ff @(posedge clk) begin
+        head_tag_q <= head_step ? slot_tag[head_after] : slot_tag[head_pointer[3:0]];
+    end
+
     assign head_slot  = head_pointer[3:0];
-    assign head_tag   = slot_tag[head_slot];
+    assign head_tag   = head_tag_q;
     assign head_valid = (head_pointer != write_pointer);
 
     // -------------------------------------------------------------------------
@@ -171,7 +189,8 @@ module row_ingress (
 
     assign row_commit      = row_end & row_whole;
     assign write_step      = write_pointer + 5'd1;
-    assign head_next       = head_pointer + {4'd0, claim | discard};
+    assign head_step       = claim | discard;
+    assign head_next       = head_pointer + {4'd0, head_step};
     assign print_next      = claim ? head_pointer : print_pointer;
     assign print_busy_next = claim | (print_busy & ~release_slot);
     assign tail_next       = print_busy_next ? print_next : head_next;
