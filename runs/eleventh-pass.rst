@@ -318,3 +318,55 @@ Commit 1474cc2, with 29e1d80 adding a switch for it:
   with them free (``STIM_OPERATION_FIRST=1``, the default). With them free from the start the repair at global route
   worked on ``scan_en``'s paths into the SCE pins, which neither sign-off mode times. ``STIM_OPERATION_FIRST=0``
   repairs as 7beb790 does.
+
+eleventh-pass-f
+===============
+
+A clean clone of 7dfcb9c with an empty build (``/var/cache`` folder), ``make signoff NUM_CORES=7
+SIGNOFF_FLAGS=--record``. The clone was brought to 82d71a3 during detailed routing and to 8a3a95e during its first
+repair round, so synthesis to global route ran the flow of 7dfcb9c (setup repaired with ``scan_en`` and ``scan_mode``
+free, as ``STIM_OPERATION_FIRST=0`` does) and the repair rounds that of 8a3a95e. Figures are those that its logs
+printed; the run did not finish, since the machine and its ``/var/cache`` were replaced while it was in the antenna
+and route loops of its second repair round, and no excerpt of it is committed.
+
+======================  ==========================================================================================
+stage                   result
+======================  ==========================================================================================
+placement               setup at ss +0.018 ns (clk), +3.685 ns (pclk) by the placement estimate, as eleventh-pass-d
+clock tree              -0.12 ns, TNS -0.29 ns (flow constraints); hold +0.14 ns; 16 minutes
+global route            overflow 0; -0.42 ns, hold +0.11 ns; 31 minutes
+detailed route          0 violations; 85 minutes
+repair, rounds 1 and 2  flow constraints -0.49 ns, TNS -1.36 ns before, -0.58 ns, TNS -1.56 ns after the first two
+                        rounds' sizing, as in eleventh-pass-d
+======================  ==========================================================================================
+
+OpenSTA on the global route's database in the func mode (a scratch session) put the worst paths at
+``u_row_ingress.discarded_reg`` and ``u_row_ingress.row_tready_reg`` (-0.42 ns). Both start at the ring's head
+pointer (``head_slot[2]``), pass the 16-way select of the slot tags and the drop sequencer's claim compare, and reach
+the port register through a string of ``wire`` and ``buf_8`` repeaters. The next were a ``rows`` register of pulse
+engine 7 (-0.14 ns); the trim SRAM's enable register had +0.77 ns at that stage.
+
+eleventh-pass-g
+===============
+
+A clone at 82d71a3, brought to 8a3a95e in its first repair round, whose build was eleventh-pass-f's copied through
+placement (the floorplan files' paths changed to the clone, every file touched), with ``STIM_OPERATION_FIRST=1``:
+setup repaired first with the test controls held at 0 after the tree and at global route. ``make signoff
+NUM_CORES=7 SIGNOFF_FLAGS=--record``.
+
+======================  ==========================================================================================
+stage                   result
+======================  ==========================================================================================
+clock tree              -0.14 ns, TNS -0.25 ns (flow constraints); hold +0.14 ns
+global route            -0.31 ns, hold +0.09 ns; a few overflowed edges left for detailed routing; 38 minutes
+detailed route          0 violations; 56 minutes
+repair, round 1         flow constraints -0.69 ns, TNS -1.40 ns before
+======================  ==========================================================================================
+
+The first round's detailed route stopped on DRT-1231, ``Pin u_register_file.gap_rows\[6\]_reg/RESET_B does not
+have access point``, on a net that the round had not touched. Commit 8a3a95e routes such a pin's net again, up to
+five times (``stim_detailed_route`` in ``flow/eco_procs.tcl``); the round, started again at that commit, logged
+FLW-0935 for ``fanout_core_rst_n_1_15_x``, whose wire it destroyed and routed again, and went on. The run did not
+finish before the machine was replaced. Repair in operation first gave 0.11 ns better setup at global route than
+eleventh-pass-f, but 0.20 ns worse once routed, so neither order closed the claim path that both runs' worst paths
+share.

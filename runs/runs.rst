@@ -68,6 +68,8 @@ figure.
    eleventh-pass-tc  (working)   repair trial  +0.16     0.000       +0.07   -         -      - (fifth round on -c, scratch)
    eleventh-pass-d   7beb790     sign-off      -0.786    -2.113      +0.091  0         0      510,080 (routed; FAIL, rb_in[0] open)
    eleventh-pass-e   16522c1     sign-off      -0.361    -1.284      -       0         0      - (-d's build from round 5; FAIL, slew)
+   eleventh-pass-f   7dfcb9c     repair        -0.58     -1.56       +0.11   0         0      - (stopped in round 2; machine replaced)
+   eleventh-pass-g   29e1d80     repair        -0.69     -1.40       +0.09   -         0      - (stopped in round 1; machine replaced)
    ================  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
@@ -95,7 +97,11 @@ setup, the port-register window and the outline (eleventh-pass.rst). eleventh-pa
 (``flow/eco_fifth.tcl`` before its port-net reroute) run in a scratch folder on eleventh-pass-c's repaired database,
 timed by the flow's own extraction; eleventh-pass-d is a clean clone of 7beb790 (the outline capped) whose sign-off
 failed on setup and on one open port net (eleventh-pass.rst); eleventh-pass-e is eleventh-pass-d's build taken on from
-its fourth repair round at 16522c1, whose sign-off failed on setup and slew (its hold figure was not noted).
+its fourth repair round at 16522c1, whose sign-off failed on setup and slew (its hold figure was not noted). eleventh-pass-f
+is a clean clone of 7dfcb9c brought to 82d71a3 during detailed routing and to 8a3a95e in its first repair round;
+eleventh-pass-g is a clone of 82d71a3, brought to 8a3a95e in its first round, on eleventh-pass-f's placement. Their
+slack is the flow constraints' in the repair rounds (f after its first two rounds' sizing, g before its first round)
+and their hold that of global route; both stopped when the machine was replaced.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst
