@@ -34,8 +34,18 @@ proc stim_bands { } {
   return [list [dict get $plan bands] [dict get $plan halo]]
 }
 
+# STIM_BANDS=2 gathers the two units instead into whichever of the north and
+# middle bands global placement gave more of their cells, so that neither unit
+# is split across the upper macro row. In twelfth-pass-a (RTL of 8a3a95e) both
+# units stood whole in the north band, and setup at placement was +0.018 ns; in
+# twelfth-pass-b (RTL of 4237f5a, the head tag register) 1,026 of the
+# interpolator's 3,719 cells and 838 of the catch scheduler's 846 stood in the
+# middle band, and the interpolator's due-queue paths crossed the macro row
+# three times (-2.009 ns at placement). The moved cells keep their x, and their
+# height in the band they leave is mapped onto the height of the band they join.
 proc stim_middle_band_strays { } {
-  if { [info exists ::env(STIM_BANDS)] && $::env(STIM_BANDS) == 0 } {
+  set mode [expr { [info exists ::env(STIM_BANDS)] ? $::env(STIM_BANDS) : 0 }]
+  if { $mode == 0 } {
     utl::info FLW 984 "Middle-band units left where global placement put them (STIM_BANDS=0)."
     return 0
   }
@@ -44,15 +54,17 @@ proc stim_middle_band_strays { } {
   lassign [stim_bands] bands halo
   lassign [dict get $bands north] north_low north_high
   lassign [dict get $bands middle] middle_low middle_high
+  set north_edge [expr { $north_low * $dbu }]
+  set middle_edge [expr { $middle_high * $dbu }]
   # Cells keep clear of the halos by a row and a half.
   set margin [expr { $halo + 4.08 }]
   set north_low [expr { ($north_low + $margin) * $dbu }]
   set north_high [expr { $north_high * $dbu }]
   set middle_low [expr { ($middle_low + $margin) * $dbu }]
   set middle_high [expr { ($middle_high - $margin) * $dbu }]
-  set scale [expr { ($middle_high - $middle_low) / ($north_high - $north_low) }]
 
-  set moved {}
+  # The units' cells in each band
+  set cells [dict create north {} middle {}]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getType] != "CORE" || [$inst isFixed] } {
       continue
@@ -62,12 +74,38 @@ proc stim_middle_band_strays { } {
       continue
     }
     lassign [$inst getLocation] x y
-    if { $y < [expr { [lindex [dict get $bands north] 0] * $dbu }] } {
-      continue
+    if { $y >= $north_edge } {
+      dict lappend cells north [list $inst $unit]
+    } elseif { $y >= [expr { [lindex [dict get $bands middle] 0] * $dbu }] && $y < $middle_edge } {
+      dict lappend cells middle [list $inst $unit]
     }
-    set y [expr { max($north_low, min($north_high, $y)) }]
-    set new_y [expr { int($middle_low + ($y - $north_low) * $scale) }]
-    $inst setLocation $x [expr { min($new_y, int($middle_high) - [[$inst getMaster] getHeight]) }]
+  }
+  set in_north [llength [dict get $cells north]]
+  set in_middle [llength [dict get $cells middle]]
+  if { $mode == 2 && $in_north > $in_middle } {
+    set from middle
+    set to north
+    set from_low $middle_low
+    set from_high $middle_high
+    set to_low $north_low
+    set to_high $north_high
+  } else {
+    set from north
+    set to middle
+    set from_low $north_low
+    set from_high $north_high
+    set to_low $middle_low
+    set to_high $middle_high
+  }
+  set scale [expr { ($to_high - $to_low) / ($from_high - $from_low) }]
+
+  set moved {}
+  foreach cell [dict get $cells $from] {
+    lassign $cell inst unit
+    lassign [$inst getLocation] x y
+    set y [expr { max($from_low, min($from_high, $y)) }]
+    set new_y [expr { int($to_low + ($y - $from_low) * $scale) }]
+    $inst setLocation $x [expr { min($new_y, int($to_high) - [[$inst getMaster] getHeight]) }]
     dict incr moved $unit
   }
   set total 0
@@ -76,7 +114,8 @@ proc stim_middle_band_strays { } {
     incr total $count
     lappend parts "$unit $count"
   }
-  utl::info FLW 984 "Moved $total cells of middle-band units from the north band ([join $parts {, }])."
+  utl::info FLW 984 "Middle-band units: $in_north cells in the north band, $in_middle in the middle band;\
+    moved $total from the $from band into the $to band ([join $parts {, }])."
   return $total
 }
 

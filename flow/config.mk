@@ -101,8 +101,11 @@ export POST_DETAIL_PLACE_TCL         = $(STIM_ROOT)/flow/post_detail_place.tcl
 # global placement leaves in the north band into the middle band (bands.tcl).
 # In sixth-pass-c that sent global routing to 19,141 of overflow at its 25th
 # congestion iteration (409 in sixth-pass-b without it), over the macro rows
-# whose channels the moved units' crossings filled, so it is off by default.
-STIM_BANDS ?= 0
+# whose channels the moved units' crossings filled. STIM_BANDS=2, the default,
+# gathers both units into the one of those two bands that holds more of their
+# cells, so that the interpolator is not split across the macro row
+# (twelfth-pass-b); 0 leaves them where global placement put them.
+STIM_BANDS ?= 2
 export STIM_BANDS
 # STIM_NORTH_BAND=1, the default, moves the row ingress's cells that global
 # placement leaves below the north band into its lowest rows (bands.tcl).
