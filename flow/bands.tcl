@@ -171,3 +171,133 @@ proc stim_north_band_strays { } {
     north band."
   return [llength $strays]
 }
+
+# The specification's floorplan puts each pulse engine's raster and output
+# stages (cycle i+6 on) in the south band and the stages before them in the
+# middle band. Global placement splits some engines across the lower macro row
+# elsewhere: in twelfth-pass-c, 898 of lane 4's 2,135 cells stood in the south
+# band, among them part of its carry-save tree (cycle i+5), whose path from the
+# tree's operand registers to position_held crossed the macro row twice
+# (-1.551 ns at placement). The stages before the raster, every cell of the
+# engine outside the fan-out of its position_held registers, are gathered into
+# whichever of the middle and south bands holds more of them, at the same x,
+# heights mapped as above, so that the row is crossed only at a register.
+# STIM_ENGINE_TREES=0 leaves the engines where global placement put them.
+proc stim_engine_raster { block lane } {
+  set prefix "gen_lane\[$lane\].u_pulse_engine."
+  set raster [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if { [string first "${prefix}position_held" $name] == 0 } {
+      dict set raster [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  if { [dict size $raster] == 0 } {
+    utl::error FLW 936 "No position_held registers in lane $lane."
+  }
+  set seen [dict create]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$net getName]] || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      # The scan path does not count.
+      if { [[$iterm getMTerm] getName] in {SCD SCE} } {
+        continue
+      }
+      set name [string map {\\ {}} [$load getName]]
+      if { [string first $prefix $name] != 0 || [dict exists $raster [$load getName]] } {
+        continue
+      }
+      dict set raster [$load getName] 1
+      foreach output [$load getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $raster
+}
+
+proc stim_engine_trees { } {
+  if { [info exists ::env(STIM_ENGINE_TREES)] && $::env(STIM_ENGINE_TREES) == 0 } {
+    utl::info FLW 937 "Engines left where global placement put them (STIM_ENGINE_TREES=0)."
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [stim_bands] bands halo
+  set margin [expr { $halo + 4.08 }]
+  lassign [dict get $bands south] south_low south_high
+  lassign [dict get $bands middle] middle_low middle_high
+  set south_edge [expr { $south_high * $dbu }]
+  set middle_edge [expr { $middle_low * $dbu }]
+  set middle_top [expr { $middle_high * $dbu }]
+  set ranges [dict create \
+    south [list [expr { $south_low * $dbu }] [expr { ($south_high - $margin) * $dbu }]] \
+    middle [list [expr { ($middle_low + $margin) * $dbu }] [expr { ($middle_high - $margin) * $dbu }]]]
+
+  set engines [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "CORE" || [$inst isFixed] } {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if { [regexp {^gen_lane\[(\d)\]\.u_pulse_engine\.} $name -> lane] } {
+      dict lappend engines $lane $inst
+    }
+  }
+  set total 0
+  for { set lane 0 } { $lane < 8 } { incr lane } {
+    set raster [stim_engine_raster $block $lane]
+    set cells [dict create south {} middle {}]
+    foreach inst [dict get $engines $lane] {
+      if { [dict exists $raster [$inst getName]] } {
+        continue
+      }
+      set y [lindex [$inst getLocation] 1]
+      if { $y < $south_edge } {
+        dict lappend cells south $inst
+      } elseif { $y >= $middle_edge && $y < $middle_top } {
+        dict lappend cells middle $inst
+      }
+    }
+    set in_south [llength [dict get $cells south]]
+    set in_middle [llength [dict get $cells middle]]
+    if { $in_middle >= $in_south } {
+      set from south
+      set to middle
+    } else {
+      set from middle
+      set to south
+    }
+    lassign [dict get $ranges $from] from_low from_high
+    lassign [dict get $ranges $to] to_low to_high
+    set scale [expr { ($to_high - $to_low) / ($from_high - $from_low) }]
+    foreach inst [dict get $cells $from] {
+      lassign [$inst getLocation] x y
+      set y [expr { max($from_low, min($from_high, $y)) }]
+      set new_y [expr { int($to_low + ($y - $from_low) * $scale) }]
+      $inst setLocation $x [expr { min($new_y, int($to_high) - [[$inst getMaster] getHeight]) }]
+    }
+    set moved [llength [dict get $cells $from]]
+    incr total $moved
+    utl::info FLW 937 "Lane $lane: [dict size $raster] raster and output cells left;\
+      of the rest, $in_middle in the middle band and $in_south in the south band; moved $moved into the $to band."
+  }
+  return $total
+}

@@ -8,6 +8,7 @@
 source $::env(STIM_ROOT)/flow/bands.tcl
 stim_middle_band_strays
 stim_north_band_strays
+stim_engine_trees
 
 # Hooks run inside a procedure, and beside_pin reads these two.
 set ::block [ord::get_db_block]
