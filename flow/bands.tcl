@@ -179,9 +179,12 @@ proc stim_north_band_strays { } {
 # band, among them part of its carry-save tree (cycle i+5), whose path from the
 # tree's operand registers to position_held crossed the macro row twice
 # (-1.551 ns at placement). The stages before the raster, every cell of the
-# engine outside the fan-out of its position_held registers, are gathered into
-# whichever of the middle and south bands holds more of them, at the same x,
-# heights mapped as above, so that the row is crossed only at a register.
+# engine outside the fan-out of its position_held registers, are moved from
+# the south band into the middle band, at the same x, heights mapped as above,
+# so that the row is crossed only at a register. Gathering them instead into
+# whichever band held more of them put lane 4's operand registers in the south
+# band in twelfth-pass-d, two macro rows from the register file that feeds them
+# (-2.478 ns at placement).
 # STIM_ENGINE_TREES=0 leaves the engines where global placement put them.
 proc stim_engine_raster { block lane } {
   set prefix "gen_lane\[$lane\].u_pulse_engine."
@@ -278,13 +281,8 @@ proc stim_engine_trees { } {
     }
     set in_south [llength [dict get $cells south]]
     set in_middle [llength [dict get $cells middle]]
-    if { $in_middle >= $in_south } {
-      set from south
-      set to middle
-    } else {
-      set from middle
-      set to south
-    }
+    set from south
+    set to middle
     lassign [dict get $ranges $from] from_low from_high
     lassign [dict get $ranges $to] to_low to_high
     set scale [expr { ($to_high - $to_low) / ($from_high - $from_low) }]

@@ -106,9 +106,10 @@ export POST_DETAIL_PLACE_TCL         = $(STIM_ROOT)/flow/post_detail_place.tcl
 # cells, so that the interpolator is not split across the macro row
 # (twelfth-pass-b); 0 leaves them where global placement put them.
 STIM_BANDS ?= 2
-# STIM_ENGINE_TREES=1, the default, gathers each pulse engine's stages before
-# its raster into one of the middle and south bands (bands.tcl,
-# twelfth-pass-c); 0 leaves them where global placement put them.
+# STIM_ENGINE_TREES=1, the default, moves each pulse engine's stages before
+# its raster from the south band into the middle band, as the specification's
+# floorplan has them (bands.tcl, twelfth-pass-c and -d); 0 leaves them where
+# global placement put them.
 STIM_ENGINE_TREES ?= 1
 export STIM_ENGINE_TREES
 export STIM_BANDS
