@@ -259,11 +259,22 @@ proc balance_branches { root branches rounds } {
       lassign $branch iterm name target_sinks sinks
       set tap [[ord::get_db_block] findInst $name]
       set below [mean_arrival $sinks]
+      # A branch whose target, sinks or tap input has no clock arrival this
+      # round stays as it is (twelfth-pass-d stopped on one in round 2).
+      if { $target == "" } {
+        utl::warn FLW 938 "$name: no clock arrival at its target sinks in round $round; left as it is."
+        continue
+      }
       if { $tap == "NULL" } {
         set wanted [expr { $target - 1.2e-9 }]
         set tap_delay 0.0
       } else {
         set input [clock_pin_arrival "$name/A"]
+        if { $below == "" || $input == "" } {
+          utl::warn FLW 938 "$name: no clock arrival at [expr { $input == {} ? {its input} : {its sinks} }]\
+            in round $round; left as it is."
+          continue
+        }
         set tap_delay [expr { $below - $input }]
         set wanted $target
         set worst [expr { max($worst, abs($below - $target)) }]
@@ -284,10 +295,12 @@ proc balance_branches { root branches rounds } {
   set worst_name ""
   foreach branch $branches {
     lassign $branch iterm name target_sinks sinks
-    if { [llength $sinks] == 0 } {
+    set below [mean_arrival $sinks]
+    set target [mean_arrival $target_sinks]
+    if { $below == "" || $target == "" } {
       continue
     }
-    set error [expr { [mean_arrival $sinks] - [mean_arrival $target_sinks] }]
+    set error [expr { $below - $target }]
     if { abs($error) > abs($worst) } {
       set worst $error
       set worst_name $name
