@@ -22,6 +22,15 @@
 # -0.24 ns left in place.
 set ::stim_middle_units {u_encoder_interpolator u_catch_scheduler}
 
+# A placement switch: 1 (and its message) when the variable is set to 0.
+proc stim_band_switch_off { variable id text } {
+  if { [info exists ::env($variable)] && $::env($variable) == 0 } {
+    utl::info FLW $id "$text ($variable=0)."
+    return 1
+  }
+  return 0
+}
+
 proc stim_bands { } {
   package require json
   set path $::env(WORK_HOME)/floorplan/floorplan.json
@@ -132,8 +141,7 @@ proc stim_middle_band_strays { } {
 set ::stim_north_units {u_row_ingress}
 
 proc stim_north_band_strays { } {
-  if { [info exists ::env(STIM_NORTH_BAND)] && $::env(STIM_NORTH_BAND) == 0 } {
-    utl::info FLW 992 "North-band units left where global placement put them (STIM_NORTH_BAND=0)."
+  if { [stim_band_switch_off STIM_NORTH_BAND 992 "North-band units left where global placement put them"] } {
     return 0
   }
   set block [ord::get_db_block]
@@ -237,8 +245,7 @@ proc stim_engine_raster { block lane } {
 }
 
 proc stim_engine_trees { } {
-  if { [info exists ::env(STIM_ENGINE_TREES)] && $::env(STIM_ENGINE_TREES) == 0 } {
-    utl::info FLW 937 "Engines left where global placement put them (STIM_ENGINE_TREES=0)."
+  if { [stim_band_switch_off STIM_ENGINE_TREES 937 "Engines left where global placement put them"] } {
     return 0
   }
   set block [ord::get_db_block]
