@@ -599,11 +599,14 @@ them, gets two ``buf_8`` at the mouths of the channel or edge strip on the short
 after global placement. The repairs then buffer wires that run where they can route, and not a straight line across a
 macro that the route must go round.
 
-Global placement counts wire straight across the macros as well, and it leaves most of the interpolator in the north
-band, so that the interpolator's paths with the catch scheduler and the register file cross the upper macro row up to
-four times. With ``STIM_BANDS=1`` (not the default), every cell of the interpolator and the catch scheduler that stands in
-the north band is moved into the middle band at the same x after each global placement; in sixth-pass-c that overflowed
-global routing at the macro rows, so the block as built keeps the placer's arrangement.
+Global placement counts wire straight across the macros as well, and it can split a unit across a macro row: the
+interpolator between the north and middle bands, or an engine's carry-save tree between the middle and south bands,
+whose paths then cross the row two or three times. After each global placement the interpolator and the catch
+scheduler are therefore gathered at the same x into whichever of the north and middle bands holds more of their cells
+(``STIM_BANDS=2``, the default), and each engine's stages before its raster, every cell outside the fan-out of its
+``position_held`` registers, are moved from the south band into the middle band (``STIM_ENGINE_TREES=1``), so that a
+macro row is crossed at a register. ``STIM_BANDS=1`` moves both units wholly into the middle band instead; in
+sixth-pass-c that overflowed global routing at the macro rows.
 
 The gaps between the macros of each row carry soft placement blockages, so that they stay free for routing, and the cells
 are placed at a density of 0.28. The cells fill about a tenth of the free core, and at a density of 0.5 they packed around

@@ -70,10 +70,15 @@ figure.
    eleventh-pass-e   16522c1     sign-off      -0.361    -1.284      -       0         0      - (-d's build from round 5; FAIL, slew)
    eleventh-pass-f   7dfcb9c     repair        -0.58     -1.56       +0.11   0         0      - (stopped in round 2; machine replaced)
    eleventh-pass-g   29e1d80     repair        -0.69     -1.40       +0.09   -         0      - (stopped in round 1; machine replaced)
+   twelfth-pass-a    8a3a95e     repair        -0.68     -1.39       +0.09   23        0      - (running; round 4)
+   twelfth-pass-b    4237f5a     placement     -2.009    -26.36      -       -         -      - (stopped; interpolator split)
+   twelfth-pass-c    27fa285     placement     -1.551    -5.16       -       -         -      - (stopped at placement checks)
+   twelfth-pass-d    b3a363f     placement     -2.478    -4.77       -       -         -      - (clock tree hook stopped)
+   twelfth-pass-e    6f5480d     clock tree    -0.23     -0.45       +0.14   -         -      - (running; global route)
    ================  ==========  ============  ========  ==========  ======  ========  =====  ===================
 
 Records: `synth-reach.rst`_, `place-reach2.rst`_, `place-reach1.rst`_, `spread-and-tree.rst`_, `first-pass.rst`_,
-`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_, `sixth-pass.rst`_, `seventh-pass.rst`_, `eighth-pass.rst`_, `ninth-pass.rst`_, `tenth-pass.rst`_, `eleventh-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
+`second-pass.rst`_, `third-pass.rst`_, `fourth-pass.rst`_, `fifth-pass.rst`_, `sixth-pass.rst`_, `seventh-pass.rst`_, `eighth-pass.rst`_, `ninth-pass.rst`_, `tenth-pass.rst`_, `eleventh-pass.rst`_, `twelfth-pass.rst`_. third-pass-f and -g are third-pass-e's routed database
 signed off without and with the targeted routed-layout repair; the WNS of the fourth-pass runs and of fifth-pass-b and -c is at
 placement. fifth-pass-d and then seventh-pass-d were the database of release 1.0 until eighth-pass-a, a clean clone of the release
 commit, took their place (release-1.0.rst). sixth-pass-c's overflow is its congestion report's
@@ -101,7 +106,12 @@ its fourth repair round at 16522c1, whose sign-off failed on setup and slew (its
 is a clean clone of 7dfcb9c brought to 82d71a3 during detailed routing and to 8a3a95e in its first repair round;
 eleventh-pass-g is a clone of 82d71a3, brought to 8a3a95e in its first round, on eleventh-pass-f's placement. Their
 slack is the flow constraints' in the repair rounds (f after its first two rounds' sizing, g before its first round)
-and their hold that of global route; both stopped when the machine was replaced.
+and their hold that of global route; both stopped when the machine was replaced. twelfth-pass-a is a clean
+clone of 8a3a95e; twelfth-pass-b, -d and -e are clean clones of their commits (-e brought from 81e73a3 to 6f5480d
+before its clock tree step), and twelfth-pass-c took -b's build through the placement of the pins
+(twelfth-pass.rst). Their slack at placement and after the tree is the flow constraints' by the placement estimate,
+twelfth-pass-a's in its repair rounds that of the rounds' own extraction, and its hold that of global route. The runs
+marked running had not finished when this table was last written.
 
 .. _synth-reach.rst: synth-reach.rst
 .. _place-reach2.rst: place-reach2.rst
@@ -118,6 +128,7 @@ and their hold that of global route; both stopped when the machine was replaced.
 .. _ninth-pass.rst: ninth-pass.rst
 .. _tenth-pass.rst: tenth-pass.rst
 .. _eleventh-pass.rst: eleventh-pass.rst
+.. _twelfth-pass.rst: twelfth-pass.rst
 
 runs/signoff.csv holds the main figures of ninth-pass-b. It was written by ``signoff run signoff/stim.toml --record``
 on that run's database at commit 4532bea, and the sign-off's record check compares each later run with it; the records

@@ -7,36 +7,28 @@ hardened block, `stim`, on sky130hd at 78 MHz, built from the approved cell subs
 
 ![Routed block](runs/tenth-pass/layout.png)
 
-**The current RTL is not signed off.** Commits 480bfb1 and 07f9a84 changed the RTL to mend two faults of the
-signed-off design (design review rows A1 and A2): row positions now fall due in position order after a sharp
-speed-up, and a `TABLE_DATA` write is carried out only after the APB side has completed it without error, by a commit
-path that `rst_n` does not clear. No layout of that RTL has signed off yet. eleventh-pass-d (a clean clone of
-commit 7beb790, which caps the outline at the specification's 4,190,000 um2; runs/eleventh-pass.rst) routed with 0
-violations and gave **SIGNOFF FAIL** on setup in the func mode at ss (-0.786 ns, seven endpoints; the worst ends at
-the trim SRAM's enable register after 17 repeaters) and on one open port net, `rb_in[0]`, that the fourth repair
-round's reroute left off its pin (routing, LVS and parasitics fail on it). The outline (4,188,323 um2) and the
-port-register window (0.378 ns) passed there, and so did every own check. eleventh-pass-c (flow of 22acc57) had failed
-on setup (-0.408 ns), the window (0.556 ns) and the outline (4,212,752 um2). Commit 16522c1 adds a fifth repair round
-(`flow/eco_fifth.tcl`) for setup, the window and port-net opens; its trial on eleventh-pass-c's database read +0.16 ns
-by the flow's own extraction, and on eleventh-pass-d's, timed before rerouting, -0.26 ns, so a new placement is
-likely needed for the trim enable's path. eleventh-pass-e, that flow on eleventh-pass-d's build from its fourth round,
-gave SIGNOFF FAIL on setup (-0.361 ns, `row_tvalid` to `u_row_ingress.row_tready_reg`) and on 5 slew pins at ss that
-its buffer removals left; routing, LVS and parasitics passed there. Commits 1474cc2 and 29e1d80 change the fifth
-round's removal rule, let it size up weak repeaters, and repair setup in operation first after the tree and at global
-route; no layout has run with them yet. eleventh-pass-b was stopped
-in detailed routing on 21 shorts in front of the `rb_in` pins (mended by 22acc57, which lays the ports' hold-buffer
-chains from pin to load); eleventh-pass-a was stopped after the clock tree on a setup miss that 07f9a84 removed. The
-figures below are still those of tenth-pass-f, the layout of the RTL before the mends; eleventh-pass-c's and -d's are in their
-record.
+**The current RTL is not signed off.** The only signed-off layout is tenth-pass-f (commit 45a088d), the build of
+release 1.1 and of every figure under Targets. Its RTL comes before commits 480bfb1 and 07f9a84 and keeps both faults
+that they mend (design review rows A1 and A2): after a sharp speed-up a row is discarded while its position still
+waits in the due queue, and a `TABLE_DATA` write refused with `apb_pslverr` because `rst_n` fell is carried out all
+the same. Release 1.1 and the integration notes' figures are of that block.
 
-tenth-pass-f, a clean clone of commit 45a088d with an empty build and every stage at that one commit, gave **SIGNOFF
+No layout of the mended RTL has passed sign-off. The last finished layout run, eleventh-pass-e (flow of 16522c1 on
+eleventh-pass-d's build, RTL of 7beb790; runs/eleventh-pass.rst), gave **SIGNOFF FAIL** on setup in func at ss
+(-0.361 ns, TNS -1.284 ns, from `row_tvalid` to `u_row_ingress.row_tready_reg`) and on 5 pins over the 0.5 ns slew
+limit at ss and 3 at tt; routing, LVS and parasitics passed there.
+
+No layout run of the current RTL, commit 4237f5a (the head tag register), has finished; runs/twelfth-pass.rst records
+each run with its figures so far. twelfth-pass-e, a clean clone with the flow of
+6f5480d, which gathers the interpolator and catch scheduler into one band and moves each pulse engine's stages before
+its raster into the middle band after global placement, read -0.140 ns at placement and -0.23 ns (TNS -0.45 ns) after
+the clock tree. Three earlier placements of the same RTL had split a unit across a macro row (-1.55 to -2.48 ns at
+placement). twelfth-pass-a, the RTL and flow of 8a3a95e on the placement that eleventh-pass-d also had, was still 0.68 ns short
+after two repair rounds.
+
+tenth-pass-f, a clean clone of commit 45a088d with an empty build and every stage at that commit, gave **SIGNOFF
 PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults) with every own check passing, and `signoff
-run --release` on the same build passed as well (runs/tenth-pass.rst). Its databases are byte-identical to those of
-tenth-pass-d (a clean clone of ba41fec brought to dd3c1d0, whose flow files are 45a088d's, before its fourth repair
-round) and its sign-off figures equal tenth-pass-d's; tenth-pass-e, which signed off the same repaired database in
-another build, gave SIGNOFF PASS too.
-
-tenth-pass-b, the best build before, gave SIGNOFF OPEN on 30 slew pins at ss; tenth-pass-a, 80.
+run --release` on the same build passed as well (runs/tenth-pass.rst).
 
 The routed-layout repair runs as stages of their own in `make route`, each in its own OpenROAD session with its own
 database: the first and second rounds (`flow/eco.tcl`), the third round (`flow/eco_third.tcl`: SRAM output loads to
@@ -45,9 +37,8 @@ the fourth round (`flow/eco_fourth.tcl`: an input port's buffer load to its pin,
 drivers' far loads, a small buffer at each weaker driver's output, and stray antenna diodes moved back beside their
 gates), the fifth round (`flow/eco_fifth.tcl`: port registers outside 80% of the clock window to a nearer-mean leaf,
 short series buffers off paths near a miss, setup by sizing, and every port's net routed again) and the fillers
-(`flow/fill.tcl`). The fifth round (commit 16522c1, changed in 1474cc2) is not yet part of any signed-off layout. tenth-pass-b signed off the fourth round's first version, which moved split
-buffers towards their small drivers; in the dense north band they found no free site there, and 30 slew pins stayed
-over the limit. The rewritten round left none.
+(`flow/fill.tcl`). The fifth round (commit 16522c1, changed in 1474cc2) is not
+yet part of any signed-off layout.
 
 Release 1.1 (runs/release-1.1.rst) is the hand-off set of tenth-pass-f, commit 45a088d: `make views` on its build,
 whose view check passed 60 of 60 items. It has both faults that the later RTL mends, and the integration notes' figures
@@ -110,10 +101,17 @@ Commits 480bfb1 and 07f9a84 changed the RTL after tenth-pass-f's sign-off, for r
 - 07f9a84 keeps the gap bit of the next position as a flag beside the position index, because the re-synthesized
   compare of the index with `PAGE_ROWS` missed setup by 0.453 ns after the clock tree in eleventh-pass-a.
 
-On 07f9a84 the bench passes 16 of 16 runs, coverage is 100% of lines and 99.7% of branches, and the mutants 29 of 30
-(96.7%) with every control mutant killed (`signoff run --only lock,design,bench,coverage,mutants`); the survivor is the
-equivalent one below. No ECO was made: the mends go through new layout runs (eleventh-pass-b, -c and -d), and no ECO script or patch is
-kept for them.
+Commit 4237f5a takes the row ingress's head tag from a register loaded each cycle with the tag of the slot that heads
+the ring in the next cycle, because the worst setup paths of eleventh-pass-d, -e and -f ran from the head pointer
+through the 16-way select of the slot tags and the claim compare to `row_tready_reg` and `discarded_reg`. The tag is
+the one the select gave whenever `head_valid` is set. This change was not proved equal to the row ingress before it:
+an unbounded proof (abc pdr) ran out of its 30 minutes twice and is not in the tree, so the equality rests on the
+bench, coverage and mutants.
+
+On 4237f5a the bench passes 16 of 16 runs, coverage is 100% of lines and 99.7% of branches, and the mutants 29 of 30
+(96.7%) with every control mutant killed (`signoff run --only lock,design,bench` and `--only coverage,mutants`); the
+survivor is the equivalent one below. No ECO was made: the mends go through new layout runs (runs/eleventh-pass.rst,
+runs/twelfth-pass.rst), and no ECO script or patch is kept for them.
 
 Closed:
 
@@ -139,20 +137,14 @@ Closed:
 
 Open:
 
-- Sign-off of the current RTL (07f9a84). Release 1.1 and the integration notes' figures are of the RTL before the
-  mends. The latest layout, eleventh-pass-d (flow of 7beb790), gave SIGNOFF FAIL on:
-  - Setup in func at ss: -0.786 ns, TNS -2.113 ns over seven endpoints. The worst, from
-    `u_apb_bridge.u_apb_level.q_reg` to `u_drop_sequencer.trim_low_csb0_reg`, has 17 repeaters carrying the enable to
-    the register beside the trim SRAM (4.5 ns); the fifth repair round, timed before rerouting, reaches only -0.26 ns
-    on that database (`row_tready_reg`, with `trim_low_csb0_reg` at -0.11 ns), so the path needs a placement that
-    keeps the register near its logic or the logic near the macro.
-  - One open net, `rb_in[0]` (routing, LVS, parasitics): the fourth round's reroute left the pin off its wire. The
-    fifth round routes every port's net again; that net alone, routed again in a scratch run, reached its pin.
-  eleventh-pass-d's outline (4,188,323 um2) and port-register window (0.378 ns at ss) passed, as did its other 25
-  checks and every own check; its other figures are in runs/eleventh-pass.rst. eleventh-pass-e, 16522c1's flow on
-  eleventh-pass-d's build from its fourth round, passed routing, LVS and parasitics and failed setup (-0.361 ns at
-  `row_tready_reg`) and slew (5 pins at ss, 3 at tt, after the fifth round's buffer removals). The fifth round's useful-skew step was tried in a scratch run and crashed OpenROAD (signal 11); it is
-  not in the flow.
+- Sign-off of the current RTL (4237f5a) with the flow of this commit, and with it a release of hand-off views without
+  the two faults; release 1.1 and the integration notes' figures are of tenth-pass-f.
+  The open timing is setup in func at ss: the paths through the claim compare to `row_tready_reg` and
+  `discarded_reg`, the trim SRAM's enable register `trim_low_csb0_reg` far from its logic, and any path of a unit that
+  global placement splits across a macro row. In twelfth-pass-e one clock gate of the register file,
+  `u_register_file.gen_table_addr[0].u_gate`, stood across a macro from its loads, so that its branch took a waypoint
+  buffer and was left out of the tree's balancing (FLW-0938); the flow does not yet move such a gate to its registers.
+- The row ingress of 4237f5a is not proved equal to its revision before (an abc pdr proof ran out of time twice).
 - The routed-layout repair's legalization and reroute tail is written out in the third and fourth rounds and shared
   through `flow/eco_route.tcl` only by the fifth; folding the older rounds onto it changes their stages' files and waits
   for a run that starts before them.
@@ -201,11 +193,15 @@ command, which is the project's sign-off.
 
 The flow's switches, given on make's command line, are `STIM_GRT_REPAIR` (repair at global route, 1 by default),
 `STIM_GRT_MARGINS` (slew and capacitance margins for that repair, 0), `STIM_ROUTED_REPAIR` (the routed-layout repair,
-1), `STIM_BANDS` (the middle band's units moved out of the north band after global placement, 0), `STIM_NORTH_BAND`
-(the row ingress's cells moved into the north band after global placement, 1), `STIM_LEAF_SPLIT` (finer clock leaves
-below the gates that keep the tree builder's tree, 2; 1 cuts them beside the leaf buffer, 2 below it, 0 leaves them)
-and `STIM_PORT_TAPS` (taps for the port registers' clock leaves, 1); runs/sixth-pass.rst, runs/seventh-pass.rst,
-runs/eighth-pass.rst and runs/ninth-pass.rst give what they did.
+1), `STIM_BANDS` (the interpolator and the catch scheduler after global placement: 2 gathers them into the one of the
+north and middle bands that holds more of their cells, 1 moves them into the middle band, 0 leaves them; 2),
+`STIM_ENGINE_TREES` (each pulse engine's stages before its raster moved into the middle band after global placement,
+1), `STIM_NORTH_BAND` (the row ingress's cells moved into the north band after global placement, 1),
+`STIM_LEAF_SPLIT` (finer clock leaves below the gates that keep the tree builder's tree, 2; 1 cuts them beside the leaf
+buffer, 2 below it, 0 leaves them), `STIM_PORT_TAPS` (taps for the port registers' clock leaves, 1) and
+`STIM_OPERATION_FIRST` (setup repaired with the test controls held at 0 before the repair with them free, after the
+tree and at global route, 1); runs/sixth-pass.rst to runs/ninth-pass.rst, runs/eleventh-pass.rst and
+runs/twelfth-pass.rst give what they did.
 
 `make test` is the test command. The own checks of the routed layout are `check-cells-final`, `check-hold-share`,
 `check-utilization`, `check-clock-slew`, `check-scan-shift` and `check-reset-x`, each with a self-test on a planted fault.
