@@ -70,7 +70,7 @@ figure.
    eleventh-pass-e   16522c1     sign-off      -0.361    -1.284      -       0         0      - (-d's build from round 5; FAIL, slew)
    eleventh-pass-f   7dfcb9c     repair        -0.58     -1.56       +0.11   0         0      - (stopped in round 2; machine replaced)
    eleventh-pass-g   29e1d80     repair        -0.69     -1.40       +0.09   -         0      - (stopped in round 1; machine replaced)
-   twelfth-pass-a    8a3a95e     repair        -0.68     -1.39       +0.09   23        0      - (running; round 4)
+   twelfth-pass-a    8a3a95e     repair        -0.99     -1.50       +0.07   23        0      - (running; sign-off)
    twelfth-pass-b    4237f5a     placement     -2.009    -26.36      -       -         -      - (stopped; interpolator split)
    twelfth-pass-c    27fa285     placement     -1.551    -5.16       -       -         -      - (stopped at placement checks)
    twelfth-pass-d    b3a363f     placement     -2.478    -4.77       -       -         -      - (clock tree hook stopped)
@@ -110,7 +110,7 @@ and their hold that of global route; both stopped when the machine was replaced.
 clone of 8a3a95e; twelfth-pass-b, -d and -e are clean clones of their commits (-e brought from 81e73a3 to 6f5480d
 before its clock tree step), and twelfth-pass-c took -b's build through the placement of the pins
 (twelfth-pass.rst). Their slack at placement and after the tree is the flow constraints' by the placement estimate,
-twelfth-pass-a's in its repair rounds that of the rounds' own extraction, and its hold that of global route. The runs
+twelfth-pass-a's slack and hold those of its fifth repair round's own extraction. The runs
 marked running had not finished when this table was last written.
 
 .. _synth-reach.rst: synth-reach.rst

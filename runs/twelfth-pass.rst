@@ -34,14 +34,17 @@ global route            -0.31 ns, hold +0.09 ns; 23 overflowed edges (14 on met3
 detailed route          0 violations; 39 minutes at 8 threads
 repair, rounds 1 and 2  flow constraints -0.69 ns, TNS -1.40 ns before; 103 drivers sized up, 83 nets split;
                         -0.68 ns, TNS -1.39 ns at the end of the second round
-repair, round 3         written; the fourth round was running when this record was written
+repair, rounds 3 to 5   -0.97 ns, TNS -2.36 ns after the fourth round; fifth round: 19 of 1,779 port registers
+                        beyond 80% of the clock window moved to nearer leaves, 649 nets routed again; func at ss
+                        -0.99 ns, TNS -1.50 ns by the round's own extraction
+fill, final report      finished; the sign-off was running when this record was written
 ======================  ==========================================================================================
 
 Up to global route its figures equal eleventh-pass-g's, which had the same placement and flow. The first round's
 detailed route stopped on the same pin as eleventh-pass-g's, ``u_register_file.gap_rows[6]_reg/RESET_B``; the
 route of 8a3a95e logged FLW-0935, destroyed the wire of ``fanout_core_rst_n_1_15_x`` and finished. Its repair rounds
-left setup 0.68 ns short, as eleventh-pass-d's and -f's left it 0.58 to 0.78 ns short, so this placement of the RTL
-before 4237f5a is not expected to sign off; the run goes on for the figures of the fifth round.
+left setup 0.99 ns short by their own extraction, against 0.78 ns in eleventh-pass-d's fourth round, so this
+placement of the RTL before 4237f5a is not expected to sign off; its sign-off verdict is not in this record.
 
 twelfth-pass-b
 ==============

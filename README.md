@@ -23,8 +23,8 @@ each run with its figures so far. twelfth-pass-e, a clean clone with the flow of
 6f5480d, which gathers the interpolator and catch scheduler into one band and moves each pulse engine's stages before
 its raster into the middle band after global placement, read -0.140 ns at placement and -0.23 ns (TNS -0.45 ns) after
 the clock tree. Three earlier placements of the same RTL had split a unit across a macro row (-1.55 to -2.48 ns at
-placement). twelfth-pass-a, the RTL and flow of 8a3a95e on the placement that eleventh-pass-d also had, was still 0.68 ns short
-after two repair rounds.
+placement). twelfth-pass-a, the RTL and flow of 8a3a95e on the placement that eleventh-pass-d also had, ended its five repair
+rounds 0.99 ns short in func at ss by their own extraction; its sign-off had not finished.
 
 tenth-pass-f, a clean clone of commit 45a088d with an empty build and every stage at that commit, gave **SIGNOFF
 PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults) with every own check passing, and `signoff
